@@ -1,0 +1,24 @@
+# Buteo-MDP build. Results go to build/, which is never committed.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+THREADS ?= 8
+LQ_DEPTH ?= 80
+BUILD := build
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/tb.mk
+include model/model.mk
+
+.PHONY: help test ci clean
+
+help:
+	@echo "make test       the checks that CI runs (bench, design, floorplan through placement)"
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make model      Murphi models (outside CI)"
+	@echo "make synth      synthesis at the slow corner"
+	@echo "make place      floorplan, power grid, scan swap and placement"
+
+clean:
+	rm -rf $(BUILD)/*

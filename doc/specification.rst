@@ -1,0 +1,358 @@
+Buteo-MDP specification
+=======================
+
+``mdp`` predicts memory dependences for the VLIW core and checks the loads
+that the binary translator hoisted above stores. It follows the
+predict-then-synchronize scheme of Moshovos' *Memory Dependence Prediction*
+(sections "Speculation/Synchronization" and "How it works"): a store-set
+table maps each load and store PC to a store set, a last-store table names the
+youngest in-flight store of each set, and a load whose set has such a store
+is told to wait for it. Loads that ran too early anyway are caught by the
+load queue, rolled back, and used to train the tables.
+
+The ports and their protocol rules are in the interface document
+(``doc/interface.rst``, "Interface of mdp"). This document says what the block
+does with them, cycle by cycle, and is the source of the reference model in
+``model/reference``.
+
+Terms
+-----
+
+* Tags are 10 bits and ordered modulo 1024 as the interface document says.
+* Edges are rising edges of ``clk_core``. A bundle accepted at edge t is
+  "bundle t".
+* ``LQ_DEPTH`` is the number of load-queue entries (80 by default, 32 to 96
+  accepted).
+* A region is an atomic unit of translated code. The core issues and commits
+  regions in order, and the translator hoists loads only within a region.
+
+Normal operation
+----------------
+
+Prediction pipeline
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - stage
+     - edge written
+     - work
+   * - P0
+     - t
+     - issue flops at the west pins
+   * - P1
+     - t + 1
+     - PC hash; the store-set table banks register the read row
+   * - P2
+     - t + 2
+     - bank and byte select; store-set entries flopped; loads allocated
+       in the load queue
+   * - P3
+     - t + 3
+     - last-store read, wait decision, last-store update by the bundle's stores
+   * - P4
+     - t + 4
+     - prediction flops at the west pins; the core samples them at t + 5
+
+Store-set table
+~~~~~~~~~~~~~~~
+
+The table holds 8,192 one-byte entries in eight banks of 128 rows of 64 bits.
+Bit 7 of an entry is its valid bit and bits 6:0 its store-set ID (SSID). Store
+slot k owns banks 2k and 2k + 1, load slot k banks 4 + 2k and 5 + 2k, so each
+slot reads one of its own banks every cycle and lookups never collide.
+
+An entry is found from an 11-bit hash of the PC::
+
+    h = pc[12:2] ^ pc[23:13] ^ pc[34:24] ^ pc[45:35] ^ {9'b0, pc[47:46]}
+
+``h[10]`` picks the bank of the slot's pair, ``h[9:3]`` the row and ``h[2:0]``
+the byte, so byte n occupies bits ``8n + 7 .. 8n`` of the row.
+
+Each slot of bundle t reads its row at edge t + 1. A write to the same row at
+the same edge is not seen by that read.
+
+Last-store table
+~~~~~~~~~~~~~~~~
+
+The last-store table has 128 entries of {valid, tag}, one per store set, in
+flops. During the P3 cycle of bundle t (between edges t + 2 and t + 3) the
+table holds its value after edge t + 2.
+
+A valid load slot with a valid SSID waits for the youngest of these stores
+that is older than the load:
+
+* the store named by the table entry of its set, if the entry is valid;
+* each valid store of the same bundle whose SSID is valid and equal.
+
+If there is such a store, the prediction is wait with that store's tag.
+Otherwise, or when the load's SSID is invalid, or when prediction is
+disabled, the prediction is no wait with a zero tag.
+
+At edge t + 3 the bundle's valid stores with valid SSIDs update the table.
+Taking the bundle's stores in tag order, a store writes its set's entry when
+the entry is invalid or names an older store. The entry then names the set's
+youngest in-flight store in program order.
+
+An entry is invalidated at edge e + 1 when, at edge e,
+
+* a store address is sampled with a valid ``sta_ssid`` equal to the set and
+  ``sta_seq`` equal to the entry's tag;
+* a commit is sampled whose tag is at or younger than the entry's tag;
+* a flush is sampled whose tag is at or older than the entry's tag.
+
+Invalidations at an edge are applied before the same edge's updates, so a
+store of the P3 bundle may take an entry that is being invalidated.
+
+Two limits follow from one entry per set, and both are accepted. A load that
+issues before a store of its set never waits for it: the translator's hoists
+put loads into earlier bundles than their stores, so such a load is caught by
+the checker, trained, and cured by retranslation once its region's hint goes
+out. A load between two in-flight stores of its set in program order waits
+for neither when the table names the younger store.
+
+Load queue
+~~~~~~~~~~
+
+The load queue is a circular buffer of ``LQ_DEPTH`` entries between a head
+(oldest) and a tail. An entry holds a valid bit, the load's tag, its word
+address (bits 43:3) and byte mask with an address-valid bit, its SSID entry
+and flags. The load's PC, region ID and load slot are kept in the two load-queue
+regfiles, even entries in bank 0 and odd entries in bank 1, row = position / 2.
+
+The loads of bundle t are allocated at edge t + 2, load slot 0 first, at the
+tail, and the tail advances by the number of loads. The SSID of each load is
+written into its entry at edge t + 3.
+
+A load address sampled at edge a finds the valid entry whose tag equals
+``lda_seq`` and writes the word address and mask at a + 1. An address whose
+tag matches no entry is ignored.
+
+Violation pipeline
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - stage
+     - edge written
+     - work
+   * - V0
+     - s
+     - store address flops at the south pins
+   * - V1
+     - s + 1
+     - both ports compared with every entry; match vectors flopped
+   * - V2
+     - s + 2
+     - first match from the head per port, its position and load tag
+   * - V3
+     - s + 3
+     - merge of the ports by position, suppression
+   * - V4
+     - s + 4
+     - rollback flops at the east pins; the core samples them at s + 5
+
+Entry i matches store port k in V1 when the entry is valid, its address is
+valid, its tag is younger than the store's, the word addresses are equal and
+the masks share a byte. A load whose address was sampled at the same edge s as
+the store is not in the entry yet, so it is compared directly from the load
+address flops and matches in the same way.
+
+V2 takes, per port, the first matching entry counting from the head. The
+entries are in tag order, so this is the oldest violating load, and it lies in
+the oldest violating region. V3 keeps the port whose entry is nearer the head
+(port 0 on a tie) and applies suppression.
+
+Suppression is a register {active, Q}. A V3 candidate at position P is
+dropped when suppression is active and P is at or after Q counting from the
+head. A candidate that is not dropped becomes a rollback at V4 and sets
+suppression to {1, P}. Because every candidate that passes lies before Q, Q
+always names the oldest outstanding rollback. Suppression clears when a flush
+removes the entry at Q.
+
+Training and counting
+~~~~~~~~~~~~~~~~~~~~~
+
+Every rollback that the core samples at edge R trains the store-set table and
+counts a violation in the region table. A flush never cancels either.
+
+Training reads the load's PC, region and slot from the load-queue regfiles and
+takes the load's SSID from its entry and the store's from ``sta_ssid``. With
+training enabled it writes, at edge R + 1, the store-set entries as follows,
+one byte each through the write mask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load SSID
+     - store SSID
+     - writes
+   * - invalid
+     - invalid
+     - both entries get {1, n}, with n from the store PC
+   * - valid ``l``
+     - invalid
+     - the store's entry gets {1, l}
+   * - invalid
+     - valid ``s``
+     - the load's entry gets {1, s}
+   * - valid ``l``
+     - valid ``s``, ``l != s``
+     - the entry with the larger ID gets the smaller
+   * - valid
+     - valid, equal
+     - nothing
+
+The new set is ``n = pc[8:2] ^ pc[15:9] ^ pc[22:16] ^ pc[29:23] ^ pc[36:30] ^
+pc[43:37] ^ {3'b0, pc[47:44]}`` of the store PC. The store's entry is in its
+slot's banks (port k is store slot k) and the load's in its load slot's banks,
+so the two writes never meet in one bank. A bundle accepted at R + 1 or
+later sees the new entries, since bundle R reads its rows at the write edge. While a store-set sweep runs, training writes are
+dropped and counted.
+
+Counting uses a queue of four region IDs in front of the single-port region
+table. The region table has 1,024 rows in four banks: ID bits 1:0 pick the
+bank, bits 9:2 the row. A row holds the violation count in bits 7:0
+(saturating at 255) and the hinted bit in bit 8. A request takes two cycles:
+the row is read, then written with the count plus one. When the new count
+is at or above the threshold (threshold not 0) and the row is not hinted, a hint word
+with the region and the new count is pushed toward the uncore link and the
+hinted bit is set. When the hint FIFO is full, nothing is pushed or set, so
+the next violation of that region tries again. A request that finds the queue
+full, or that arrives while a region-table sweep runs, is dropped and counted.
+
+The timing is exact, because drops depend on it. The request of a rollback
+sampled at R is pushed at edge R + 1. At an edge x where the queue is not
+empty, no sweep runs and the previous request's write is done, the oldest
+request is popped and its row is read at x. The row is written at x + 1, and
+the hint, if any, is pushed into the hint FIFO at x + 1. The next pop can come
+at x + 2. A push at an edge is dropped when the queue holds four requests
+after that edge's pop. Clear-region packets use the port only at edges where
+the queue is empty.
+
+Configuration
+~~~~~~~~~~~~~
+
+Packets from the uncore link pass through the configuration FIFO and are
+carried out one at a time in the core domain, in order. A sweep packet waits
+for a running sweep of its table to end. A status packet waits for room in
+the hint FIFO. The packet codes are in the interface document.
+
+Special cases
+-------------
+
+Commit and flush
+~~~~~~~~~~~~~~~~
+
+A commit sampled at c frees, at c + 1, the entries from the head up to the
+last one at or older than the commit tag. A flush sampled at f removes, at
+f + 1, the entries from the first one at or younger than the flush tag to the
+tail. The loads of the bundle that is allocated at f + 1 (bundle f - 1) are
+removed in the same way, and the tail then stands after the last entry kept.
+The bundle accepted at f is allocated at f + 2 behind it.
+
+The same flush removes from every pipeline stage the work of bundles accepted
+before f and of store and load addresses sampled at or before f whose tag is
+at or younger than the flush tag:
+
+* prediction slots of bundles f - 3 to f - 1 (no prediction, no table update,
+  no allocation);
+* V1 match bits of removed entries, V2 and V3 candidates that name a removed
+  load, and the whole work of a removed store;
+* suppression, when the entry at Q is removed.
+
+A match vector that names a removed entry is cleared at the flush, so a
+store that survives the flush never reports against a load that re-uses the
+entry or the tag.
+
+The rollback registered at edge f is not affected. The interface document
+says that the core ignores it when it names a removed load.
+
+Suppression and repeated rollbacks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rollbacks at positions 60 and then 40 (from the head) leave Q at 40. A flush
+that removes the entries from 50 on leaves Q at 40, so a violation in flight
+at 45 stays dropped. A flush from 30 on clears suppression.
+
+Resets
+~~~~~~
+
+Each reset pin is synchronized into its own domain by a reset synchronizer
+with asynchronous assertion and synchronous release. The other domain learns
+of it through a two-flop synchronizer, assertion and release alike, so no
+flop of a running domain is reset asynchronously from the other side.
+
+``rst_core_n`` alone: ``iss_ready`` and ``iss_ld_ready`` fall at once. Every
+core-domain flop is cleared: the load queue, the last-store table, both
+pipelines, suppression, the queues, the counters and the configuration
+registers, which return to threshold 4 with prediction and training enabled.
+The store-set table and region table are not reset; after the release the
+init sweep clears all 128 rows of the store-set banks and all 256 rows of the
+region banks in parallel, 256 cycles, and ``iss_ready`` rises after it.
+
+``rst_uncore_n`` alone: the uncore-side flops are cleared, and
+``unc_hint_valid`` and ``unc_cfg_ready`` fall at once. The core domain keeps
+running and sweeps the region table once it sees the link closed.
+
+The link between the FIFOs closes and reopens by a handshake, so that each
+side clears its FIFO pointers only when the other side is known to be closed.
+Each side has an up flag and an open flag, both flops, and sees the other
+side's flags through two-flop synchronizers:
+
+* up is 0 while the side's own reset is asserted, and rises after the
+  release once the side has cleared its pointers;
+* a side is open while its up flag and the other side's synchronized up flag
+  are both 1; it pushes, pops, and drives valid or ready only while open;
+* a closed side clears its pointers once the other side's synchronized open
+  flag is 0.
+
+So a side in reset never changes a pointer that the other side still reads,
+and each FIFO is empty when the link reopens. Pending hints and packets are
+dropped.
+
+Test
+~~~~
+
+Every flop except the reset synchronizers and the first stages of the
+synchronizers becomes a scan flop after the floorplan, in 16 chains on
+``clk_core`` and one on ``clk_uncore``. Clock gates take ``scan_en`` on their
+test enable. With ``test_mode`` high the reset synchronizers pass their reset
+pins through, so the tester controls every reset. In the RTL ``scan_out`` is
+tied low until stitching.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - ports
+   * - store-set table
+     - fakeregfile_128x64
+     - 8
+     - 1 read, 1 write with bit mask
+   * - load PC, region, slot
+     - fakeregfile_128x64
+     - 2
+     - 1 read, 1 write with bit mask
+   * - region table
+     - fakeram_256x64
+     - 4
+     - 1 read or write
+
+The regfile registers its read row at the clock edge and presents the old
+content of that row, so a write to the same row at the same edge is not seen.
+Its read output holds when no read is enabled. The single-port RAM reads or
+writes at an edge, and its output holds after a write. SRAM contents are not
+reset.
+
+The load-queue regfile row holds the PC in bits 47:0, the region ID in bits
+57:48 and the load slot in bit 58. Bits 63:59 are written as zero.
