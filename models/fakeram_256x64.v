@@ -1,0 +1,24 @@
+// Simulation model of the fakeram_256x64 macro (the kit's model ORs writes into the row)
+
+module fakeram_256x64 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [63:0]  wd_in,
+  output reg [63:0]  rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // Read or write at an edge. The output holds through a write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

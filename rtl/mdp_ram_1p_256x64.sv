@@ -1,0 +1,21 @@
+// 256 x 64 single-port RAM
+
+module mdp_ram_1p_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  row,
+  input  logic [63:0] wr_data,
+  output logic [63:0] rd_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (we),
+    .addr_in (row),
+    .wd_in   (wr_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
