@@ -7,6 +7,7 @@ LQ_DEPTH ?= 80
 BUILD := build
 
 include tools/tools.mk
+include tools/eqcheck.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk

@@ -1,0 +1,151 @@
+# Synthesis, floorplan, scan, power grid and placement of mdp
+
+TOP := mdp
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(BUILD)/platform
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+STAMP := $(PYTHON) scripts/stamp.py
+
+# Make starts a stage when any of these is newer, and the stamp then decides
+# by content whether it runs.
+FLOW_MAKEFILES := flow/flow.mk tools/tools.mk
+
+# Design sources and constraints
+ifeq ($(wildcard design.json),)
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+else
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+endif
+SDC_FILE ?= constraints/mdp_func.sdc
+# The mode file sources these
+SDC_SOURCED := constraints/mdp_common.sdc constraints/mdp_crossings.sdc
+SDC_HELPER_DIR ?= /opt/signoff
+
+# Kit views: slow corner, LVT and SLVT
+LIB_DIR := $(KIT_DIR)/lib/NLDM
+VT_TAGS := L SL
+VT_NAMES := LVT SLVT
+CELL_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# The boundary driver of the constraints is an RVT buffer, which is read but
+# never placed.
+DRIVER_LIB := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+MACRO_NAMES := fakeregfile_128x64 fakeram_256x64
+MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lef/$(m).lef)
+TECH_LEF := $(PLATFORM_DIR)/asap7_tech_7m.lef
+
+# Flops without a scan twin, and SLVT sequential cells (flops stay LVT)
+DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* \
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+export DONT_USE TOP KIT_DIR PLATFORM_DIR SYNTH_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SDC_HELPER_DIR
+export LIBS := $(CELL_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR):
+	mkdir -p $@
+
+# Seven-layer stack
+PLATFORM_STAMP := $(PLATFORM_DIR)/platform.stamp
+$(PLATFORM_STAMP): scripts/setup_stack.py $(FLOW_MAKEFILES) | $(PLATFORM_DIR)
+	$(STAMP) $@ --in scripts/setup_stack.py $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/setRC.tcl \
+	  $(KIT_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/KLayout/asap7.lyt $(KIT_DIR)/KLayout/asap7.lyp \
+	  --out $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl \
+	  -- $(PYTHON) scripts/setup_stack.py --kit $(KIT_DIR) --out $(PLATFORM_DIR)
+
+platform: $(PLATFORM_STAMP)
+
+# Synthesis
+SYNTH_STAMP := $(SYNTH_DIR)/synth.stamp
+$(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) $(FLOW_MAKEFILES) | $(SYNTH_DIR)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL under rtl/"; exit 1; }
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) LQ_DEPTH=$(LQ_DEPTH) \
+	$(STAMP) $@ --in $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) \
+	  --env SYNTH_LIBS SYNTH_DONT_USE LQ_DEPTH \
+	  --out $(NETLIST) --log $(SYNTH_DIR)/synth.log -- $(SYNTH)
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_STAMP)
+
+# Core size from the netlist
+SIZE_STAMP := $(FLOW_DIR)/size.stamp
+$(SIZE_STAMP): $(SYNTH_STAMP) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	$(STAMP) $@ --in $(NETLIST) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(FLOW_DIR)/size.tcl $(FLOW_DIR)/size.json \
+	  -- $(PYTHON) scripts/floorplan_size.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings flow/settings.tcl --out-tcl $(FLOW_DIR)/size.tcl --out-json $(FLOW_DIR)/size.json
+	@cat $(FLOW_DIR)/size.json
+
+size: $(SIZE_STAMP)
+
+# Layout stages: name, script, previous stamp, further prerequisites, hashed
+# inputs, further outputs
+PLATFORM_FILES := $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
+define layout_stage
+$(FLOW_DIR)/$(1).stamp: $(3) flow/$(2) flow/settings.tcl flow/open.tcl $(4) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1) $(STAMP) $$@ --in $(filter-out %.stamp,$(3) $(4)) $(5) $(PLATFORM_FILES) flow/$(2) flow/settings.tcl flow/open.tcl \
+	  --env THREADS LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
+	  --log $(FLOW_DIR)/$(1).log -- $(PNR) flow/$(2)
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(PLATFORM_STAMP) $(SIZE_STAMP),$(SDC_FILE),$(NETLIST) $(FLOW_DIR)/size.tcl))
+$(eval $(call layout_stage,2_scan,scan_swap.tcl,$(FLOW_DIR)/1_floorplan.stamp,$(SDC_FILE),$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/nonscan.txt))
+$(eval $(call layout_stage,3_pdn,pdn.tcl,$(FLOW_DIR)/2_scan.stamp,,$(FLOW_DIR)/2_scan.odb))
+$(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE),$(FLOW_DIR)/3_pdn.odb))
+
+floorplan: $(FLOW_DIR)/1_floorplan.stamp
+scan: $(FLOW_DIR)/2_scan.stamp
+pdn: $(FLOW_DIR)/3_pdn.stamp
+place: $(FLOW_DIR)/4_place.stamp
+
+# Reports and pictures of the placed design
+REPORT_STAMP := $(FLOW_DIR)/5_report.stamp
+PICTURE_STAMP := $(FLOW_DIR)/5_picture.stamp
+$(REPORT_STAMP): $(FLOW_DIR)/4_place.stamp flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
+	STAGE=5_report $(STAMP) $@ --in $(FLOW_DIR)/4_place.odb flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
+	  --env THREADS LIBS DONT_USE --out $(FLOW_DIR)/5_report/timing.rpt $(FLOW_DIR)/5_report/summary.rpt \
+	  --log $(FLOW_DIR)/5_report.log -- $(PNR) flow/report.tcl
+
+$(PICTURE_STAMP): $(FLOW_DIR)/4_place.stamp flow/picture.tcl $(FLOW_MAKEFILES)
+	PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE_DIR=$(FLOW_DIR)/5_report \
+	$(STAMP) $@ --in $(FLOW_DIR)/4_place.def flow/picture.tcl \
+	  --out $(FLOW_DIR)/5_report/placed.png \
+	  --log $(FLOW_DIR)/5_picture.log -- $(VIEWER) flow/picture.tcl
+
+report: $(REPORT_STAMP) $(PICTURE_STAMP)
+	@cat $(FLOW_DIR)/5_report/summary.rpt
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_DIR)/4_place.stamp
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --start-def $(FLOW_DIR)/3_pdn.def \
+	  --settings flow/settings.tcl --size $(FLOW_DIR)/size.json --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --nonscan $(FLOW_DIR)/nonscan.txt
+
+# The check must fail on a pin on an edge of the notch, and name that miss
+check-floorplan-bad-case: $(PLATFORM_STAMP) | $(FLOW_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/pin_in_notch.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(FLOW_DIR)/pin_in_notch.out 2>&1; then \
+	  cat $(FLOW_DIR)/pin_in_notch.out; echo "check_floorplan passed a pin in the notch"; exit 1; fi
+	@grep "FAIL no pin on the edges facing the notch (1 found)" $(FLOW_DIR)/pin_in_notch.out
+	@grep "FAIL east pins on the east edge" $(FLOW_DIR)/pin_in_notch.out
+	@echo "check_floorplan failed the pin in the notch, as it must"
+
+# Placed timing at the slow corner against this step's limit: 5% of the
+# core period (47 ps)
+PLACED_WNS_LIMIT_PS ?= -47
+check-placed-timing: $(REPORT_STAMP)
+	@$(PYTHON) -c "import sys; figures = dict(line.split() for line in open('$(FLOW_DIR)/5_report/summary.rpt')); \
+	  wns = float(figures['wns_ps']); print(f'placed wns {wns} ps, tns {figures[\"tns_ps\"]} ps, limit $(PLACED_WNS_LIMIT_PS) ps'); \
+	  sys.exit(0 if wns >= $(PLACED_WNS_LIMIT_PS) else 1)"
+
+.PHONY: platform synth size floorplan scan pdn place report check-floorplan check-floorplan-bad-case check-placed-timing

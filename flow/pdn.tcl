@@ -1,0 +1,97 @@
+# Power grid of mdp
+
+set previous_stage 2_scan
+source flow/open.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Strap offsets from the core origin, measured to the strap centre. The grid
+# starts with VSS, so VSS straps are centred on multiples of the pitch and VDD
+# straps halfway between them. With a 10 um pitch on M7 both rails lie under
+# the chip's 30 um feed lattice (VDD at 15 + 30i, VSS at 30i from the die
+# origin).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+proc strap_offset {pitch width origin} {
+  set centre [expr {ceil(($origin + $width) / $pitch) * $pitch}]
+  return [expr {$centre - $origin}]
+}
+
+# Standard-cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width \
+  -spacing [expr {$strap_m5_pitch / 2.0 - $strap_m5_width}] -pitch $strap_m5_pitch \
+  -offset [strap_offset $strap_m5_pitch $strap_m5_width $core_x0]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width \
+  -spacing [expr {$strap_m6_pitch / 2.0 - $strap_m6_width}] -pitch $strap_m6_pitch \
+  -offset [strap_offset $strap_m6_pitch $strap_m6_width $core_y0]
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width \
+  -spacing [expr {$strap_m7_pitch / 2.0 - $strap_m7_width}] -pitch $strap_m7_pitch \
+  -offset [strap_offset $strap_m7_pitch $strap_m7_width $core_x0]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias between M6 and M7 straps are spread to the cut spacing that the
+# sign-off deck asks for (V6), which pdngen's default arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Macros
+# The core straps stop at the macro halos, so each macro gets M5 straps of its
+# own across its M4 supply pins, joined to the M6 straps above.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells [list $ssit_master $region_master] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width \
+  -spacing [expr {$macro_strap_pitch / 2.0 - $strap_m5_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Every macro must have vias onto its M4 supply pins for both nets
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M4"
+            && [$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
+            && [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    if {$vias == 0} {
+      error "[$inst getName] has no $net via onto its M4 pins"
+    }
+    lappend macro_vias "[$inst getName] $net $vias"
+  }
+}
+puts "macro supply vias: [join $macro_vias {; }]"
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage

@@ -1,0 +1,46 @@
+# Layout settings of mdp, by stage
+
+# Sizing
+set target_utilization 0.58
+set macro_area 5618
+set row_height 0.270
+set site_width 0.054
+set die_margin 1.08
+set tap_distance 25
+
+# Macros
+set macro_halo 2.0
+set channel_width 18.0
+set unit_gap 4.0
+set mouth_depth 3.0
+set ssit_master fakeregfile_128x64
+set ssit_count 8
+set lq_ram_master fakeregfile_128x64
+set lq_ram_count 2
+set region_master fakeram_256x64
+set region_count 4
+
+# Pins
+set west_pin_layer M4
+set east_pin_layer M4
+set south_pin_layer M5
+set north_pin_layer M5
+set pin_corner_clearance 2.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Power grid
+set strap_m5_width 0.216
+set strap_m5_pitch 5.4
+set strap_m6_width 1.0
+set strap_m6_pitch 10.0
+set strap_m7_width 1.0
+set strap_m7_pitch 10.0
+set macro_strap_pitch 4.0
+set macro_strap_offset 0.5
+
+# Placement
+set place_density 0.68

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Runs the checks that CI runs, in order, and prints one line per check."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+
+CHECKS = [
+    ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,mutants"),
+    ("bench-bad-case", "make bench-bad-case"),
+    ("floorplan-check-bad-case", "make check-floorplan-bad-case"),
+    ("flow-place", "make place"),
+    ("floorplan-check", "make check-floorplan"),
+    ("placed-timing", "make check-placed-timing"),
+    ("signoff-early", "make signoff-early"),
+    ("equivalence", "make equivalence"),
+]
+
+
+def run(name, command, log_dir):
+    log_path = os.path.join(log_dir, name + ".log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+    minutes = (time.time() - start) / 60.0
+    status = "PASS" if result.returncode == 0 else "FAIL"
+    print(f"{status} {name} ({minutes:.1f} min, exit {result.returncode}, log {log_path})", flush=True)
+    if result.returncode != 0:
+        with open(log_path) as log:
+            tail = log.readlines()[-25:]
+        for line in tail:
+            print("    " + line.rstrip())
+    return result.returncode == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="names of checks to run")
+    args = parser.parse_args()
+
+    log_dir = os.path.join("build", "ci")
+    os.makedirs(log_dir, exist_ok=True)
+
+    passed = 0
+    failed = 0
+    for name, command in CHECKS:
+        if args.only and name not in args.only:
+            continue
+        if run(name, command, log_dir):
+            passed += 1
+        else:
+            failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
