@@ -242,10 +242,13 @@ again later.
 
 The core keeps these rules for accepted bundles:
 
-* Valid tags within a bundle are distinct. When both loads are valid, load
-  slot 0 is older than load slot 1, and the same holds for the stores.
-* Every tag of a bundle is younger than every tag of the bundles accepted
-  before it, except after a flush, when tags continue from the flush tag.
+* Tags follow program order. Valid tags within a bundle are distinct.
+* Regions issue in order, and every tag of a region is younger than every tag
+  of the regions issued before it. Within a region the translator may hoist
+  an instruction into an earlier bundle, so the bundles of one region need not
+  carry their tags in order, and the slots of a bundle are in no particular
+  order either.
+* A re-issued region re-uses the tags that its flush removed.
 * Every instruction in flight lies within 512 tags of the oldest uncommitted
   one.
 * A region holds at most ``LQ_DEPTH - 2`` loads.
@@ -301,8 +304,9 @@ the load queue that is younger than the store and whose address was sampled
 at or before s. An overlap is a violation. Its rollback is driven in the cycle
 before s + 5 and sampled by the core at s + 5, with the tags of the load and
 the store. When several loads violate, the rollback names the first of them
-in queue order from the oldest entry, which lies in the oldest violating
-region. When both ports find a violation at the same edge, the one nearer the
+in queue order from the oldest entry. The queue holds loads in issue order, so
+that load lies in the oldest violating region, though not always the oldest
+violating load of it by tag. When both ports find a violation at the same edge, the one nearer the
 head wins, and port 0 wins a tie.
 
 After a rollback at queue position Q, no violation at Q or at a younger
@@ -321,6 +325,10 @@ such a rollback. From f + 2 on, no rollback names a removed load.
 
 Commit and flush
 ----------------
+
+Commits and flushes act on whole regions. A commit names the youngest tag of
+a region and commits that region and every older one. A flush names the
+oldest tag of a region and removes that region and every younger one.
 
 A commit sampled at edge c frees, at c + 1, every load-queue entry at or
 older than ``cmt_commit_seq`` and invalidates every last-store entry at or
@@ -391,8 +399,8 @@ Each reset must stay asserted for at least 7.6 ns (four uncore cycles).
 ``rst_core_n`` asserted resets the core domain: ``iss_ready`` and
 ``iss_ld_ready`` fall at once, and the load queue, the last-store table, the
 pipelines, the configuration registers and the queues are emptied. The
-outputs ``prd_`` and ``rbk_`` are zero from the first edge after the
-assertion. The core resets with the block, discards all uncommitted work and
+``prd_`` and ``rbk_`` flops clear at the first edge after the assertion, so
+the core samples zeros on them from the second edge on. The core resets with the block, discards all uncommitted work and
 keeps ``lda_``, ``sta_`` and ``cmt_`` idle until ``iss_ready`` rises. After
 the release, the block runs the init sweep, which clears the store-set table
 and the region table, and raises ``iss_ready`` at most 300 edges after

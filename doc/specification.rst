@@ -21,8 +21,9 @@ Terms
 * Tags are 10 bits and ordered modulo 1024 as the interface document says.
 * Edges are rising edges of ``clk_core``. A bundle accepted at edge t is
   "bundle t".
-* ``LQ_DEPTH`` is the number of load-queue entries (80 by default, 32 to 96
-  accepted).
+* ``LQ_DEPTH`` is the number of load-queue entries (80 by default, any even
+  number from 32 to 96 accepted). It must be even, because the two loads of
+  a bundle go to the two load-queue regfile banks, one write port each.
 * A region is an atomic unit of translated code. The core issues and commits
   regions in order, and the translator hoists loads only within a region.
 
@@ -89,12 +90,23 @@ that is older than the load:
 
 If there is such a store, the prediction is wait with that store's tag.
 Otherwise, or when the load's SSID is invalid, or when prediction is
-disabled, the prediction is no wait with a zero tag.
+disabled, the prediction is no wait with a zero tag. Disabling prediction
+clears only the wait. Lookups, ``prd_st_ssid`` and the table updates go on,
+and the enable is read in the P3 cycle, so a change applies from the bundle
+whose P3 cycle follows it.
 
 At edge t + 3 the bundle's valid stores with valid SSIDs update the table.
-Taking the bundle's stores in tag order, a store writes its set's entry when
-the entry is invalid or names an older store. The entry then names the set's
-youngest in-flight store in program order.
+Taking the bundle's stores in tag order (not slot order), a store writes its
+set's entry when the entry is invalid or names an older store. The entry then
+names the set's youngest in-flight store in program order. The age test
+matters because of hoisting: a store hoisted into an earlier bundle can be
+younger than a store of a later bundle of the same region.
+
+Because the slots of a bundle and the bundles of a region are not in tag
+order, the wait decision compares the ages of all its candidates. Example:
+the table names store 17 of set 3, and a bundle holds store 12 (slot 0) and
+store 15 (slot 1) of set 3 and load 16 of set 3. The load waits for store 15,
+the youngest store older than it, and the table keeps store 17.
 
 An entry is invalidated at edge e + 1 when, at edge e,
 
@@ -163,16 +175,21 @@ the store is not in the entry yet, so it is compared directly from the load
 address flops and matches in the same way.
 
 V2 takes, per port, the first matching entry counting from the head. The
-entries are in tag order, so this is the oldest violating load, and it lies in
-the oldest violating region. V3 keeps the port whose entry is nearer the head
+entries are in issue order and regions issue in order, so this load lies in
+the oldest violating region, which is the region that must roll back. Within
+one region any violator gives the same rollback, and a full age compare over
+``LQ_DEPTH`` tags would not fit the two stages. V3 keeps the port whose entry is nearer the head
 (port 0 on a tie) and applies suppression.
 
 Suppression is a register {active, Q}. A V3 candidate at position P is
 dropped when suppression is active and P is at or after Q counting from the
-head. A candidate that is not dropped becomes a rollback at V4 and sets
-suppression to {1, P}. Because every candidate that passes lies before Q, Q
-always names the oldest outstanding rollback. Suppression clears when a flush
-removes the entry at Q.
+head. A candidate that is not dropped is written into the V3 flops and sets
+suppression to {1, P} at the same edge, so the candidate one edge behind it
+already meets the new Q. It becomes the rollback at V4. Setting Q only at V4
+would let two stores sampled at consecutive edges roll back the same load
+twice. Because every candidate that passes lies before Q, Q always names the
+oldest outstanding rollback. Suppression clears when a flush removes the
+entry at Q.
 
 Training and counting
 ~~~~~~~~~~~~~~~~~~~~~
@@ -239,8 +256,37 @@ Configuration
 
 Packets from the uncore link pass through the configuration FIFO and are
 carried out one at a time in the core domain, in order. A sweep packet waits
-for a running sweep of its table to end. A status packet waits for room in
-the hint FIFO. The packet codes are in the interface document.
+for a running sweep of its table to end, the init sweep included. A status
+packet waits for room in the hint FIFO and for an edge without a hint, and
+carries the counter values held before that edge. The counters are cleared
+only by a core reset. A clear-region packet writes its row at an edge with
+an empty count queue, no sweep and no read-modify-write. Threshold and enables
+apply as soon as the packet is carried out. The packet codes are in the
+interface document.
+
+Sweeps
+~~~~~~
+
+The store-set sweep writes rows 0 to 127 of all eight banks at 128
+consecutive edges. After a core reset it writes them at the first 128 edges
+at which the internal reset is released. A sweep packet popped at edge e
+writes them at edges e + 2 to e + 129. A training write whose write edge lies
+inside a sweep is dropped and counted once per rollback.
+
+The region sweep writes rows 0 to 255 of the four banks at 256 consecutive
+edges. After a core reset it writes them at the first 256 edges at which the
+internal reset is released, and ``iss_ready`` rises after the last of them,
+so about 258 edges after ``rst_core_n`` rises. A sweep that starts at edge s
+(the pop edge of a sweep packet, or the edge after the core side of the link
+closes) writes them at s + 1 to s + 256. A count request pushed at s + 1 to
+s + 256 is dropped and counted, requests queued before stay queued, and no
+request is popped from s to s + 256. A link close during a running region
+sweep does not restart it.
+
+The hint path holds at most nine words: eight in the FIFO and the one on
+``unc_hint_data``. The full flag that the region unit sees is a flop and may
+read full for a cycle or two after room has been made, so a test must not
+count on an exact number of hints lost to a full FIFO.
 
 Special cases
 -------------
@@ -248,10 +294,11 @@ Special cases
 Commit and flush
 ~~~~~~~~~~~~~~~~
 
-A commit sampled at c frees, at c + 1, the entries from the head up to the
-last one at or older than the commit tag. A flush sampled at f removes, at
-f + 1, the entries from the first one at or younger than the flush tag to the
-tail. The loads of the bundle that is allocated at f + 1 (bundle f - 1) are
+Commits and flushes act on whole regions, so the entries a commit frees are
+a run from the head and the entries a flush removes a run up to the tail. A
+commit sampled at c frees, at c + 1, every entry at or older than the commit
+tag. A flush sampled at f removes, at f + 1, every entry at or younger than
+the flush tag. The loads of the bundle that is allocated at f + 1 (bundle f - 1) are
 removed in the same way, and the tail then stands after the last entry kept.
 The bundle accepted at f is allocated at f + 2 behind it.
 
@@ -259,8 +306,11 @@ The same flush removes from every pipeline stage the work of bundles accepted
 before f and of store and load addresses sampled at or before f whose tag is
 at or younger than the flush tag:
 
-* prediction slots of bundles f - 3 to f - 1 (no prediction, no table update,
-  no allocation);
+* prediction slots of bundles f - 3 to f - 1: no prediction, and for bundles
+  f - 2 and f - 1 no table update and no allocation. Bundle f - 3 updated the
+  last-store table at edge f, before the flush was known; the flush
+  invalidates those entries at f + 1 like any other, and the entries they
+  replaced are not restored;
 * V1 match bits of removed entries, V2 and V3 candidates that name a removed
   load, and the whole work of a removed store;
 * suppression, when the entry at Q is removed.
@@ -304,12 +354,22 @@ side clears its FIFO pointers only when the other side is known to be closed.
 Each side has an up flag and an open flag, both flops, and sees the other
 side's flags through two-flop synchronizers:
 
-* up is 0 while the side's own reset is asserted, and rises after the
-  release once the side has cleared its pointers;
-* a side is open while its up flag and the other side's synchronized up flag
-  are both 1; it pushes, pops, and drives valid or ready only while open;
+* up is 0 while the side's own reset is asserted and from the moment the side
+  closes. It rises at an edge where the side is closed, sees the other side's
+  open flag at 0 and its own pointers already at zero;
+* a side is open while its up flag, the other side's synchronized up flag and
+  the other side's synchronized reset are all 1. It pushes, pops, and drives
+  valid or ready only while open;
 * a closed side clears its pointers once the other side's synchronized open
   flag is 0.
+
+Each side brings the other side's synchronized reset through two more flops
+of its own clock, so the link closes at the third edge of the running side's
+clock after the other reset asserts, and no pointer is ever reset
+asynchronously. The handshake is interlocked and needs no minimum reset width
+of its own. The link reopens about eight core edges after both resets are
+released, before the init sweep ends, and packets that arrive during the init
+sweep are carried out.
 
 So a side in reset never changes a pointer that the other side still reads,
 and each FIFO is empty when the link reopens. Pending hints and packets are
