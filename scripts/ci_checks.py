@@ -9,7 +9,7 @@ import time
 
 CHECKS = [
     ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,mutants"),
-    ("bench-bad-case", "make bench-bad-case"),
+    ("bench-bad-case", "make bench-bad"),
     ("floorplan-check-bad-case", "make check-floorplan-bad-case"),
     ("flow-place", "make place"),
     ("floorplan-check", "make check-floorplan"),

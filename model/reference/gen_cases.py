@@ -1,0 +1,702 @@
+#!/usr/bin/env python3
+"""Writes the bench's event files into tests/cases from the reference model."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from core import BundleSpec, Case, Instr, Knobs, RegionSpec  # noqa: E402
+from mdp_model import ModelError  # noqa: E402
+
+MASKS = [0x01, 0x03, 0x0F, 0xF0, 0xFF, 0x0C, 0x30, 0xC0, 0x80, 0x3C]
+
+
+def code_pc(rid, bundle, slot):
+    """Static code address of one instruction, with high bits that spread the hash."""
+    high = ((rid * 0x9E37) & 0xFFFF) << 32
+    return high | 0x40000000 | (rid << 12) | (bundle << 4) | (slot << 2)
+
+
+def word(n):
+    """A byte address of word n, with every address bit in use across n."""
+    return ((n * 0x9E3779B97F4A7C15 + 0x7F4A7C15) >> 17) & 0xFFF_FFFF_FFF8
+
+
+# random traffic
+
+class Template:
+    def __init__(self, rng, rid, bundles, load_p, store_p):
+        self.rid = rid
+        self.shapes = []
+        for b in range(bundles):
+            while True:
+                kinds = ["ld"] * (rng.random() < load_p) + ["ld"] * (rng.random() < load_p) + \
+                        ["st"] * (rng.random() < store_p) + ["st"] * (rng.random() < store_p)
+                if kinds:
+                    break
+            rng.shuffle(kinds)
+            self.shapes.append(kinds)
+
+    def instance(self, rng, words, aggressive=1):
+        bundles = []
+        for b, kinds in enumerate(self.shapes):
+            instrs = []
+            for i, kind in enumerate(kinds):
+                instrs.append(Instr(kind, code_pc(self.rid, b, i), word(rng.choice(words)), rng.choice(MASKS)))
+            bundles.append(BundleSpec(instrs))
+        return RegionSpec(self.rid, bundles, aggressive=aggressive)
+
+
+def random_program(rng, count, rids, words, max_bundles=8, load_p=0.6, store_p=0.45, aggressive=1):
+    templates = {rid: Template(rng, rid, rng.randint(1, max_bundles), load_p, store_p) for rid in rids}
+    out = []
+    last = None
+    for _ in range(count):
+        rid = rng.choice([r for r in rids if r != last] or rids)
+        out.append(templates[rid].instance(rng, words, aggressive))
+        last = rid
+    return out
+
+
+def distinct_program(rng, count, rids, start, max_bundles=8, load_p=0.6, store_p=0.45):
+    """Traffic whose addresses never alias, so that no rollback can occur."""
+    regions = random_program(rng, count, rids, [0], max_bundles, load_p, store_p)
+    n = start
+    for r in regions:
+        for b in r.bundles:
+            for i in b.instrs:
+                i.addr = word(n)
+                n += 1
+    return regions
+
+
+def L(pc, addr, mask=0xFF, timing=None, label=None, tag=None):
+    return Instr("ld", pc, addr, mask, timing, label, tag)
+
+
+def S(pc, addr, mask=0xFF, timing=None, label=None, tag=None):
+    return Instr("st", pc, addr, mask, timing, label, tag)
+
+
+def B(*instrs, gap=0):
+    return BundleSpec(list(instrs), gap)
+
+
+def expect(cond, text):
+    if not cond:
+        raise ModelError("case expectation failed: " + text)
+
+
+# cases
+
+def case_smoke(depth, seed=1):
+    case = Case("smoke", depth, seed, "a few regions, one violation, a trained prediction and a status word")
+    pcs = [code_pc(5, b, 0) for b in range(4)]
+
+    def region():
+        return RegionSpec(5, [B(S(pcs[0], word(1), timing=("delay", 9)), L(pcs[1], word(2))),
+                              B(L(pcs[2], word(1), timing=("delay", 2)), S(pcs[3], word(3)))])
+
+    case.run_program([region()], Knobs(flush_delay=1))
+    expect(len(case.rollbacks) == 1, "one rollback in the first run")
+    case.run_program([region()])
+    case.run_program(random_program(case.rng, 12, [1, 2, 3], range(6)))
+    case.config(0x06 << 56)
+    return case
+
+
+def case_random(depth, seed):
+    case = Case("random_%d" % seed, depth, seed, "random traffic with violations, waits, commits and flushes")
+    rng = case.rng
+    case.run_program(random_program(rng, 60, list(range(8, 24)), range(12)),
+                     Knobs(load_early=0.35, gap=0.1, flush_delay=(1, 4), reissue_gap=(0, 2), commit_delay=(0, 4)))
+    case.config((0x01 << 56) | 2)
+    case.run_program(random_program(rng, 60, list(range(8, 16)), range(8), max_bundles=12),
+                     Knobs(load_early=0.5, gap=0.05, flush_delay=(1, 2), commit_delay=(0, 2)))
+    case.run_program(random_program(rng, 80, list(range(24, 40)), range(4), max_bundles=6),
+                     Knobs(load_early=0.7, load_delay=(5, 9), store_delay=(5, 8), flush_delay=(1, 3), commit_delay=(0, 2)))
+    case.config(0x06 << 56)
+    return case
+
+
+def case_workload(depth, seed=3):
+    case = Case("workload", depth, seed, "one bundle offered every cycle with the load queue kept nearly full")
+    rng = case.rng
+    regions = random_program(rng, 40, list(range(100, 140)), range(1), max_bundles=12, load_p=0.75, store_p=0.5)
+    n = 0
+    for r in regions:
+        for b in r.bundles:
+            for i in b.instrs:
+                n += 1
+                i.addr = word(1000 + (n % 4096))
+    warm = random_program(rng, 300, list(range(100, 140)), range(64), max_bundles=12, load_p=0.75, store_p=0.5)
+    start = case.cycle
+    knobs = Knobs(load_early=0.0, load_delay=(6, 12), store_delay=(5, 9), flush_delay=1, reissue_gap=0,
+                  commit_delay=0, commit_occupancy=depth - 8)
+    case.add(regions + warm, knobs)
+    case.run_until(case.quiet)
+    end = case.cycle
+    case.rec(start, "M", start + 40, end - 60)
+    case.config(0x06 << 56)
+    return case
+
+
+def filler(rid, b, n, delay=None):
+    """A bundle of two loads on words nothing else uses."""
+    return B(L(code_pc(rid, b, 0), word(5000 + 2 * n), timing=delay),
+             L(code_pc(rid, b, 1), word(5001 + 2 * n), timing=delay))
+
+
+def case_violations(depth, seed=5):
+    case = Case("violations", depth, seed, "suppression with two rollbacks and two flushes, oldest-violator select, "
+                "commit at s + 7, training after a flush one edge behind the rollback, back-to-back rollbacks")
+    k = 0
+
+    # two rollbacks, two flushes: the first flush keeps Q and a violation behind Q stays dropped
+    w = [S(code_pc(40, 0, 0), word(1), timing=("delay", 30), label="sa"),
+         S(code_pc(40, 0, 1), word(2), timing=("after", "sa", 1))]
+    wreg = RegionSpec(40, [B(*w), B(S(code_pc(40, 1, 0), word(3), timing=("after", "sa", 4)),
+                                  L(code_pc(40, 1, 1), word(5000)), L(code_pc(40, 1, 2), word(5001)))] +
+                      [filler(40, b, b) for b in range(2, 6)])
+    x = [filler(41, b, 10 + b, ("delay", 2)) for b in range(5)]
+    x[2] = B(L(code_pc(41, 2, 0), word(2), timing=("delay", 2)), L(code_pc(41, 2, 1), word(5100), timing=("delay", 2)))
+    x[3] = B(L(code_pc(41, 3, 0), word(3), timing=("delay", 2)), L(code_pc(41, 3, 1), word(5101), timing=("delay", 2)))
+    y = [filler(42, b, 20 + b, ("delay", 2)) for b in range(5)]
+    y[2] = B(L(code_pc(42, 2, 0), word(1), timing=("delay", 2)), L(code_pc(42, 2, 1), word(5102), timing=("delay", 2)))
+    case.run_program([wreg, RegionSpec(41, x), RegionSpec(42, y)], Knobs(flush_delay=[1, 3], reissue_gap=0))
+    named = [r[1] for r in case.rollbacks]
+    expect(len(named) == 2, "two rollbacks under suppression, saw %s" % named)
+
+    # oldest violator: two loads of one region and one of the next, all hit by one store
+    base = 100
+    for variant in range(3):
+        st = [S(code_pc(43, 0, 0), word(base), timing=("delay", 14), label="s1%d" % variant)]
+        if variant == 1:
+            st.append(S(code_pc(43, 0, 1), word(base + 1), timing=("after", "s1%d" % variant, 0)))
+        if variant == 2:
+            st.append(S(code_pc(43, 0, 1), word(base), mask=0x0F, timing=("after", "s1%d" % variant, 0)))
+        xs = [B(L(code_pc(44, 0, 0), word(6000 + variant)), L(code_pc(44, 0, 1), word(base + 1) if variant == 1
+                else word(6010 + variant), mask=0xF0 if variant == 1 else 0xFF)),
+              B(L(code_pc(44, 1, 0), word(base)), L(code_pc(44, 1, 1), word(base), mask=0x03)),
+              B(L(code_pc(44, 2, 0), word(6020 + variant)))]
+        for b in xs:
+            for i in b.instrs:
+                i.timing = ("delay", 2)
+        ys = [B(L(code_pc(45, 0, 0), word(base), timing=("delay", 2)))]
+        case.run_program([RegionSpec(43, [B(*st)]), RegionSpec(44, xs), RegionSpec(45, ys)],
+                         Knobs(flush_delay=1, reissue_gap=0))
+        base += 10
+
+    # commit of the storing region at exactly s + 7, with the flush of the next one at s + 6 and at s + 7
+    for delay in (1, 2):
+        g = RegionSpec(46, [B(S(code_pc(46, 0, 0), word(200 + delay), timing=("delay", 20)))])
+        h = RegionSpec(47, [B(L(code_pc(47, 0, 0), word(200 + delay), timing=("delay", 2)))])
+        case.run_program([g, h], Knobs(flush_delay=delay, commit_delay=0, reissue_gap=0))
+
+    # flush one edge after the rollback, then the re-issued region shows the trained set
+    ps, pl = code_pc(48, 0, 0), code_pc(48, 1, 0)
+    z = RegionSpec(48, [B(S(ps, word(300), timing=("delay", 12))), B(L(pl, word(300), timing=("delay", 2)))])
+    first = len(case.rollbacks)
+    case.run_program([z], Knobs(flush_delay=1, reissue_gap=0, commit_delay=0))
+    expect(len(case.rollbacks) == first + 1, "one rollback for the training case")
+    r = case.rollbacks[-1][0]
+    preds = [x for x in case.records if x[1] == "P" and x[0] > r and (x[5] & 1)]
+    expect(preds and (preds[0][6] & 0x80), "re-issued store predicted with its trained set")
+
+    # bundles accepted at R and R + 1 around the training write of a store PC
+    pu = code_pc(50, 0, 0)
+    u = RegionSpec(50, [B(S(pu, word(310), timing=("delay", 10))), B(L(code_pc(50, 1, 0), word(310), timing=("delay", 2)))])
+    v = RegionSpec(51, [B(S(pu, word(320 + b))) for b in range(24)])
+    case.run_program([u, v], Knobs(flush_delay=5, reissue_gap=0, commit_delay=0))
+
+    # every entry: disjoint bytes of one word never violate, a load and a store at the same edge do
+    trained, trained1 = code_pc(55, 0, 0), code_pc(55, 1, 1)
+    case.run_program([RegionSpec(55, [B(S(code_pc(56, 0, 0), word(450), timing=("delay", 10))),
+                                      B(L(trained, word(450), timing=("delay", 2)))]),
+                      RegionSpec(54, [B(S(code_pc(56, 1, 0), word(451), timing=("delay", 10))),
+                                      B(L(code_pc(54, 1, 0), word(452), timing=("delay", 2)),
+                                        L(trained1, word(451), timing=("delay", 2)))])], Knobs(flush_delay=1))
+    # load PCs trained into sets of differing bits, for both load slots
+    keyed = [[], []]
+    for k, n in enumerate((0x00, 0x55, 0x2A, 0x7F)):
+        for slot in range(2):
+            pc = code_pc(53, k, slot)
+            keyed[slot].append(pc)
+            spc = find_pc(exact=n, slot=0, avoid=())
+            loads = [L(code_pc(53, 8 + k, 0), word(453 + k))] if slot else []
+            loads.append(L(pc, word(440 + 2 * k + slot), timing=("delay", 2)))
+            case.run_program([RegionSpec(53 - slot, [B(S(spc, word(440 + 2 * k + slot), timing=("delay", 10))), B(*loads)])],
+                             Knobs(flush_delay=1))
+
+    # Eight laps of the queue, each of LQ_DEPTH / 4 region pairs: a one-load region moves the
+    # pairs by one entry every second lap, and the port crossing flips every lap.
+    regions = []
+    lap = depth // 4
+    for i in range(8 * lap):
+        bit = i % 8
+        shared = word(460 + i)
+        loads = [L(trained, shared, mask=1 << bit, timing=("delay", 3)),
+                 L(trained1, shared, mask=1 << ((bit + 3) % 8), timing=("delay", 3))]
+        if i % (2 * lap) == 2 * lap - 1:
+            loads = loads[:1]
+        spare = 0xFF ^ (1 << bit) ^ (1 << ((bit + 3) % 8))
+        regions.append(RegionSpec(58 + i % 2, [
+            B(S(code_pc(60, i % 64, 0), shared, mask=spare, timing=("delay", 5)),
+              S(code_pc(60, i % 64, 1), shared, mask=spare & 0x3C, timing=("delay", 5))),
+            B(*loads)]))
+
+        # the younger load meets its store first, so that both rollbacks are seen
+        fresh = 0x3000_0000_0000 | (i << 8)
+        first, second = word(3000 + 2 * i), word(3001 + 2 * i)
+        crossed = (i + i // lap) % 2
+        stores = [S(fresh | 0x10, first if crossed else second, mask=0x18, timing=("delay", 8 if crossed else 9)),
+                  S(fresh | 0x14, second if crossed else first, mask=0x18, timing=("delay", 9 if crossed else 8))]
+        sets = (i // 4 + i // lap) % 4
+        plain = i % 4 == 3
+        hits = [L(fresh | 0x40 if plain else keyed[0][sets], second, mask=0x10, timing=("delay", 8)),
+                L(fresh | 0x44 if plain else keyed[1][sets], first, mask=0x08, timing=("delay", 7))]
+        regions.append(RegionSpec(62 + i % 2, [B(*stores), B(*hits)]))
+    case.run_program(regions, Knobs(flush_delay=2, reissue_gap=0, commit_delay=0))
+    seen = set(k for k in case.model.cover if k.startswith("same-edge entry"))
+    expect(len(seen) >= 3 * depth, "same-edge compares at most entries and ports, %d" % len(seen))
+
+    # back-to-back rollbacks at falling positions fill the count queue
+    stores = []
+    for j in range(10):
+        stores.append(S(code_pc(52, j // 2, j % 2), word(400 + 9 - j),
+                        timing=("delay", 30) if j == 0 else ("after", "bb0", j), label="bb%d" % j))
+    wr = RegionSpec(52, [B(stores[2 * i], stores[2 * i + 1]) for i in range(5)])
+    xr = RegionSpec(53, [B(L(code_pc(53, b, 0), word(400 + 2 * b), timing=("delay", 2)),
+                           L(code_pc(53, b, 1), word(401 + 2 * b), timing=("delay", 2))) for b in range(5)])
+    first = len(case.rollbacks)
+    case.run_program([wr, xr], Knobs(flush_delay=12, reissue_gap=0, commit_delay=0))
+    expect(len(case.rollbacks) - first == 10, "ten back-to-back rollbacks, saw %d" % (len(case.rollbacks) - first))
+    expect(case.model.cq_drops > 0, "count-queue drops")
+    case.config(0x06 << 56)
+    return case
+
+
+def case_lqfull(depth, seed=6):
+    case = Case("lqfull", depth, seed, "a region of LQ_DEPTH - 2 loads ending in store-only bundles into a full "
+                "load queue, and back-to-back two-load bundles into a nearly full one")
+    n = 0
+
+    def loads(rid, count, start):
+        out = []
+        for b in range(count):
+            out.append(B(L(code_pc(rid, b, 0), word(start + 2 * b), timing=("delay", 2)),
+                         L(code_pc(rid, b, 1), word(start + 2 * b + 1), timing=("delay", 2))))
+        return out
+
+    a = RegionSpec(60, [B(L(code_pc(60, 0, 0), word(700)), L(code_pc(60, 0, 1), word(701)),
+                          S(code_pc(60, 0, 2), word(702), timing=("delay", 150)))])
+    b = RegionSpec(61, loads(61, (depth - 2) // 2, 1000) +
+                   [B(S(code_pc(61, 50, 0), word(3000)), S(code_pc(61, 50, 1), word(3001))),
+                    B(S(code_pc(61, 51, 0), word(3002)))])
+    case.run_program([a, b], Knobs(commit_delay=0))
+    full = [x for x in case.records if x[1] == "R" and x[3] == 0]
+    expect(full, "iss_ld_ready fell")
+
+    a2 = RegionSpec(62, loads(62, (depth - 4) // 2, 4000) + [B(S(code_pc(62, 60, 0), word(4999), timing=("delay", 40)))])
+    b2 = RegionSpec(63, loads(63, 6, 6000))
+    case.run_program([a2, b2], Knobs(commit_delay=0))
+
+    a3 = RegionSpec(64, loads(64, (depth - 6) // 2, 7000) + [B(S(code_pc(64, 60, 0), word(7999), timing=("delay", 12)))])
+    b3 = RegionSpec(65, loads(65, 8, 8000) + [B(S(code_pc(65, 60, 0), word(8999))), B(S(code_pc(65, 61, 0), word(8998)))])
+    case.run_program([a3, b3], Knobs(commit_delay=0))
+    # one commit frees the whole queue, and one flush removes it
+    a4 = RegionSpec(69, [B(L(code_pc(69, 0, 0), word(9000)), L(code_pc(69, 0, 1), word(9001)),
+                           S(code_pc(69, 0, 2), word(9002), timing=("delay", 120)))])
+    b4 = RegionSpec(70, loads(70, (depth - 2) // 2, 9100))
+    case.run_program([a4, b4], Knobs(commit_delay=0, commit_batch=True))
+    a5 = RegionSpec(71, [B(S(code_pc(71, 0, 0), word(9500), timing=("delay", 120)),
+                           L(code_pc(71, 0, 1), word(9500), timing=("delay", 2)), L(code_pc(71, 0, 2), word(9501)))])
+    b5 = RegionSpec(72, loads(72, (depth - 2) // 2, 9600))
+    case.run_program([a5, b5], Knobs(commit_delay=0, flush_delay=1, reissue_gap=0))
+    case.run_program(random_program(case.rng, 20, [66, 67, 68], range(6)), Knobs(commit_delay=(0, 30)))
+    return case
+
+
+def case_flush(depth, seed=7):
+    case = Case("flush", depth, seed, "a store that survives a flush keeps no match on a flushed load, and "
+                "bundles issued at the flush edge and one edge after it")
+
+    # store 20 against a load of the flushed region, at every stage of the violation pipeline
+    for offset in (-1, -2, -3, -4, -5, 0, 1):
+        base = case.next_tag
+        a = RegionSpec(70, [B(S(code_pc(70, 0, 0), word(10), timing=("delay", 10 + offset), tag=base + 20),
+                              S(code_pc(70, 0, 1), word(11), timing=("delay", 5), tag=base + 30))])
+        b = RegionSpec(71, [B(L(code_pc(71, 0, 0), word(10), timing=("delay", 2), tag=base + 100),
+                              L(code_pc(71, 0, 1), word(11), timing=("delay", 2))),
+                            B(L(code_pc(71, 1, 0), word(12)))])
+        case.run_program([a, b], Knobs(flush_delay=1, reissue_gap=0, commit_delay=0))
+        flush = [f for f in case.flushes if f[1] == (base + 100) & 0x3FF][-1][0]
+        late = [r for r in case.rollbacks if r[1] == (base + 100) & 0x3FF and r[0] > flush + 1]
+        expect(not late, "no rollback names the re-issued load")
+
+    # re-issued bundles at the flush edge and the edge after, each hit by an older store afterwards
+    for gap in (0, 1):
+        bundles = [B(S(code_pc(72, 0, 0), word(20 + gap), timing=("delay", 10)),
+                     S(code_pc(72, 0, 1), word(22 + gap), timing=("delay", 9)),
+                     L(code_pc(72, 0, 2), word(20 + gap), timing=("delay", 2))),
+                   B(L(code_pc(72, 1, 0), word(22 + gap), timing=("delay", 2)))]
+        first = len(case.rollbacks)
+        case.run_program([RegionSpec(72, bundles, aggressive=3)],
+                         Knobs(flush_delay=2, reissue_gap=[gap, gap], commit_delay=0))
+        hits = case.rollbacks[first:]
+        flushes = [f for f, _ in case.flushes]
+        on_edge = [r for r in hits if r[3] is not None and r[3].accept in flushes]
+        after = [r for r in hits if r[3] is not None and r[3].accept - 1 in flushes]
+        expect(after and (on_edge or gap), "rollbacks name loads issued at and just after a flush")
+    case.run_program(random_program(case.rng, 30, [73, 74, 75, 76], range(5)),
+                     Knobs(flush_delay=(1, 2), reissue_gap=0, load_early=0.6))
+    return case
+
+
+def case_predict(depth, seed=8):
+    case = Case("predict", depth, seed, "wait predictions around the store address edge, a hoisted load "
+                "repeated until its region is hinted, and the enables")
+    ps, pl = code_pc(80, 0, 0), code_pc(80, 1, 0)
+    case.run_program([RegionSpec(80, [B(S(ps, word(50), timing=("delay", 10))),
+                                      B(L(pl, word(50), timing=("delay", 2)))])], Knobs(flush_delay=1))
+
+    # the store address at each edge from the load's issue to its prediction
+    for k in range(6):
+        bundles = [B(S(ps, word(60 + k), timing=("delay", 6 + k), label="st%d" % k))]
+        bundles += [B(S(code_pc(81, b, 0), word(70 + 8 * k + b))) for b in range(1, 6)]
+        bundles.append(B(L(pl, word(60 + k), timing=("delay", 7), label="ld%d" % k)))
+        case.run_program([RegionSpec(81, bundles)], Knobs(commit_delay=0))
+        load = case.labels_accept["ld%d" % k]
+        store = case.labels_accept["st%d" % k]
+        expect(load.accept == store.accept + 6, "load issued six edges after the store")
+        pred = [x for x in case.records if x[1] == "P" and x[0] == load.accept + 5]
+        waits = bool(pred and (pred[0][3] & 1))
+        expect(waits == (k >= 2), "store at t + %d: wait %s" % (k, waits))
+        if waits:
+            expect(pred[0][4] & 0x3FF == store.tag, "wait names the store")
+
+    # the store two bundles before a hoisted load, rerun until the region is hinted
+    p1s, p1l = code_pc(82, 0, 0), code_pc(82, 2, 0)
+    r1 = RegionSpec(82, [B(S(p1s, word(90), timing=("delay", 9))), B(S(code_pc(82, 1, 0), word(91))),
+                         B(L(p1l, word(90), timing=("delay", 2)))], aggressive=100, until_hint=True)
+    case.run_program([r1], Knobs(flush_delay=1, reissue_gap=(0, 2)))
+    expect(case.hinted(82), "region 82 hinted")
+
+    # training off, then prediction off
+    pa, pb = code_pc(83, 0, 0), code_pc(83, 1, 0)
+    pair = lambda w: RegionSpec(83, [B(S(pa, word(w), timing=("delay", 10))), B(L(pb, word(w), timing=("delay", 2)))])
+    case.config((0x02 << 56) | 1)
+    case.run_program([pair(100)], Knobs(flush_delay=1))
+    case.run_program([pair(101)], Knobs(flush_delay=1))
+    case.config((0x02 << 56) | 3)
+    case.run_program([pair(102)], Knobs(flush_delay=1))
+    case.config((0x02 << 56) | 2)
+    case.run_program([pair(103), pair(104)], Knobs(flush_delay=1))
+    case.config((0x02 << 56) | 3)
+    case.run_program([pair(105)], Knobs(flush_delay=1))
+    case.config(0x06 << 56)
+
+    # a flush whose tag equals a table entry, after training moved that store to a smaller set
+    pt, pbl = find_pc(set_below=40, avoid=()), code_pc(84, 9, 0)
+    ps2 = find_pc(set_above=80, avoid=(pt,))
+    pa2 = code_pc(84, 8, 0)
+    case.run_program([RegionSpec(84, [B(S(pt, word(110), timing=("delay", 10))), B(L(pbl, word(110), timing=("delay", 2)))]),
+                      RegionSpec(85, [B(S(ps2, word(111), timing=("delay", 10))), B(L(pa2, word(111), timing=("delay", 2)))])],
+                     Knobs(flush_delay=1))
+    h = RegionSpec(86, [B(S(ps2, word(112), timing=("delay", 10)))])
+    g = RegionSpec(91, [B(S(ps2, word(113), timing=("delay", 40))), B(L(pbl, word(112), timing=("delay", 2))),
+                        B(L(pa2, word(114), timing=("delay", 8)))])
+    case.run_program([h, g], Knobs(flush_delay=1, reissue_gap=0))
+    expect(case.model.cover["table entry at the flush tag"] > 0, "a table entry named by the flush tag")
+
+    # every store set through both store slots: train two pairs, then both loads wait. The
+    # second pass holds each entry for five edges while older regions commit around it.
+    for slot_of_first in (0, 1):
+        trains, checks = [], []
+        pcs = []
+        for r in range(64):
+            sets = (2 * r, 2 * r + 1)
+            if slot_of_first:
+                pcs.append([find_pc(exact=sets[1], slot=0, avoid=()), find_pc(exact=sets[0], slot=1, avoid=())])
+            else:
+                pcs.append([find_pc(exact=n, slot=k, avoid=()) for k, n in enumerate(sets)])
+        for r in range(64):
+            spcs = pcs[r]
+            lpcs = [code_pc(87 + slot_of_first, r, 0), code_pc(87 + slot_of_first, r, 1)]
+            w = 200 + 8 * r + 600 * slot_of_first
+            trains.append(RegionSpec(93 + r % 2, [B(S(spcs[0], word(w), timing=("delay", 11)), S(spcs[1], word(w + 1), timing=("delay", 10))),
+                                          B(L(lpcs[0], word(w), timing=("delay", 2)), L(lpcs[1], word(w + 1), timing=("delay", 2)))]))
+            # The first store between is of a neighbouring set in the same group of eight, so the
+            # group's entries are rewritten while these two are held.
+            between = [B(S(pcs[r ^ 1][0], word(w + 4)))] + \
+                [B(S(code_pc(92, 4 * r + b, 0), word(w + 4 + b))) for b in range(1, 4)] if slot_of_first else []
+            checks.append(RegionSpec(90 + r % 2, [B(S(spcs[0], word(w + 2), timing=("delay", 10)), S(spcs[1], word(w + 3), timing=("delay", 10)))] +
+                                     between + [B(L(lpcs[0], word(w + 2), timing=("delay", 12)), L(lpcs[1], word(w + 3), timing=("delay", 12)))]))
+        for t in trains:
+            case.run_program([t], Knobs(flush_delay=2, reissue_gap=0, commit_delay=0))
+        case.run_program(checks, Knobs(commit_delay=0))
+
+        # Again, with the tags half the tag space further on, then with each store address
+        # sent before the loads read the table, which must then name nothing.
+        if slot_of_first:
+            case.run_program(checks, Knobs(commit_delay=0))
+            for c in checks:
+                for i in c.bundles[0].instrs:
+                    i.timing = ("delay", 5)
+            case.run_program(checks, Knobs(commit_delay=0))
+    return case
+
+
+def find_pc(exact=None, set_below=None, set_above=None, slot=0, avoid=()):
+    """A store PC whose new set meets the condition, searched from a fixed base."""
+    from mdp_model import new_set
+    for i in range(1 << 16):
+        pc = 0x5A5A_0000_0000 | (slot << 40) | (i << 2)
+        n = new_set(pc)
+        if pc in avoid:
+            continue
+        if exact is not None and n == exact:
+            return pc
+        if set_below is not None and n < set_below:
+            return pc
+        if set_above is not None and n > set_above:
+            return pc
+    raise ModelError("no PC found")
+
+
+def violation(rid, w, late=10):
+    return RegionSpec(rid, [B(S(code_pc(rid, 0, 0), word(w), timing=("delay", late))),
+                            B(L(code_pc(rid, 1, 0), word(w), timing=("delay", 2)))])
+
+
+def case_config(depth, seed=9):
+    case = Case("config", depth, seed, "threshold, clear-region, sweeps and status packets, hints under "
+                "uncore back-pressure")
+    knobs = Knobs(flush_delay=1, commit_delay=0)
+    case.config((0x01 << 56) | 1)
+    case.hint_ready(0)
+    case.run_program([violation(90, 1), violation(91, 2), violation(92, 3)], knobs)
+    case.idle(20)
+    case.hint_ready(1)
+    case.idle(100)
+    case.config((0x03 << 56) | 91)
+    case.run_program([violation(91, 4), violation(90, 5)], knobs)
+    case.config(0x06 << 56)
+
+    case.config((0x01 << 56) | 0)
+    case.run_program([violation(93, 6), violation(93, 7)], knobs)
+    case.config((0x07 << 56) | 0x55)
+    case.config(0)
+    case.config((0x01 << 56) | 3)
+    case.hint_ready(2)
+    case.run_program([violation(94, 8), violation(94, 9), violation(94, 10), violation(95, 11),
+                      violation(95, 12), violation(95, 13)], knobs)
+    case.idle(200)
+    case.hint_ready(1)
+
+    # store-set sweep with a dropped training write, then the swept pair predicts nothing
+    case.run_program([violation(96, 14)], knobs)
+    case.rec(case.cycle, "K", 0x04 << 56, case.cycle + 24)
+    case.model.apply_config(case.cycle, 0x04 << 56, window=64)
+    case.idle(70)
+    case.run_program([violation(97, 15, late=8)], knobs)
+    case.idle(100)
+    case.run_program([violation(96, 16)], knobs)
+    case.config(0x06 << 56)
+
+    # region sweep with a dropped count, then the swept region hints again
+    case.config((0x01 << 56) | 2)
+    case.run_program([violation(98, 17), violation(98, 18)], knobs)
+    case.rec(case.cycle, "K", 0x05 << 56, case.cycle + 24)
+    case.model.apply_config(case.cycle, 0x05 << 56, window=64)
+    case.idle(70)
+    case.run_program([violation(98, 19)], knobs)
+    case.idle(220)
+    case.run_program([violation(98, 20), violation(98, 21)], knobs)
+    case.config(0x06 << 56)
+
+    # twelve status packets against a stopped hint channel: each waits for room, none is lost
+    case.hint_ready(0)
+    for _ in range(12):
+        case.config_async(0x06 << 56, deadline=0, settle=400)
+        case.model.windows[-1].kinds.discard("hint")
+        case.idle(2)
+    case.idle(200)
+    case.hint_ready(1)
+    case.idle(240)
+
+    # a count that saturates at 255, seen through the hint it gives at threshold 255
+    case.config((0x01 << 56) | 0)
+    episodes = []
+    for n in range(27):
+        stores = [S(code_pc(99, j // 2, j % 2), word(500 + 9 - j),
+                    timing=("delay", 30) if j == 0 else ("after", "sat%d" % n, 2 * j),
+                    label="sat%d" % n if j == 0 else None) for j in range(10)]
+        episodes.append(RegionSpec(99, [B(stores[2 * i], stores[2 * i + 1]) for i in range(5)]))
+        episodes.append(RegionSpec(100, [B(L(code_pc(100, b, 0), word(500 + 2 * b), timing=("delay", 2)),
+                                           L(code_pc(100, b, 1), word(501 + 2 * b), timing=("delay", 2)))
+                                         for b in range(5)]))
+    case.run_program(episodes, Knobs(flush_delay=25, reissue_gap=0, commit_delay=0))
+    expect(case.model.region_table[100][0] == 255, "region 100 saturated")
+    case.config((0x01 << 56) | 255)
+    case.run_program([violation(100, 600)], knobs)
+    case.config(0x06 << 56)
+    case.config((0x01 << 56) | 4)
+    return case
+
+
+def case_core_reset(depth, seed=10):
+    case = Case("core_reset", depth, seed, "rst_core_n alone in mid-traffic with a hint pending and packets in "
+                "flight, and alone near an uncore edge with an empty configuration FIFO")
+    rng = case.rng
+    case.run_program(random_program(rng, 10, [110, 111], range(4)), Knobs(flush_delay=1))
+    case.idle(100)
+    case.hint_ready(0)
+    case.config((0x01 << 56) | 1)
+    case.run_program([violation(112, 1)], Knobs(flush_delay=1))
+
+    # reset in mid-traffic
+    case.add(random_program(rng, 40, [113, 114, 115], range(6)), Knobs(flush_delay=(1, 3), load_early=0.5))
+    case.idle(120)
+    case.send_dropped_config((0x01 << 56) | 4)
+    case.idle(1)
+    case.send_dropped_config((0x02 << 56) | 3)
+    case.idle(2)
+    case.core_reset(12, 0)
+    case.hint_ready(1)
+    case.run_until(case.quiet)
+    case.idle(40)
+    case.config(0x06 << 56)
+
+    # near the uncore edge, after the configuration FIFO has drained
+    for mode in (1, 2):
+        case.config(0x06 << 56)
+        case.config(0x06 << 56)
+        case.idle(60)
+        case.add(random_program(rng, 6, [116, 117], range(40)), Knobs(load_early=0.0))
+        case.hold = True
+        case.core_reset(12, mode)
+        expect(any(r[1] == "I" and r[0] == case.cycle - 1 for r in case.records), "a bundle in the first cycle")
+        case.run_until(case.quiet)
+        case.idle(40)
+        case.config(0x06 << 56)
+    return case
+
+
+def case_uncore_reset(depth, seed=11):
+    case = Case("uncore_reset", depth, seed, "rst_uncore_n alone in mid-traffic with a hint pending and packets "
+                "in flight, a region hinted again after the reset, and the reset near a core edge")
+    rng = case.rng
+    knobs = Knobs(flush_delay=1, commit_delay=0)
+    case.run_program([violation(120, 1), violation(120, 2), violation(120, 3)], knobs)
+    case.hint_ready(0)
+    case.run_program([violation(120, 4)], knobs)
+    expect(case.hinted(120), "region 120 hinted before the reset")
+
+    # reset in mid-traffic without aliasing, one violation counted while the region table is swept
+    traffic = distinct_program(rng, 50, [121, 122, 123], 20000)
+    case.add(traffic, Knobs(load_early=0.3))
+    case.idle(60)
+    case.send_dropped_config((0x01 << 56) | 4)
+    case.idle(1)
+    case.send_dropped_config(0x07 << 56)
+    case.idle(2)
+    case.uncore_reset(8, 0)
+    case.idle(4)
+    case.config_async((0x01 << 56) | 4, deadline=80)
+    case.idle(36)
+    case.hint_ready(1)
+    case.add([violation(124, 30)], knobs)
+    case.run_until(case.quiet)
+    case.idle(320)
+    case.config(0x06 << 56, deadline=60)
+
+    # region 120 counts from zero again and is hinted once more
+    case.run_program([violation(120, 5), violation(120, 6), violation(120, 7), violation(120, 8)], knobs)
+    expect(sum(1 for _, w in case.model.hints if w & 0x3FF == 120 and w >> 62 == 0) == 2, "region 120 hinted twice")
+
+    # near a core edge, after the configuration FIFO has drained, and a packet as soon as the reset ends
+    for mode in (1, 2):
+        case.config(0x06 << 56)
+        case.config(0x06 << 56)
+        case.idle(60)
+        case.uncore_reset(8, mode)
+        case.idle(4)
+        case.config(0x06 << 56, deadline=80)
+        case.run_program(distinct_program(rng, 8, [125, 126], 30000 + 100 * mode))
+        case.idle(300)
+    case.config(0x06 << 56)
+    return case
+
+
+CASES = {
+    "smoke": lambda d: case_smoke(d),
+    "random_1": lambda d: case_random(d, 1),
+    "random_2": lambda d: case_random(d, 2),
+    "workload": lambda d: case_workload(d),
+    "violations": case_violations,
+    "lqfull": case_lqfull,
+    "flush": case_flush,
+    "predict": case_predict,
+    "config": case_config,
+    "core_reset": case_core_reset,
+    "uncore_reset": case_uncore_reset,
+}
+
+
+def corrupt(text, kind):
+    """Copies the smoke case with one deliberate fault, for the bench's own failure check."""
+    lines = text.splitlines()
+    lines[0] = lines[0].replace("case smoke", "case smoke_bad_%s" % kind)
+    if kind == "output":
+        i = next(i for i, l in enumerate(lines) if l.startswith("P "))
+        fields = lines[i].split()
+        fields[-1] = "%x" % (int(fields[-1], 16) ^ 0x80)
+        lines[i] = " ".join(fields)
+        lines[1] = "# one expected prediction is wrong on purpose, so the bench must fail"
+    else:
+        i = next(i for i, l in enumerate(lines) if l.startswith("C "))
+        fields = lines[i].split()
+        fields[1] = str(int(fields[1]) - 3)
+        lines[i] = " ".join(fields)
+        lines[1] = "# one commit comes three edges too early on purpose, so the protocol checker must fail"
+        lines.sort(key=lambda l: (0, 0) if not l[0].isalpha() or l[0] == "D" or l[0] == "#" else
+                   (1, int(l.split()[1])) if l[0] != "H" else (2, 0))
+    return "\n".join(lines) + "\n"
+
+
+def write(case, path):
+    hints = case.finish()
+    text = case.text(hints)
+    with open(path, "w") as f:
+        f.write(text)
+    return len(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--depth", type=int, default=80)
+    parser.add_argument("--bad", action="store_true")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    names = args.cases or list(CASES)
+    os.makedirs(args.out, exist_ok=True)
+    if args.bad:
+        case = case_smoke(args.depth)
+        text = case.text(case.finish())
+        for name in names:
+            with open(os.path.join(args.out, name + ".txt"), "w") as f:
+                f.write(corrupt(text, name.split("_")[-1]))
+        return
+    for name in names:
+        case = CASES[name](args.depth)
+        size = write(case, os.path.join(args.out, name + ".txt"))
+        print("%-16s %6d cycles %4d rollbacks %3d hints %8d bytes" %
+              (name, case.cycle, len(case.rollbacks), len(case.model.hints), size))
+
+
+if __name__ == "__main__":
+    main()

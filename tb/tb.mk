@@ -1,0 +1,80 @@
+# Testbench: event files from the reference model and the bench runs
+
+SIM_VERILATOR ?= verilator
+TB_BUILD := $(BUILD)/tb
+TB_THREADS ?= 4
+TB_PERIOD := +period_ns=0.9372
+TB_RUNS := smoke random_1 random_2 workload violations lqfull flush predict config core_reset uncore_reset
+TB_DIRECTED := smoke violations lqfull flush predict config core_reset uncore_reset
+TB_BAD := smoke_bad_output smoke_bad_commit
+TB_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_MODELS := models/fakeregfile_128x64.v models/fakeram_256x64.v tb/kit_cells.sv
+TB_BODY := tb/mdp_tb_body.svh
+# The flow include exports LIBS, which the simulator's own generated makefile would link in.
+TB_ENV := env -u LIBS
+TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb
+
+# Each run passes when its last line is BENCH PASS, ahead of the simulator's own closing report.
+define tb_run
+	@mkdir -p $(dir $(3)); \
+	start=$$(date +%s.%N); \
+	$(1) $(2) $(TB_PERIOD) > $(3) 2>&1; \
+	end=$$(date +%s.%N); \
+	if [ "$$(grep -v '^- ' $(3) | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; fi; \
+	printf "%-40s %s %6.2f s\n" "$(2)" $$verdict $$(echo "$$end - $$start" | bc); \
+	[ $$verdict = pass ] || echo "$(2)" >> $(TB_BUILD)/failed
+endef
+
+.PHONY: cases bench bench-verilator bench-depth bench-bad
+
+cases:
+	$(PYTHON) model/reference/gen_cases.py --out tests/cases $(TB_RUNS)
+	$(PYTHON) model/reference/gen_cases.py --out tests/cases --bad $(TB_BAD)
+	$(PYTHON) model/reference/gen_cases.py --depth 32 --out tests/cases/depth32 $(TB_DIRECTED)
+	$(PYTHON) model/reference/gen_cases.py --depth 96 --out tests/cases/depth96 $(TB_DIRECTED)
+
+$(TB_BUILD)/verilator/mdp_tb: tb/mdp_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
+	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_tb $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv \
+		--Mdir $(TB_BUILD)/verilator -o mdp_tb > $(TB_BUILD)/verilator.log 2>&1 || (tail -20 $(TB_BUILD)/verilator.log; false)
+
+$(TB_BUILD)/depth%/mdp_depth_tb: tb/mdp_depth_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
+	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_depth_tb -GDEPTH=$* $(TB_MODELS) $(TB_RTL) \
+		tb/mdp_depth_tb.sv --Mdir $(TB_BUILD)/depth$* -o mdp_depth_tb > $(TB_BUILD)/depth$*.log 2>&1 || \
+		(tail -20 $(TB_BUILD)/depth$*.log; false)
+
+bench-verilator: $(TB_BUILD)/verilator/mdp_tb
+	@rm -f $(TB_BUILD)/failed
+	$(foreach run,$(TB_RUNS),$(call tb_run,$<,+case=$(run),$(TB_BUILD)/verilator/$(run).log)$(newline))
+	@grep FIGURE $(TB_BUILD)/verilator/workload.log
+	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
+
+bench-depth: $(TB_BUILD)/depth32/mdp_depth_tb $(TB_BUILD)/depth96/mdp_depth_tb
+	@rm -f $(TB_BUILD)/failed
+	$(foreach depth,32 96,$(foreach run,$(TB_DIRECTED),$(call tb_run,$(TB_BUILD)/depth$(depth)/mdp_depth_tb,+case=$(run),$(TB_BUILD)/depth$(depth)/$(run).log)$(newline)))
+	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
+
+# The corrupted cases must fail, one on an expected output and one in the protocol checker.
+bench-bad: $(TB_BUILD)/verilator/mdp_tb
+	@for run in $(TB_BAD); do \
+		$< +case=$$run $(TB_PERIOD) > $(TB_BUILD)/verilator/$$run.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(TB_BUILD)/verilator/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+			echo "$$run passed but must fail"; exit 1; \
+		fi; \
+		grep -m 1 MISMATCH $(TB_BUILD)/verilator/$$run.log || (echo "$$run failed without a mismatch"; exit 1); \
+	done
+
+# The simulator's command comes from the tools include: it takes a file list and a top module.
+$(TB_BUILD)/files.f: design.json
+	@mkdir -p $(TB_BUILD)
+	@echo $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv | tr ' ' '\n' > $@
+
+bench: $(TB_BUILD)/files.f
+	@[ -n "$(SIM_POPPY)" ] || (echo "SIM_POPPY is not defined by the tools include"; false)
+	@rm -f $(TB_BUILD)/failed
+	$(foreach run,$(TB_RUNS),$(call tb_run,$(call SIM_POPPY,$<,mdp_tb),+case=$(run),$(TB_BUILD)/sim/$(run).log)$(newline))
+	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
+
+define newline
+
+
+endef
