@@ -34,13 +34,5 @@ set core_chain_out [get_ports $core_chain_out]
 set uncore_chain_in [get_ports {scan_in[16]}]
 set uncore_chain_out [get_ports {scan_out[16]}]
 
-# Resets
-# Each reset pin is asserted asynchronously. It clears its own domain's reset
-# synchronizer, forces that side's ready and valid outputs low and, with
-# test_mode high, passes the bypass into the domain. It gets one core period of
-# wire and logic in place of a port budget, and no removal or hold check.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_uncore_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_uncore_n}]
-
 # Crossings
 source [file join [file dirname [info script]] mdp_crossings.sdc]

@@ -13,6 +13,14 @@ source [file join [file dirname [info script]] mdp_common.sdc]
 set core [at_mean_arrival clk_core]
 set uncore [at_mean_arrival clk_uncore]
 
+# Resets
+# Each reset pin is asserted asynchronously. It clears its own domain's reset
+# synchronizer and forces that side's ready and valid outputs low. It gets one
+# core period of wire and logic in place of a port budget, and no removal or
+# hold check.
+set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_uncore_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_uncore_n}]
+
 # Issue port
 set issue [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*}]
 set_input_delay {*}$core -max 375 $issue

@@ -5,6 +5,15 @@ source [file join [file dirname [info script]] mdp_common.sdc]
 set core [at_mean_arrival clk_core]
 set uncore [at_mean_arrival clk_uncore]
 
+# Resets
+# With test_mode high the reset synchronizers pass the pins through, so each
+# reset drives the synchronous resets of its domain's flops and the tester
+# sets it between captures like any other input, on its own domain's clock.
+set_input_delay {*}$core -max 3000 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$uncore -max 3000 [get_ports rst_uncore_n]
+set_input_delay {*}$uncore -min 0 [get_ports rst_uncore_n]
+
 # Core side
 set core_in [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*
   lda_valid* lda_seq* lda_addr* lda_mask* sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid*
