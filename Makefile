@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 THREADS ?= 8
-LQ_DEPTH ?= 80
+LQ_DEPTH ?= 72
 BUILD := build
 
 include tools/tools.mk

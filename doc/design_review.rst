@@ -95,7 +95,7 @@ are the records under ``runs/``.
      - ``iss_ready`` for any bundle and ``iss_ld_ready`` for bundles with
        loads, counting the bundle taken at the same edge; regions hold at
        most LQ_DEPTH - 2 loads.
-     - ``case=lqfull`` at LQ_DEPTH 80, and at 32 and 96 in
+     - ``case=lqfull`` at LQ_DEPTH 72, and at 32 and 96 in
        ``make bench-depth``. Model runs ``messages_region_of_depth`` (fails as
        expected) and ``messages_region_of_depth_minus_1``.
    * - R9

@@ -21,8 +21,9 @@ Terms
 * Tags are 10 bits and ordered modulo 1024 as the interface document says.
 * Edges are rising edges of ``clk_core``. A bundle accepted at edge t is
   "bundle t".
-* ``LQ_DEPTH`` is the number of load-queue entries (80 by default, any even
-  number from 32 to 96 accepted). It must be even, because the two loads of
+* ``LQ_DEPTH`` is the number of load-queue entries, any even number from 32
+  to 96. The block is built at 72, the depth at which the placed design comes
+  nearest 80,000 cells (see ``runs/sizing-01-lq-depth.rst``). It must be even, because the two loads of
   a bundle go to the two load-queue regfile banks, one write port each.
 * A region is an atomic unit of translated code. The core issues and commits
   regions in order, and the translator hoists loads only within a region.

@@ -8,7 +8,7 @@
 // from core_rst_n.
 
 module mdp #(
-  parameter int LQ_DEPTH = 80
+  parameter int LQ_DEPTH = 72
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

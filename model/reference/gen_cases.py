@@ -27,7 +27,7 @@ def word(n):
 # random traffic
 
 class Template:
-    def __init__(self, rng, rid, bundles, load_p, store_p):
+    def __init__(self, rng, rid, bundles, load_p, store_p, hoist=0.0):
         self.rid = rid
         self.shapes = []
         for b in range(bundles):
@@ -39,18 +39,31 @@ class Template:
             rng.shuffle(kinds)
             self.shapes.append(kinds)
 
+        # Translated code: the program order is the placement order shuffled locally, with the
+        # loads moved later in program order than their bundles, that is hoisted above stores.
+        self.order = None
+        if rng.random() < hoist:
+            keys = []
+            n = 0
+            for b, kinds in enumerate(self.shapes):
+                for i, kind in enumerate(kinds):
+                    keys.append((n + rng.uniform(0, 3) + (rng.uniform(0, 8) if kind == "ld" else 0), b, i))
+                    n += 1
+            self.order = {(b, i): pos for pos, (_, b, i) in enumerate(sorted(keys))}
+
     def instance(self, rng, words, aggressive=1):
         bundles = []
         for b, kinds in enumerate(self.shapes):
             instrs = []
             for i, kind in enumerate(kinds):
-                instrs.append(Instr(kind, code_pc(self.rid, b, i), word(rng.choice(words)), rng.choice(MASKS)))
+                instrs.append(Instr(kind, code_pc(self.rid, b, i), word(rng.choice(words)), rng.choice(MASKS),
+                                    pos=self.order[(b, i)] if self.order else None))
             bundles.append(BundleSpec(instrs))
         return RegionSpec(self.rid, bundles, aggressive=aggressive)
 
 
-def random_program(rng, count, rids, words, max_bundles=8, load_p=0.6, store_p=0.45, aggressive=1):
-    templates = {rid: Template(rng, rid, rng.randint(1, max_bundles), load_p, store_p) for rid in rids}
+def random_program(rng, count, rids, words, max_bundles=8, load_p=0.6, store_p=0.45, aggressive=1, hoist=0.0):
+    templates = {rid: Template(rng, rid, rng.randint(1, max_bundles), load_p, store_p, hoist) for rid in rids}
     out = []
     last = None
     for _ in range(count):
@@ -60,9 +73,9 @@ def random_program(rng, count, rids, words, max_bundles=8, load_p=0.6, store_p=0
     return out
 
 
-def distinct_program(rng, count, rids, start, max_bundles=8, load_p=0.6, store_p=0.45):
+def distinct_program(rng, count, rids, start, max_bundles=8, load_p=0.6, store_p=0.45, hoist=0.0):
     """Traffic whose addresses never alias, so that no rollback can occur."""
-    regions = random_program(rng, count, rids, [0], max_bundles, load_p, store_p)
+    regions = random_program(rng, count, rids, [0], max_bundles, load_p, store_p, hoist=hoist)
     n = start
     for r in regions:
         for b in r.bundles:
@@ -72,12 +85,12 @@ def distinct_program(rng, count, rids, start, max_bundles=8, load_p=0.6, store_p
     return regions
 
 
-def L(pc, addr, mask=0xFF, timing=None, label=None, tag=None):
-    return Instr("ld", pc, addr, mask, timing, label, tag)
+def L(pc, addr, mask=0xFF, timing=None, label=None, tag=None, pos=None):
+    return Instr("ld", pc, addr, mask, timing, label, tag, pos)
 
 
-def S(pc, addr, mask=0xFF, timing=None, label=None, tag=None):
-    return Instr("st", pc, addr, mask, timing, label, tag)
+def S(pc, addr, mask=0xFF, timing=None, label=None, tag=None, pos=None):
+    return Instr("st", pc, addr, mask, timing, label, tag, pos)
 
 
 def B(*instrs, gap=0):
@@ -108,30 +121,34 @@ def case_smoke(depth, seed=1):
 
 
 def case_random(depth, seed):
-    case = Case("random_%d" % seed, depth, seed, "random traffic with violations, waits, commits and flushes")
+    case = Case("random_%d" % seed, depth, seed, "random traffic, mostly hoisted regions, with violations, waits, commits "
+                "and flushes")
     rng = case.rng
-    case.run_program(random_program(rng, 60, list(range(8, 24)), range(12)),
+    case.run_program(random_program(rng, 60, list(range(8, 24)), range(12), hoist=0.7),
                      Knobs(load_early=0.35, gap=0.1, flush_delay=(1, 4), reissue_gap=(0, 2), commit_delay=(0, 4)))
     case.config((0x01 << 56) | 2)
-    case.run_program(random_program(rng, 60, list(range(8, 16)), range(8), max_bundles=12),
+    case.run_program(random_program(rng, 60, list(range(8, 16)), range(8), max_bundles=12, hoist=0.7),
                      Knobs(load_early=0.5, gap=0.05, flush_delay=(1, 2), commit_delay=(0, 2)))
-    case.run_program(random_program(rng, 80, list(range(24, 40)), range(4), max_bundles=6),
+    case.run_program(random_program(rng, 80, list(range(24, 40)), range(4), max_bundles=6, hoist=0.7),
                      Knobs(load_early=0.7, load_delay=(5, 9), store_delay=(5, 8), flush_delay=(1, 3), commit_delay=(0, 2)))
     case.config(0x06 << 56)
     return case
 
 
 def case_workload(depth, seed=3):
-    case = Case("workload", depth, seed, "one bundle offered every cycle with the load queue kept nearly full")
+    case = Case("workload", depth, seed, "one bundle offered every cycle with the load queue kept nearly full, "
+                "mostly hoisted regions")
     rng = case.rng
-    regions = random_program(rng, 40, list(range(100, 140)), range(1), max_bundles=12, load_p=0.75, store_p=0.5)
+    regions = random_program(rng, 40, list(range(100, 140)), range(1), max_bundles=12, load_p=0.75, store_p=0.5,
+                             hoist=0.7)
     n = 0
     for r in regions:
         for b in r.bundles:
             for i in b.instrs:
                 n += 1
                 i.addr = word(1000 + (n % 4096))
-    warm = random_program(rng, 300, list(range(100, 140)), range(64), max_bundles=12, load_p=0.75, store_p=0.5)
+    warm = random_program(rng, 300, list(range(100, 140)), range(64), max_bundles=12, load_p=0.75, store_p=0.5,
+                          hoist=0.7)
     start = case.cycle
     knobs = Knobs(load_early=0.0, load_delay=(6, 12), store_delay=(5, 9), flush_delay=1, reissue_gap=0,
                   commit_delay=0, commit_occupancy=depth - 8)
@@ -151,7 +168,8 @@ def filler(rid, b, n, delay=None):
 
 def case_violations(depth, seed=5):
     case = Case("violations", depth, seed, "suppression with two rollbacks and two flushes, oldest-violator select, "
-                "commit at s + 7, training after a flush one edge behind the rollback, back-to-back rollbacks")
+                "commit at s + 7, training after a flush one edge behind the rollback, back-to-back rollbacks, "
+                "hoisted regions on three words")
     k = 0
 
     # two rollbacks, two flushes: the first flush keeps Q and a violation behind Q stays dropped
@@ -274,6 +292,10 @@ def case_violations(depth, seed=5):
     case.run_program([wr, xr], Knobs(flush_delay=12, reissue_gap=0, commit_delay=0))
     expect(len(case.rollbacks) - first == 10, "ten back-to-back rollbacks, saw %d" % (len(case.rollbacks) - first))
     expect(case.model.cq_drops > 0, "count-queue drops")
+
+    # hoisted regions on three words, so that one store often finds several violators in a region
+    case.run_program(random_program(case.rng, 40, list(range(64, 72)), range(3), max_bundles=8, load_p=0.8, hoist=1.0),
+                     Knobs(load_early=0.8, flush_delay=(1, 3), reissue_gap=0, commit_delay=(0, 2)))
     case.config(0x06 << 56)
     return case
 
@@ -315,7 +337,7 @@ def case_lqfull(depth, seed=6):
                            L(code_pc(71, 0, 1), word(9500), timing=("delay", 2)), L(code_pc(71, 0, 2), word(9501)))])
     b5 = RegionSpec(72, loads(72, (depth - 2) // 2, 9600))
     case.run_program([a5, b5], Knobs(commit_delay=0, flush_delay=1, reissue_gap=0))
-    case.run_program(random_program(case.rng, 20, [66, 67, 68], range(6)), Knobs(commit_delay=(0, 30)))
+    case.run_program(random_program(case.rng, 20, [66, 67, 68], range(6), hoist=0.7), Knobs(commit_delay=(0, 30)))
     return case
 
 
@@ -350,7 +372,7 @@ def case_flush(depth, seed=7):
         on_edge = [r for r in hits if r[3] is not None and r[3].accept in flushes]
         after = [r for r in hits if r[3] is not None and r[3].accept - 1 in flushes]
         expect(after and (on_edge or gap), "rollbacks name loads issued at and just after a flush")
-    case.run_program(random_program(case.rng, 30, [73, 74, 75, 76], range(5)),
+    case.run_program(random_program(case.rng, 30, [73, 74, 75, 76], range(5), hoist=0.7),
                      Knobs(flush_delay=(1, 2), reissue_gap=0, load_early=0.6))
     return case
 
@@ -631,6 +653,204 @@ def case_uncore_reset(depth, seed=11):
     return case
 
 
+def train_pair(case, rid, store_pc, store_slot, load_pc, load_slot, w):
+    """A violation between one store and one load in the given slots, so that training joins their PCs."""
+    stores = [S(code_pc(rid, 9, 0), word(w + 1))] if store_slot else []
+    stores.append(S(store_pc, word(w), timing=("delay", 10)))
+    loads = [L(code_pc(rid, 9, 1), word(w + 2))] if load_slot else []
+    loads.append(L(load_pc, word(w), timing=("delay", 2)))
+    first = len(case.rollbacks)
+    case.run_program([RegionSpec(rid, [B(*stores), B(*loads)])], Knobs(flush_delay=1, reissue_gap=0))
+    expect(len(case.rollbacks) == first + 1, "training pair of region %d" % rid)
+
+
+def prediction(case, label):
+    """The wait and its tag as sampled for a labelled load, None for no prediction."""
+    op = case.labels_accept[label]
+    pred = [x for x in case.records if x[1] == "P" and x[0] == op.accept + 5]
+    if not pred or not (pred[0][2] >> op.slot) & 1:
+        return None
+    return ((pred[0][3] >> op.slot) & 1, (pred[0][4] >> (10 * op.slot)) & 0x3FF)
+
+
+def tag_of(case, label):
+    return case.labels_accept[label].tag
+
+
+def case_hoist(depth, seed=12):
+    case = Case("hoist", depth, seed, "hoisted regions: R1 in its real and second form, the wait by age among "
+                "the table and two own stores in both slot orders, no replace by an older store, an update into "
+                "an entry being invalidated at every group and store slot, H1 in three forms, C4 and C7")
+    k = Knobs(flush_delay=1, reissue_gap=0, commit_delay=0)
+
+    # store sets: stores a, c (slot 0) and b (slot 1) with load lb; stores so, sy with load lm; s1..s3 with lq
+    sa, sb, sc, lb = code_pc(131, 0, 0), code_pc(131, 0, 1), code_pc(131, 1, 0), code_pc(131, 2, 0)
+    so, sy, lm = code_pc(132, 0, 0), code_pc(132, 1, 0), code_pc(132, 2, 0)
+    chain = [code_pc(133, n, 0) for n in range(3)]
+    lq = code_pc(133, 5, 0)
+    train_pair(case, 160, sa, 0, lb, 0, 7000)
+    train_pair(case, 161, sb, 1, lb, 0, 7010)
+    train_pair(case, 160, sc, 0, lb, 0, 7020)
+    train_pair(case, 161, so, 0, lm, 0, 7030)
+    train_pair(case, 160, sy, 0, lm, 0, 7040)
+    for n, pc in enumerate(chain):
+        train_pair(case, 161 - n % 2, pc, 0, lq, 0, 7050 + 10 * n)
+
+    def fill(rid, n, pos):
+        return L(code_pc(rid, 20 + n, 1), word(7500 + 16 * rid + n), pos=pos)
+
+    # R1, real form: load 11 hoisted into bundle n above its store 10 in bundle n + 1. It reads the
+    # table before the store writes it, so it never waits and rolls back on every run until the hint.
+    r1 = RegionSpec(150, [B(L(code_pc(150, 0, 0), word(7100), pos=1, timing=("delay", 2), label="r1l")),
+                          B(S(code_pc(150, 1, 0), word(7100), pos=0, timing=("delay", 5)))],
+                    aggressive=100, until_hint=True)
+    first = len(case.rollbacks)
+    case.run_program([r1], k)
+    expect(case.hinted(150), "R1: region 150 hinted")
+    expect(len(case.rollbacks) - first >= 4, "R1: a rollback on every run until the hint")
+    expect(prediction(case, "r1l") == (0, 0), "R1: the hoisted load never waits")
+
+    # R1, second form: the table names store 2, younger than load 1, so the load misses store 0
+    r1b = RegionSpec(140, [B(S(sy, word(7110), pos=2, timing=("delay", 20))),
+                           B(S(so, word(7111), pos=0, timing=("delay", 14), label="r1so")),
+                           B(L(lm, word(7111), pos=1, timing=("delay", 2), label="r1lm"))])
+    first = len(case.rollbacks)
+    case.run_program([r1b], k)
+    expect(prediction(case, "r1lm") == (0, 0), "R1 second form: no wait")
+    expect(case.rollbacks[first][1:3] == (tag_of(case, "r1lm"), tag_of(case, "r1so")),
+           "R1 second form: the older store rolls the load back")
+
+    # a store of a later bundle older than the table's entry does not replace it
+    nr = RegionSpec(139, [B(S(sc, word(7120), pos=2, timing=("delay", 20), label="nrc")),
+                          B(S(sa, word(7121), pos=0, timing=("delay", 20))),
+                          B(fill(139, 0, 1)),
+                          B(L(lb, word(7122), pos=3, timing=("delay", 24), label="nrl"))])
+    case.run_program([nr], k)
+    expect(prediction(case, "nrl") == (1, tag_of(case, "nrc")), "no replace: the load waits for the table's store")
+
+    # two own stores of the set older than the load, the younger in slot 1 and then in slot 0
+    for variant, (pa, pb) in enumerate(((0, 1), (1, 0))):
+        label = "two%d" % variant
+        two = RegionSpec(133 + variant, [B(S(sa, word(7130 + 4 * variant), pos=pa, timing=("delay", 8), label=label + "a"),
+                                           S(sb, word(7131 + 4 * variant), pos=pb, timing=("delay", 8), label=label + "b"),
+                                           L(lb, word(7132 + 4 * variant), pos=2, timing=("delay", 14), label=label))])
+        case.run_program([two], k)
+        younger_store = label + ("b" if pb > pa else "a")
+        expect(prediction(case, label) == (1, tag_of(case, younger_store)), "two own stores: wait on the younger")
+
+    # the example of the specification: the table names 17, the bundle holds 12 and 15 and load 16,
+    # in both slot orders; then a later load waits for 17, which the table kept
+    for variant in range(2):
+        label = "ex%d" % variant
+        own = [S(sa, word(7150 + 8 * variant), pos=5 if variant else 2, timing=("delay", 9), label=label + "a"),
+               S(sb, word(7151 + 8 * variant), pos=2 if variant else 5, timing=("delay", 9), label=label + "b")]
+        ex = RegionSpec(135 + variant, [B(S(sc, word(7152 + 8 * variant), pos=7, timing=("delay", 30), label=label + "c")),
+                                        B(fill(135, 0, 0), S(code_pc(135, 1, 1), word(7153 + 8 * variant), pos=1)),
+                                        B(fill(135, 1, 3), fill(135, 2, 4)),
+                                        B(*own, L(lb, word(7154 + 8 * variant), pos=6, timing=("delay", 14), label=label))])
+        after = RegionSpec(137, [B(L(lb, word(7155 + 8 * variant), timing=("delay", 14), label=label + "n"))])
+        case.run_program([ex, after], k)
+        expect(prediction(case, label) == (1, tag_of(case, label + ("a" if variant else "b"))),
+               "example: load 16 waits for 15")
+        expect(prediction(case, label + "n") == (1, tag_of(case, label + "c")), "example: the table kept 17")
+
+    # wait by age: the table's store is younger than the bundle's own store and older than the load
+    ta = RegionSpec(138, [B(S(sc, word(7170), pos=3, timing=("delay", 16), label="tac")),
+                          B(fill(138, 0, 0)),
+                          B(S(sa, word(7171), pos=1, timing=("delay", 16)), L(lb, word(7172), pos=4, timing=("delay", 20),
+                                                                               label="tal"), fill(138, 1, 2))])
+    case.run_program([ta], k)
+    expect(prediction(case, "tal") == (1, tag_of(case, "tac")), "wait by age: the table's store")
+
+    # Store 15 is issued first and its address invalidates the entry at the edge where store 12
+    # updates it, so 12 takes the entry and load 16 waits for it.
+    iv = RegionSpec(141, [B(S(sc, word(7180), pos=5, timing=("accept_of", "iv12", 2))),
+                          B(fill(141, 0, 0), fill(141, 1, 3)),
+                          B(fill(141, 2, 1), fill(141, 3, 4)),
+                          B(S(sa, word(7181), pos=2, timing=("delay", 20), label="iv12")),
+                          B(L(lb, word(7182), pos=6, timing=("delay", 26), label="ivl"))])
+    case.run_program([iv], k)
+    expect(prediction(case, "ivl") == (1, tag_of(case, "iv12")), "update into an entry being invalidated")
+
+    # The same, and the no-replace case, at one set of every group of eight sets through both store slots
+    for g in range(16):
+        for slot in range(2):
+            n = 8 * g + (3 * g + slot) % 8
+            w = 8000 + 40 * (2 * g + slot)
+            s12, s15 = find_pc(exact=n, slot=slot), code_pc(180 + slot, g, 2)
+            ld = code_pc(182, 2 * g + slot, 0)
+            train_pair(case, 162, s12, slot, ld, 0, w)
+            train_pair(case, 163, s15, slot, ld, 0, w + 10)
+            tag = "iv%d_%d" % (g, slot)
+            lead = [S(code_pc(184, 2 * g + slot, 0), word(w + 20), pos=7)] if slot else []
+            late = [S(code_pc(184, 2 * g + slot, 1), word(w + 21), pos=8)] if slot else []
+            sweep = RegionSpec(164, [B(*lead, S(s15, word(w + 22), pos=5, timing=("accept_of", tag, 2))),
+                                     B(fill(164, 4 * (2 * g + slot), 0), fill(164, 4 * (2 * g + slot) + 1, 3)),
+                                     B(fill(164, 4 * (2 * g + slot) + 2, 1), fill(164, 4 * (2 * g + slot) + 3, 4)),
+                                     B(*late, S(s12, word(w + 23), pos=2, timing=("delay", 20), label=tag)),
+                                     B(L(ld, word(w + 24), pos=6, timing=("delay", 26), label=tag + "l"))])
+            case.run_program([sweep], k)
+            expect(prediction(case, tag + "l") == (1, tag_of(case, tag)), "set %d slot %d: update into an entry "
+                   "being invalidated" % (n, slot))
+
+            # and a store of a later bundle, older than the entry, leaves it
+            lead = [S(code_pc(184, 2 * g + slot, 2), word(w + 25), pos=4)] if slot else []
+            late = [S(code_pc(184, 2 * g + slot, 3), word(w + 26), pos=5)] if slot else []
+            keep = RegionSpec(165, [B(*lead, S(s15, word(w + 27), pos=2, timing=("delay", 20), label=tag + "k")),
+                                    B(*late, S(s12, word(w + 28), pos=0, timing=("delay", 20))),
+                                    B(fill(165, 2 * g + slot, 1)),
+                                    B(L(ld, word(w + 29), pos=3, timing=("delay", 24), label=tag + "kl"))])
+            case.run_program([keep], k)
+            expect(prediction(case, tag + "kl") == (1, tag_of(case, tag + "k")), "set %d slot %d: no replace" % (n, slot))
+
+    # H1: two stores sampled at consecutive edges hit one load, or the second a younger load of the
+    # same region: exactly one rollback. With the younger load first in the queue, or in a younger
+    # region (C4), the second store's violation lies before Q and rolls back too.
+    h = Knobs(flush_delay=2, reissue_gap=0, commit_delay=0)
+    forms = [("h1 port 0", 1), ("h1 port 1", 1), ("h1 younger load", 1), ("hoisted younger load first", 2),
+             ("c4", 2)]
+    for n, (name, count) in enumerate(forms):
+        x, y = word(7200 + 4 * n), word(7201 + 4 * n)
+        first_store = S(code_pc(142, 2 * n, 0), x, timing=("delay", 12), label="h%d" % n)
+        if n == 0:
+            a = RegionSpec(142, [B(first_store), B(S(code_pc(142, 2 * n + 1, 0), x, timing=("after", "h%d" % n, 1)))])
+        else:
+            a = RegionSpec(142, [B(first_store, S(code_pc(142, 2 * n + 1, 1), x if n == 1 else y,
+                                                  timing=("after", "h%d" % n, 1)))])
+        load = lambda w, b, pos=None: L(code_pc(143, 4 * n + b, 0), w, timing=("delay", 2), pos=pos)
+        if n < 2:
+            regions = [a, RegionSpec(143, [B(load(x, 0))])]
+        elif n == 2:
+            regions = [a, RegionSpec(143, [B(load(x, 0), load(y, 1))])]
+        elif n == 3:
+            regions = [a, RegionSpec(143, [B(load(y, 0, 1)), B(load(x, 1, 0))])]
+        else:
+            regions = [a, RegionSpec(144, [B(load(y, 0))]), RegionSpec(143, [B(load(x, 1))])]
+        first = len(case.rollbacks)
+        case.run_program(regions, h)
+        expect(len(case.rollbacks) - first == count, "%s: %d rollbacks, saw %d" % (name, count, len(case.rollbacks) - first))
+
+    # C7: the flush comes while stores of the flushed region sit in bundles f - 3 to f - 1; the re-issued
+    # load, hoisted above them, must find none of them in the table.
+    pold = code_pc(151, 0, 0)
+    older = RegionSpec(151, [B(S(pold, word(7300), timing=("accept_of", "c7l", 4)))])
+    body = [B(L(lq, word(7300), pos=12, timing=("delay", 2), label="c7l"))]
+    body += [B(fill(152, b, pos)) for b, pos in enumerate((0, 4, 5, 6, 7, 8))]
+    body += [B(S(pc, word(7301 + n), pos=1 + n, timing=("delay", 20))) for n, pc in enumerate(chain)]
+    body += [B(fill(152, 6 + b, pos)) for b, pos in enumerate((9, 10, 11))]
+    c7 = RegionSpec(152, body)
+    first = len(case.rollbacks)
+    case.run_program([older, c7], Knobs(flush_delay=1, reissue_gap=0, commit_delay=0, gap=0.0))
+    expect(len(case.rollbacks) == first + 1, "C7: one rollback")
+    flush = [f for f, _ in case.flushes][-1]
+    expect(case.labels_accept["c7l"].accept == flush, "C7: load re-issued at the flush edge")
+    expect(prediction(case, "c7l") == (0, 0), "C7: no flushed store named")
+
+    case.run_program(random_program(case.rng, 40, list(range(170, 178)), range(3), max_bundles=6, hoist=1.0),
+                     Knobs(load_early=0.6, flush_delay=(1, 3), reissue_gap=(0, 1), commit_delay=(0, 2)))
+    return case
+
+
 CASES = {
     "smoke": lambda d: case_smoke(d),
     "random_1": lambda d: case_random(d, 1),
@@ -643,6 +863,7 @@ CASES = {
     "config": case_config,
     "core_reset": case_core_reset,
     "uncore_reset": case_uncore_reset,
+    "hoist": case_hoist,
 }
 
 
@@ -678,8 +899,9 @@ def write(case, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--depth", type=int, default=80)
+    parser.add_argument("--depth", type=int, default=72)
     parser.add_argument("--bad", action="store_true")
+    parser.add_argument("--cover", action="store_true")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     names = args.cases or list(CASES)
@@ -696,6 +918,9 @@ def main():
         size = write(case, os.path.join(args.out, name + ".txt"))
         print("%-16s %6d cycles %4d rollbacks %3d hints %8d bytes" %
               (name, case.cycle, len(case.rollbacks), len(case.model.hints), size))
+        if args.cover:
+            for key in sorted(k for k in case.model.cover if not k.startswith(("same-edge entry", "wait table set"))):
+                print("    %-50s %d" % (key, case.model.cover[key]))
 
 
 if __name__ == "__main__":
