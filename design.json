@@ -69,7 +69,8 @@
       "+case=predict",
       "+case=config",
       "+case=core_reset",
-      "+case=uncore_reset"
+      "+case=uncore_reset",
+      "+case=hoist"
     ],
     "timescale": "1ns/1ps"
   },

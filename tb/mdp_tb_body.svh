@@ -367,6 +367,8 @@
   bit   have_floor = 1'b0;
   bit   floor_inclusive = 1'b0;
   logic [9:0] tag_floor = '0;
+  bit   have_run = 1'b0;
+  logic [9:0] run_youngest = '0;
   logic [9:0] run_region = '0;
   int   run_loads = 0;
   int   flush_cycle[2] = '{-10, -10};
@@ -430,6 +432,7 @@
 
     // commit
     if (cmt_commit_valid) begin
+      int last_accept = -1;
       assert (!cmt_flush_valid || younger(cmt_flush_seq, cmt_commit_seq))
         else protocol_error("commit and flush together with the commit tag not older", c);
       foreach (pending_rbk[i])
@@ -445,21 +448,35 @@
           assert (ops[i].load || ops[i].sent < 0 || c >= ops[i].sent + 7)
             else protocol_error($sformatf("commit at s + %0d after store %0d", c - ops[i].sent, i), c);
           ops[i].live = 1'b0;
+          if (ops[i].accepted > last_accept)
+            last_accept = ops[i].accepted;
         end
       end
+      // Regions issue in order, so a whole-region commit frees every bundle up to the last it names.
+      for (int i = 0; i < 1024; i++)
+        assert (!ops[i].live || ops[i].accepted > last_accept)
+          else protocol_error($sformatf("commit %0d leaves tag %0d of a bundle it commits", cmt_commit_seq, i), c);
     end
 
     // flush
     if (cmt_flush_valid) begin
+      int first_accept = 1 << 30;
       for (int i = 0; i < 1024; i++)
-        if (ops[i].live && at_or_younger(10'(i), cmt_flush_seq))
+        if (ops[i].live && at_or_younger(10'(i), cmt_flush_seq)) begin
           ops[i].live = 1'b0;
+          if (ops[i].accepted < first_accept)
+            first_accept = ops[i].accepted;
+        end
+      for (int i = 0; i < 1024; i++)
+        assert (!ops[i].live || ops[i].accepted < first_accept)
+          else protocol_error($sformatf("flush %0d keeps tag %0d of a bundle it removes", cmt_flush_seq, i), c);
       for (int i = pending_rbk.size() - 1; i >= 0; i--)
         if (at_or_younger(pending_rbk[i], cmt_flush_seq))
           pending_rbk.delete(i);
       have_floor = 1'b1;
       floor_inclusive = 1'b1;
       tag_floor = cmt_flush_seq;
+      have_run = 1'b0;
       run_loads = 0;
       flush_cycle[1] = flush_cycle[0];
       flush_tag[1] = flush_tag[0];
@@ -482,16 +499,19 @@
         if (iss_ld_valid[k]) tags.push_back(iss_ld_seq[k * 10 +: 10]);
         if (iss_st_valid[k]) tags.push_back(iss_st_seq[k * 10 +: 10]);
       end
-      assert (iss_ld_valid != 2'b11 || younger(iss_ld_seq[19:10], iss_ld_seq[9:0]))
-        else protocol_error("load slot 1 not younger than slot 0", c);
-      assert (iss_st_valid != 2'b11 || younger(iss_st_seq[19:10], iss_st_seq[9:0]))
-        else protocol_error("store slot 1 not younger than slot 0", c);
+      // A new region ID starts a region; the bundles of one region may carry their tags in any order.
+      if (have_run && iss_region != run_region) begin
+        tag_floor = run_youngest;
+        have_floor = 1'b1;
+        floor_inclusive = 1'b0;
+        have_run = 1'b0;
+      end
       foreach (tags[i]) begin
         foreach (tags[j])
           assert (i >= j || tags[i] != tags[j])
             else protocol_error("two slots of a bundle share a tag", c);
         assert (!have_floor || younger(tags[i], tag_floor) || (floor_inclusive && tags[i] == tag_floor))
-          else protocol_error($sformatf("tag %0d not younger than the bundles before it", tags[i]), c);
+          else protocol_error($sformatf("tag %0d not younger than the regions before it", tags[i]), c);
         assert (!ops[tags[i]].live)
           else protocol_error($sformatf("tag %0d issued while in flight", tags[i]), c);
         assert (oldest_live_age(tags[i]) < 512)
@@ -508,10 +528,9 @@
         end
       end
       foreach (tags[i])
-        if (!have_floor || floor_inclusive || younger(tags[i], tag_floor)) begin
-          tag_floor = tags[i];
-          have_floor = 1'b1;
-          floor_inclusive = 1'b0;
+        if (!have_run || younger(tags[i], run_youngest)) begin
+          run_youngest = tags[i];
+          have_run = 1'b1;
         end
       if (iss_region != run_region)
         run_loads = 0;
@@ -527,6 +546,7 @@
       ops[i].live = 1'b0;
     pending_rbk.delete();
     have_floor = 1'b0;
+    have_run = 1'b0;
     run_loads = 0;
   endtask
 

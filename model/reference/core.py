@@ -9,7 +9,7 @@ HINT_OUTSTANDING = 4
 
 
 class Instr:
-    def __init__(self, kind, pc, addr, mask, timing=None, label=None, tag=None):
+    def __init__(self, kind, pc, addr, mask, timing=None, label=None, tag=None, pos=None):
         self.kind = kind
         self.pc = pc
         self.addr = addr
@@ -17,6 +17,7 @@ class Instr:
         self.timing = timing
         self.label = label
         self.tag = tag
+        self.pos = pos
 
 
 class BundleSpec:
@@ -37,6 +38,13 @@ class RegionSpec:
 
     def load_count(self):
         return sum(len(b.loads) for b in self.bundles)
+
+    def hoisted(self):
+        """A region whose instructions carry program positions, placed into bundles out of order."""
+        return any(i.pos is not None for b in self.bundles for i in b.instrs)
+
+    def span(self):
+        return max(i.pos for b in self.bundles for i in b.instrs) + 1
 
 
 class Op:
@@ -71,6 +79,12 @@ class Run:
 
     def issued(self):
         return self.accepted_bundles == len(self.spec.bundles)
+
+    def older_store_unissued(self, op):
+        if not self.spec.hoisted():
+            return False
+        return any(i.kind == "st" and i.pos < op.instr.pos
+                   for b in self.spec.bundles[self.accepted_bundles:] for i in b.instrs)
 
 
 class Knobs:
@@ -387,6 +401,8 @@ class Case:
             if store is not None and (store.sent is None or store.sent > e - 1):
                 return False
         if not op.run.aggressive():
+            if op.run.older_store_unissued(op):
+                return False
             for run in self.runs:
                 for other in run.ops:
                     if other.kind == "st" and other.live and younger(op.tag, other.tag) and \
@@ -460,7 +476,7 @@ class Case:
         bspec = spec.bundles[self.issue_bundle]
         if self.issue_bundle == 0 and (not self.runs or self.runs[-1].index != self.issue_index):
             run = Run(self.issue_index, spec, self.attempts[self.issue_index], self.next_tag)
-            if bspec.instrs[0].tag is not None:
+            if bspec.instrs[0].tag is not None and not spec.hoisted():
                 run.first_tag = bspec.instrs[0].tag
             self.runs.append(run)
         run = self.runs[-1]
@@ -476,16 +492,22 @@ class Case:
             return None
 
         ops = []
-        tag = self.next_tag
-        for instr in bspec.instrs:
-            if instr.tag is not None:
-                tag = instr.tag
-            ops.append(Op(instr, 0, tag & 0x3FF, run))
-            tag = (tag + 1) & 0x3FF
-        if self.issue_bundle == 0:
-            run.first_tag = ops[0].tag
+        if spec.hoisted():
+            for instr in bspec.instrs:
+                ops.append(Op(instr, 0, (run.first_tag + instr.pos) & 0x3FF, run))
+            last = self.issue_bundle == len(spec.bundles) - 1
+            tag = (run.first_tag + spec.span()) & 0x3FF if last else self.next_tag
+        else:
+            tag = self.next_tag
+            for instr in bspec.instrs:
+                if instr.tag is not None:
+                    tag = instr.tag
+                ops.append(Op(instr, 0, tag & 0x3FF, run))
+                tag = (tag + 1) & 0x3FF
+            if self.issue_bundle == 0:
+                run.first_tag = run.last_tag = ops[0].tag
         oldest = self.runs[0].first_tag
-        if (ops[-1].tag - oldest) % 1024 >= 500:
+        if max((op.tag - oldest) % 1024 for op in ops) >= 500:
             return None
         slots = {"ld": 0, "st": 0}
         pins = {"ld": [None, None], "st": [None, None], "region": spec.rid}
@@ -501,7 +523,8 @@ class Case:
         for op in offer["ops"]:
             op.accept = e
             run.ops.append(op)
-            run.last_tag = op.tag
+            if younger(op.tag, run.last_tag):
+                run.last_tag = op.tag
             if op.instr.label:
                 self.labels_accept[op.instr.label] = op
         run.accepted_bundles += 1

@@ -435,9 +435,11 @@ def case_predict(depth, seed=8):
 
     # every store set through both store slots: train two pairs, then both loads wait. The
     # second pass holds each entry for five edges while older regions commit around it.
+    trained = []
     for slot_of_first in (0, 1):
         trains, checks = [], []
         pcs = []
+        trained.append(pcs)
         for r in range(64):
             sets = (2 * r, 2 * r + 1)
             if slot_of_first:
@@ -468,6 +470,19 @@ def case_predict(depth, seed=8):
                 for i in c.bundles[0].instrs:
                     i.timing = ("delay", 5)
             case.run_program(checks, Knobs(commit_delay=0))
+
+    # Each set's loads after stores of the set with the same entry in a group far off,
+    # one per store slot: an update reaches only its own group, so the loads wait for nothing.
+    for slot_of_first, pcs in enumerate(trained):
+        probes = []
+        for r in range(64):
+            other = pcs[r ^ 32]
+            probes.append(RegionSpec(95 + r % 2, [
+                B(S(other[0], word(1600 + 4 * r), timing=("delay", 12)), S(other[1], word(1601 + 4 * r), timing=("delay", 12))),
+                B(L(code_pc(87 + slot_of_first, r, 0), word(1602 + 4 * r), timing=("delay", 14), label="probe%d" % r),
+                  L(code_pc(87 + slot_of_first, r, 1), word(1603 + 4 * r), timing=("delay", 14)))]))
+        case.run_program(probes, Knobs(commit_delay=0))
+        expect(prediction(case, "probe63") == (0, 0), "no wait across groups")
     return case
 
 

@@ -257,16 +257,25 @@ class Mdp:
         if new_p3 is not None:
             self.decide(new_p3)
 
-        # last-store table: invalidations, then updates by bundle e - 3
+        # last-store table: invalidations, then updates by bundle e - 3 in tag order
+        held = dict(self.lfst)
         self.lfst_invalidate(flush, commit)
         if new_p3 is not None:
-            for s in sorted([x for x in new_p3.stores if not x.killed], key=lambda x: x.slot):
+            stores = [x for x in new_p3.stores if not x.killed]
+            if len(stores) == 2 and younger(stores[0].tag, stores[1].tag):
+                stores.reverse()
+            for s in stores:
                 if s.entry & 0x80:
                     sid = s.entry & 0x7F
                     cur = self.lfst.get(sid)
                     if cur is None or younger(s.tag, cur):
+                        if cur is None and sid in held:
+                            self.cover["update takes an entry being invalidated" if younger(held[sid], s.tag)
+                                       else "update of an invalidated entry"] += 1
                         self.lfst[sid] = s.tag
                         self.lfst_time[sid] = e
+                    else:
+                        self.cover["update keeps a younger entry"] += 1
 
         # violation pipeline, on the load queue as it stood after e - 1
         self.violation_step(e, flush, inp)
@@ -352,6 +361,11 @@ class Mdp:
                         best = c
                 ld.wait = 1
                 ld.wait_tag = best
+                own = [st for st in stores if st.tag in cands]
+                if len(own) == 2:
+                    self.cover["wait on two own stores, younger in slot %d" % max(own, key=lambda x: (x.tag - ld.tag) % 1024).slot] += 1
+                if own and cands[0] == cur and cur is not None and younger(ld.tag, cur):
+                    self.cover["wait on the table over an own store" if best == cur else "wait on an own store over the table"] += 1
 
     def lfst_invalidate(self, flush, commit):
         for k in list(self.lfst):
@@ -484,6 +498,8 @@ class Mdp:
             first = min(matches, key=lambda m: self.distance(m.pos))
             if removed(first.tag):
                 continue
+            if any(younger(first.tag, m.tag) for m in matches):
+                self.cover["first match not the oldest by tag"] += 1
             v2[port] = {"load": first, "store": store, "port": port}
 
         # V1 from V0

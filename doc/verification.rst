@@ -1,0 +1,301 @@
+Verification of mdp
+===================
+
+``mdp`` is checked at its ports against a cycle model written from the
+*Buteo-MDP specification*. A core model drives the block model by the rules
+of *Interface of mdp* and records every input and every expected output in
+an event file. The testbench replays the event file into the RTL, compares
+every core-side output at every edge, checks the hint words on the uncore
+link, and checks the core's own side of the protocol, so a case that breaks
+an interface rule fails too. The same bench runs in sign-off under
+Verilator and in the simulator of the tools include (``make bench``).
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - contents
+   * - ``model/reference/mdp_model.py``
+     - block model, edge by edge: both pipelines, the store-set and
+       last-store tables, the load queue, suppression, training, the count
+       queue and region table. The uncore link is kept at the transaction
+       level.
+   * - ``model/reference/core.py``
+     - core model: issue, address timing, waits, commits, flushes and
+       re-issue, resets and packets, and the writer of the event file
+   * - ``model/reference/gen_cases.py``
+     - the cases, directed and random (``make cases``)
+   * - ``tests/cases/``
+     - event files at ``LQ_DEPTH`` 72, and in ``depth32/`` and ``depth96/``
+       the directed cases at the smallest and largest depth
+   * - ``tb/mdp_tb_body.svh``
+     - replay, output compare, hint check, protocol checker and figures,
+       shared by ``mdp_tb`` and ``mdp_depth_tb``
+   * - ``tb/mdp_xcheck_tb.sv``, ``tb/mdp_scan_tb.sv``
+     - the two netlist runs (see below)
+
+The block model raises an error when a case puts an event into a window
+whose outcome the specification leaves open (a crossing delay, a running
+sweep, a closed link), so every expected output in an event file is fixed
+by the specification. Fields without a valid bit are driven with random
+values by the bench.
+
+Program order and hoisting
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A region in the core model is a list of bundles. In a hoisted region each
+instruction carries its position in program order, and its tag is the
+region's first tag plus that position, so the bundles of a region carry
+their tags in any order and the two slots of a bundle too. The random
+generator derives the program order from the placement by a local shuffle
+that moves loads later in program order than their bundles, that is above
+stores. A commit names the youngest tag of a region and a flush its oldest,
+which may belong to a bundle not yet issued. A region whose hint has left is
+taken as retranslated: its loads then wait for every older store of the
+region, issued or not.
+
+Protocol checker
+~~~~~~~~~~~~~~~~
+
+The checker follows the core's side of the interface at every edge: load
+and store addresses once each, on the port of their slot and inside their
+windows, with the store's ``sta_ssid`` equal to its prediction; commits no
+earlier than four edges after issue and seven after the region's last store
+address, never past an unanswered rollback; every rollback answered by a
+flush; tags distinct within a bundle, within 512 of the oldest in flight,
+and every tag younger than every tag of earlier regions. A new region ID or
+a flush starts a region at the ports, so two adjacent regions with one ID
+are checked as one. A commit must free a run of bundles from the oldest and
+a flush a run up to the youngest, in issue order.
+
+Runs
+----
+
+All twelve runs take 2.2 s together in Verilator (sign-off run
+``build/tb2/so_bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run (``case=``)
+     - what it checks
+     - specification, review
+   * - ``smoke``
+     - a few regions, one violation, a trained prediction, a status word
+     - normal operation
+   * - ``random_1``, ``random_2``
+     - 200 random regions each, 70% of them hoisted, with violations,
+       waits, commits, flushes and a dense phase on four words
+     - prediction, load queue, violation pipeline, R9
+   * - ``workload``
+     - one bundle offered every cycle with the load queue kept nearly full,
+       70% hoisted; the throughput and latency figures
+     - R3
+   * - ``violations``
+     - two rollbacks and two flushes under suppression, the oldest
+       violator, commit at exactly s + 7, training after a flush one edge
+       behind the rollback, a same-edge load compare at every entry and port
+       pair, ten back-to-back rollbacks filling the count queue, then 40
+       hoisted regions on three words
+     - suppression, training and counting, R2, R3, R5, R9, C6
+   * - ``lqfull``
+     - a region of ``LQ_DEPTH`` - 2 loads into a full queue, two-load bundles
+       into a nearly full one, a commit that frees and a flush that empties
+       the whole queue
+     - issue, R8
+   * - ``flush``
+     - a surviving store at every stage against a flushed load, re-issue at
+       the flush edge and one edge after it
+     - commit and flush, R4, S1, C2, C3
+   * - ``predict``
+     - the store address at each edge from the load's issue to its
+       prediction, a load rerun until its region is hinted, the enables,
+       every store set through both store slots, and every set's loads
+       after stores of the same entry in another group of eight
+     - last-store table, S4
+   * - ``config``
+     - threshold, clear-region, both sweeps with dropped training and
+       counts, status packets against a stopped hint channel, a saturated
+       count
+     - configuration, sweeps, uncore link
+   * - ``core_reset``, ``uncore_reset``
+     - each reset alone in mid-traffic with hints pending and packets in
+       flight, and near the other clock's edge
+     - resets, R6, R7, S2, S3
+   * - ``hoist``
+     - the directed hoisting cases below, then 40 fully hoisted random
+       regions
+     - last-store table, violation pipeline, R1, M1, C4, C7
+
+The directed cases of ``hoist``, each named in the expectation that the
+generator checks on the model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - name
+     - case
+   * - R1
+     - load 11 in bundle n above its store 10 in bundle n + 1: no wait, a
+       rollback, training, and the region rerun until its hint leaves
+   * - R1 second form
+     - the table names store 2 of the set, younger than load 1, so the load
+       misses store 0 and is rolled back by it
+   * - no replace
+     - a store of a later bundle older than the table's entry leaves the
+       entry, and a later load waits for the entry's store
+   * - two own stores
+     - two stores of the set in the load's bundle, both older than the load,
+       the younger in slot 1 and then in slot 0
+   * - example
+     - the example of section "Last-store table" (table 17, stores 12 and 15,
+       load 16) in both slot orders, then a later load that waits for 17
+   * - wait by age
+     - the table's store is younger than the bundle's own store and older
+       than the load
+   * - update into an invalidated entry
+     - store 15 issued first, its address sampled the edge before store 12
+       updates the table, so 12 takes the entry; at one set of each group of
+       eight and through both store slots
+   * - H1
+     - two stores sampled at consecutive edges hit one load: exactly one
+       rollback, with the second store on the same port, on the other port,
+       and hitting a younger load of the same region
+   * - C4
+     - the second store hits a load nearer the head (a hoisted younger load
+       first, or an older region): a second rollback
+   * - C7
+     - the flush comes while stores of the flushed region are in bundles
+       f - 3 to f - 1; the re-issued load, hoisted above them, waits for none
+
+Depth runs
+~~~~~~~~~~
+
+``make bench-depth`` runs the nine directed cases at ``LQ_DEPTH`` 32 and 96
+(``mdp_depth_tb``, outside sign-off). All 18 pass.
+
+Corrupted cases
+~~~~~~~~~~~~~~~
+
+``make bench-bad`` runs two copies of ``smoke`` with one fault each, which
+must fail: a wrong expected ``prd_st_ssid``, and a commit three edges early
+that the protocol checker must flag (R2). Both fail as required.
+
+Netlist runs
+------------
+
+Both run in the simulator of the tools include, in four states, with cell
+models that ``scripts/liberty_models.py`` writes into the build folder from
+the kit's Liberty files, because the kit's Verilog covers only the RVT
+cells. The SRAMs use the project's models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - target
+     - check
+     - result
+   * - ``make netlist-xcheck``
+     - from unknown flops and memories, both resets for eight uncore
+       cycles: no unknown ``iss_ready``, ``iss_ld_ready``, ``prd_*_valid``,
+       ``prd_ld_wait``, ``rbk_valid``, ``unc_hint_valid`` or
+       ``unc_cfg_ready`` from the third edge of reset on, and ``iss_ready``
+       rising
+     - synthesized and final netlist: pass, ``iss_ready`` 260 edges after
+       the release
+   * - ``make netlist-xcheck-bad``
+     - the same on a copy with the core reset synchronizer cut from its pin
+     - fails as required
+   * - ``make netlist-scan``
+     - ``test_mode`` and ``scan_en`` high, a pseudo-random pattern shifted
+       through all 17 chains at once; each bit must reach ``scan_out`` after
+       the chain's length, inverted once per flop
+     - final netlist of the layout flow: pass, 17 chains of 576, 577 and
+       217 flops
+   * - ``make netlist-scan-bad``
+     - the same with the scan input of flop 300 of chain 5 tied low
+     - fails as required (chain 5: 120 of 256 bits wrong)
+
+The netlists are variables (``XCHECK_NETLIST``, by default the synthesized
+one, and ``SCAN_NETLIST`` with the chain files in ``SCAN_CHAIN_DIR``, by
+default the layout flow's final netlist and its stitching), so both runs are
+repeated whenever the layout changes. The scan run reads the chain lengths
+from the chain files, so a netlist and chain files of different layout runs
+fail it. The results above were taken on the netlists built at ``LQ_DEPTH``
+80, before the default moved to 72, and are to be repeated on the new
+layout.
+
+Models
+------
+
+The Murphi models (*Murphi models of mdp*) check the ordering and replay
+rules at the smallest sizes, with hoisting inside a region. Each of their
+counterexamples has a directed case here: C1 and R2 in ``violations`` and
+``smoke_bad_commit``, C2 and C3 in ``flush``, C4, C7 and M1 (H1) in
+``hoist``, C5 (R5) in ``violations``, C6 in the entry sweep of
+``violations``, and C8 (R8) in ``lqfull``.
+
+Figures
+-------
+
+From ``case=workload`` in the sign-off run ``build/tb2/so_bench``:
+
+=================================  =====
+figure                             value
+=================================  =====
+bundles per cycle                  1.000
+prediction latency (cycles)        5
+rollback latency (cycles)          5
+=================================  =====
+
+Coverage and mutants
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - sign-off run
+     - result
+     - left
+   * - ``--only design,bench,coverage`` (``build/tb2/so_bench``)
+     - lines 100 %, branches 100 %
+     -
+   * - ``--only mutants`` (``build/tb2/so_mut``)
+     - 30 of 30, control 20 of 20
+     -
+   * - ``--only mutants --seed 2`` (``build/tb2/so_mut_seed2``)
+     - 30 of 30, control 20 of 20
+     -
+
+Three mutants of the last-store table showed where the hoisting rules were
+still thin, and each now has its own check: a store that replaces a
+younger entry, a store refused an entry that is being invalidated (both
+through every group of eight sets and both store slots in ``hoist``), and
+an update that reaches a set of another group (``predict``). The bit-4
+mutant of the tag difference in ``at_or_younger`` is caught as well.
+
+Not covered
+-----------
+
+* Tag wrap-around is reached only by the long random and directed runs,
+  not aimed at.
+* The bench never offers a bundle while ``iss_ready`` is low except around
+  resets, and never lets the hint FIFO fill beyond four words, because the
+  specification gives no FIFO depth.
+* The model treats the crossing delays as unknown, so no case checks an
+  exact crossing delay, and a count or hint decided while the link may be
+  closed is never checked.
+* Invalidation of a last-store entry by a commit cannot act under the
+  interface rules, because the store's own address invalidates the entry
+  first. The RTL's logic for it is not observable.
+* The store-set sweep drops a training write only well inside its 128 edges.
+* The commit and flush checks see region boundaries only where the region
+  ID changes or a flush starts a region.
