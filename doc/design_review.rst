@@ -29,9 +29,10 @@ are the records under ``runs/``.
      - No change to the scheme. The specification states both limits; the
        checker catches the hoist, training joins the two PCs, and the
        region's count leads to a retranslation hint.
-     - ``case=predict``: the hoisted load re-run until its region's hint
-       leaves. Models ``messages`` and ``pipeline`` issue instructions of a
-       region in any order.
+     - ``case=hoist``: load 11 in bundle n above store 10 in bundle n + 1,
+       re-run until the region's hint leaves, and the second form (the
+       table names the younger store). Models ``messages`` and ``pipeline``
+       issue the instructions of a region in any order.
    * - R2
      - serious
      - A commit of region R sent at t + 4 or t + 5, after its last store
@@ -170,7 +171,9 @@ are the records under ``runs/``.
      - Suppression set only when the rollback flops are written let two
        stores sampled at consecutive edges both roll back the same load.
      - A candidate sets suppression at the edge it enters V3.
-     - Model runs ``messages_suppress_set_at_v4`` and
+     - ``case=hoist``: two stores at consecutive edges on one port, on both
+       ports, and naming a younger load of the same region, each giving one
+       rollback. Model runs ``messages_suppress_set_at_v4`` and
        ``pipeline_suppress_set_at_v4``.
    * - F1
      - minor
