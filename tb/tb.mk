@@ -34,10 +34,12 @@ cases:
 	$(PYTHON) model/reference/gen_cases.py --depth 96 --out tests/cases/depth96 $(TB_DIRECTED)
 
 $(TB_BUILD)/verilator/mdp_tb: tb/mdp_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(TB_BUILD)/verilator
 	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_tb $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv \
 		--Mdir $(TB_BUILD)/verilator -o mdp_tb > $(TB_BUILD)/verilator.log 2>&1 || (tail -20 $(TB_BUILD)/verilator.log; false)
 
 $(TB_BUILD)/depth%/mdp_depth_tb: tb/mdp_depth_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
+	@mkdir -p $(TB_BUILD)/depth$*
 	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_depth_tb -GDEPTH=$* $(TB_MODELS) $(TB_RTL) \
 		tb/mdp_depth_tb.sv --Mdir $(TB_BUILD)/depth$* -o mdp_depth_tb > $(TB_BUILD)/depth$*.log 2>&1 || \
 		(tail -20 $(TB_BUILD)/depth$*.log; false)
