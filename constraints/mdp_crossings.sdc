@@ -16,10 +16,13 @@ foreach clock {clk_core clk_uncore} {
     }
   }
 }
-set_max_delay 937 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_first(clk_uncore)
-set_max_delay 937 -ignore_clock_latency -from [get_clocks clk_uncore] -to $sync_first(clk_core)
-set_false_path -hold -from [get_clocks clk_core] -to $sync_first(clk_uncore)
-set_false_path -hold -from [get_clocks clk_uncore] -to $sync_first(clk_core)
+# The bound starts at the other domain's registers only. In the scan modes a
+# reset pin passes the bypass into the other domain's reset synchronizer as a
+# tester input with its own 3 ns budget, which no 937 ps bound could hold.
+set_max_delay 937 -ignore_clock_latency -from [all_registers -clock clk_core] -to $sync_first(clk_uncore)
+set_max_delay 937 -ignore_clock_latency -from [all_registers -clock clk_uncore] -to $sync_first(clk_core)
+set_false_path -hold -from [all_registers -clock clk_core] -to $sync_first(clk_uncore)
+set_false_path -hold -from [all_registers -clock clk_uncore] -to $sync_first(clk_core)
 
 # FIFO words, read in the other domain once the synchronized write pointer
 # shows them, so a word has been still for at least two reader edges.

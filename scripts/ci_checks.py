@@ -8,14 +8,20 @@ import sys
 import time
 
 CHECKS = [
-    ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,mutants"),
+    ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants"),
     ("bench-bad-case", "make bench-bad"),
     ("floorplan-check-bad-case", "make check-floorplan-bad-case"),
-    ("flow-place", "make place"),
+    ("layout-check-bad-cases", "make check-layout-bad-cases"),
+    ("route-check-bad-case", "make check-route-bad-case"),
+    ("flow-to-detailed-route", "make check-route"),
     ("floorplan-check", "make check-floorplan"),
-    ("placed-timing", "make check-placed-timing"),
+    ("layout-check", "make check-layout"),
     ("signoff-early", "make signoff-early"),
     ("equivalence", "make equivalence"),
+    ("netlist-xcheck", "make netlist-xcheck XCHECK_NETLIST=build/flow/final.v"),
+    ("netlist-xcheck-bad-case", "make netlist-xcheck-bad XCHECK_NETLIST=build/flow/final.v"),
+    ("netlist-scan", "make netlist-scan"),
+    ("netlist-scan-bad-case", "make netlist-scan-bad"),
 ]
 
 
