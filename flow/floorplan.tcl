@@ -75,13 +75,50 @@ proc snap_y_down {y} {
   return [expr {floor($y / $macro_y_step + 1e-9) * $macro_y_step}]
 }
 
-# A unit is two macros mirrored about a channel, pins facing inwards.
-proc place_unit {west east x y} {
-  global channel_width
+# Pin edges against the M5 tracks
+# Where an M5 track falls inside a regfile pin the router drops its via onto
+# the pin, and the via's M4 breaks spacing to the regfile's own supply
+# stripes, which start 48 nm inside the macro edge. A regfile unit is
+# therefore shifted by whole sites until both pin edges sit at the offsets
+# from the M5 tracks that routed clean in the third store-set unit: the track
+# 14 nm inside the east pin edge of the MY macro, and 6 nm outside the west
+# pin edge of the R0 macro.
+set m5_xs [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set m5_origin [expr {double([lindex $m5_xs 0]) / $dbu}]
+set m5_step [expr {double([lindex $m5_xs 1] - [lindex $m5_xs 0]) / $dbu}]
+proc track_offset {x} {
+  global m5_origin m5_step
+  set offset [expr {fmod($x - $m5_origin, $m5_step)}]
+  return [expr {$offset < 0 ? $offset + $m5_step : $offset}]
+}
+
+# A unit is two macros mirrored about a channel, pins facing inwards. It
+# returns the x of its west macro.
+proc place_unit {west east x y {align 0}} {
+  global channel_width site_width m5_step
   lassign [master_size $west] macro_width
-  place_macro -macro_name [$west getName] -location [list [snap_x $x] $y] -orientation MY -exact
-  set east_x [snap_x [expr {$x + $macro_width + $channel_width}]]
+  set west_x [snap_x $x]
+  set east_x [snap_x [expr {$west_x + $macro_width + $channel_width}]]
+  if {$align} {
+    set found 0
+    for {set step 0} {$step < 16} {incr step} {
+      set west_x [snap_x [expr {$x + $step * $site_width}]]
+      set east_x [snap_x [expr {$west_x + $macro_width + $channel_width}]]
+      set east_edge [track_offset [expr {$west_x + $macro_width}]]
+      set west_edge [track_offset $east_x]
+      if {abs($east_edge - 0.014) < 0.0015 && abs($west_edge - 0.006) < 0.0015} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "no site within 16 of x = $x puts the pin edges of [$west getName] on their track offsets"
+    }
+  }
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
+  return $west_x
 }
 
 proc unit_width {inst} {
@@ -100,12 +137,13 @@ set mouths {}
 set ssit_width [unit_width [lindex $ssit 0]]
 lassign [master_size [lindex $ssit 0]] regfile_width regfile_height
 set ssit_y [snap_y [expr {$core_y0 + $macro_halo}]]
+set x [expr {$core_x0 + $macro_halo}]
 for {set unit 0} {$unit < $ssit_count / 2} {incr unit} {
-  set x [expr {$core_x0 + $macro_halo + $unit * ($ssit_width + $unit_gap)}]
-  place_unit [lindex $ssit [expr {2 * $unit}]] [lindex $ssit [expr {2 * $unit + 1}]] $x $ssit_y
+  set x [place_unit [lindex $ssit [expr {2 * $unit}]] [lindex $ssit [expr {2 * $unit + 1}]] $x $ssit_y 1]
   lappend mouths [list [expr {$x + $regfile_width}] [expr {$ssit_y + $regfile_height}] top]
+  set x [expr {$x + $ssit_width + $unit_gap}]
 }
-set ssit_east [expr {$core_x0 + $macro_halo + ($ssit_count / 2) * ($ssit_width + $unit_gap) - $unit_gap}]
+set ssit_east [expr {$x - $unit_gap}]
 
 # Load PC and region RAM on the south edge, in line with the store-set
 # table. Hung from the notch's lower edge, the unit staggers against the
@@ -117,7 +155,7 @@ set lq_y $ssit_y
 if {$lq_x + [unit_width [lindex $lq_ram 0]] + $macro_halo > $core_x0 + $width} {
   error "the load queue RAM unit does not fit east of the store-set table"
 }
-place_unit [lindex $lq_ram 0] [lindex $lq_ram 1] $lq_x $lq_y
+set lq_x [place_unit [lindex $lq_ram 0] [lindex $lq_ram 1] $lq_x $lq_y 1]
 lappend mouths [list [expr {$lq_x + $regfile_width}] [expr {$lq_y + $regfile_height}] top]
 
 # Region table along the north edge of the west leg, against the notch

@@ -33,9 +33,16 @@ CELL_LIBS := $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+FAST_CELL_LIBS := $(foreach vt,$(VT_NAMES),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
 # The boundary driver of the constraints is an RVT buffer, which is read but
 # never placed.
 DRIVER_LIB := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+FAST_DRIVER_LIB := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 MACRO_NAMES := fakeregfile_128x64 fakeram_256x64
 MACRO_LIBS := $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -48,6 +55,8 @@ DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* \
 
 export DONT_USE TOP KIT_DIR PLATFORM_DIR SYNTH_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SDC_HELPER_DIR
 export LIBS := $(CELL_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
+# The SRAM views are typical only and serve both corners.
+export FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_DRIVER_LIB) $(MACRO_LIBS)
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(PLATFORM_DIR) $(SYNTH_DIR) $(FLOW_DIR):
@@ -94,19 +103,58 @@ PLATFORM_FILES := $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tra
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(3) flow/$(2) flow/settings.tcl flow/open.tcl $(4) $(FLOW_MAKEFILES) | $(FLOW_DIR)
 	STAGE=$(1) $(STAMP) $$@ --in $(filter-out %.stamp,$(3) $(4)) $(5) $(PLATFORM_FILES) flow/$(2) flow/settings.tcl flow/open.tcl \
-	  --env THREADS LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
+	  --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
 	  --log $(FLOW_DIR)/$(1).log -- $(PNR) flow/$(2)
 endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(PLATFORM_STAMP) $(SIZE_STAMP),$(SDC_FILE),$(NETLIST) $(FLOW_DIR)/size.tcl))
 $(eval $(call layout_stage,2_scan,scan_swap.tcl,$(FLOW_DIR)/1_floorplan.stamp,$(SDC_FILE),$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/nonscan.txt))
 $(eval $(call layout_stage,3_pdn,pdn.tcl,$(FLOW_DIR)/2_scan.stamp,,$(FLOW_DIR)/2_scan.odb))
-$(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE),$(FLOW_DIR)/3_pdn.odb))
+SCAN_CHAINS := $(foreach chain,00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16,$(FLOW_DIR)/scan/chain_$(chain).txt)
+$(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE) flow/scan_stitch.tcl,$(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/size.tcl,$(SCAN_CHAINS)))
+
+$(eval $(call layout_stage,6_cts,cts.tcl,$(FLOW_DIR)/4_place.stamp,$(SDC_FILE),$(FLOW_DIR)/4_place.odb))
+$(eval $(call layout_stage,7_route,route.tcl,$(FLOW_DIR)/6_cts.stamp,$(SDC_FILE),$(FLOW_DIR)/6_cts.odb,$(FLOW_DIR)/7_route/drc.rpt))
+
+# The ECO repairs on the parasitics of a sign-off run of the routed layout:
+# SS.spef and FF.spef copied from that run's parasitics folder into
+# $(FLOW_DIR)/eco_parasitics, with route.sha256 (sha256sum of the
+# 7_route.odb that the run judged). They are used only while that database
+# stands; otherwise the ECO reports only. So a clean build routes, runs
+# sign-off, and takes one more pass through the ECO once the copy is there.
+ECO_SPEF_DIR ?= $(shell sha256sum --status -c $(FLOW_DIR)/eco_parasitics/route.sha256 2>/dev/null && echo $(FLOW_DIR)/eco_parasitics)
+export ECO_SPEF_DIR
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+$(FLOW_DIR)/8_eco.stamp: $(FLOW_DIR)/7_route.stamp $(ECO_SPEF) flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=8_eco $(STAMP) $@ --in $(SDC_FILE) $(FLOW_DIR)/7_route.odb $(ECO_SPEF) $(PLATFORM_FILES) flow/eco.tcl \
+	  flow/settings.tcl flow/open.tcl --env THREADS LIBS FAST_LIBS DONT_USE ECO_SPEF_DIR \
+	  --out $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def --log $(FLOW_DIR)/8_eco.log -- $(PNR) flow/eco.tcl
+
+$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl \
+	  --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+	  --log $(FLOW_DIR)/9_final.log -- $(PNR) flow/final.tcl
+
+# GDS of the final layout, with the kit's cell layouts; the SRAM views have
+# no layout and stay empty cells.
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_STAMP := $(FLOW_DIR)/gds.stamp
+$(GDS_STAMP): $(FLOW_DIR)/9_final.stamp scripts/stream_gds.py $(FLOW_MAKEFILES)
+	$(STAMP) $@ --in $(FLOW_DIR)/final.def scripts/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --out $(FLOW_DIR)/final.gds --log $(FLOW_DIR)/gds.log -- \
+	  $(PYTHON) scripts/stream_gds.py --def $(FLOW_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '^fake(ram|regfile)_' \
+	  --top $(TOP) --out $(FLOW_DIR)/final.gds
 
 floorplan: $(FLOW_DIR)/1_floorplan.stamp
 scan: $(FLOW_DIR)/2_scan.stamp
 pdn: $(FLOW_DIR)/3_pdn.stamp
 place: $(FLOW_DIR)/4_place.stamp
+cts: $(FLOW_DIR)/6_cts.stamp
+route: $(FLOW_DIR)/7_route.stamp
+eco: $(FLOW_DIR)/8_eco.stamp
+gds: $(GDS_STAMP)
+final: $(FLOW_DIR)/9_final.stamp $(GDS_STAMP) $(FINAL_PICTURE_STAMP)
 
 # Reports and pictures of the placed design
 REPORT_STAMP := $(FLOW_DIR)/5_report.stamp
@@ -124,6 +172,84 @@ $(PICTURE_STAMP): $(FLOW_DIR)/4_place.stamp flow/picture.tcl $(FLOW_MAKEFILES)
 
 report: $(REPORT_STAMP) $(PICTURE_STAMP)
 	@cat $(FLOW_DIR)/5_report/summary.rpt
+
+# Picture of the final layout
+FINAL_PICTURE_STAMP := $(FLOW_DIR)/final_picture.stamp
+$(FINAL_PICTURE_STAMP): $(FLOW_DIR)/9_final.stamp flow/picture.tcl $(FLOW_MAKEFILES)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_DIR=$(FLOW_DIR) PICTURE_NAME=final.png \
+	$(STAMP) $@ --in $(FLOW_DIR)/final.def flow/picture.tcl --out $(FLOW_DIR)/final.png \
+	  --log $(FLOW_DIR)/final_picture.log -- $(VIEWER) flow/picture.tcl
+
+picture: $(FINAL_PICTURE_STAMP)
+
+# The small picture of the final layout that runs/ keeps
+runs/layout.png: $(FLOW_DIR)/9_final.stamp flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_DIR=runs PICTURE_NAME=layout.png PICTURE_RESOLUTION=0.3 PICTURE_CLOCKS_ONLY=1 \
+	  $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+
+# Checks and timing of the routed design
+ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
+$(ROUTE_REPORT_STAMP): $(FLOW_DIR)/8_eco.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
+	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
+	  $(PLATFORM_FILES) --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/route_report/checks.rpt \
+	  --log $(FLOW_DIR)/route_report.log -- $(PNR) flow/route_report.tcl
+
+route-report: $(ROUTE_REPORT_STAMP)
+	@cat $(FLOW_DIR)/route_report/checks.rpt
+
+# The landing rule on the routed flow: no unconstrained endpoint, constraint
+# that matches nothing, illegal macro, open supply or unrouted net, and no
+# router violation or negative slack that signoff/pending does not list
+check-route: $(ROUTE_REPORT_STAMP)
+	$(PYTHON) scripts/check_flow_reports.py --checks $(FLOW_DIR)/route_report/checks.rpt \
+	  --logs $(FLOW_DIR)/route_report.log --pending signoff/pending
+
+check-route-bad-case: | $(FLOW_DIR)
+	@if $(PYTHON) scripts/check_flow_reports.py --checks tests/cases/route_checks_bad.rpt \
+	  --logs tests/cases/route_checks_bad.log --pending tests/cases/route_checks_pending.txt > $(FLOW_DIR)/route_checks_bad.out 2>&1; then \
+	  cat $(FLOW_DIR)/route_checks_bad.out; echo "check_flow_reports passed a bad case"; exit 1; fi
+	@grep -q "FAIL every constraint matches something (1 warnings" $(FLOW_DIR)/route_checks_bad.out
+	@grep -q "FAIL router violations: 3" $(FLOW_DIR)/route_checks_bad.out
+	@grep -q "FAIL worst hold slack: -4" $(FLOW_DIR)/route_checks_bad.out
+	@grep -q "PASS worst setup slack: -12, listed in pending" $(FLOW_DIR)/route_checks_bad.out
+	@echo "check_flow_reports failed the bad case, as it must"
+
+# Layout targets on the final design; the limits are the specification's.
+GRID_SHARE_LIMIT := 25
+SLVT_SHARE_LIMIT := 28
+check-layout: $(FLOW_DIR)/9_final.stamp
+	$(PYTHON) scripts/check_grid_share.py --def $(FLOW_DIR)/final.def --lef $(TECH_LEF) --layers M6 M7 --limit $(GRID_SHARE_LIMIT)
+	$(PYTHON) scripts/check_vt_share.py --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --limit $(SLVT_SHARE_LIMIT)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/final.def --start-def $(FLOW_DIR)/3_pdn.def \
+	  --settings flow/settings.tcl --size $(FLOW_DIR)/size.json --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --nonscan $(FLOW_DIR)/nonscan.txt --chains $(FLOW_DIR)/scan --routed
+
+check-layout-bad-cases: $(PLATFORM_STAMP) | $(FLOW_DIR)
+	@if $(PYTHON) scripts/check_grid_share.py --def tests/cases/grid_share_dense.def --lef $(TECH_LEF) \
+	  --layers M6 M7 --limit $(GRID_SHARE_LIMIT) > $(FLOW_DIR)/grid_share_dense.out 2>&1; then \
+	  cat $(FLOW_DIR)/grid_share_dense.out; echo "check_grid_share passed a dense grid"; exit 1; fi
+	@grep -q "FAIL supply grid takes .* of the M6 tracks" $(FLOW_DIR)/grid_share_dense.out
+	@grep -q "FAIL supply grid takes .* of the M7 tracks" $(FLOW_DIR)/grid_share_dense.out
+	@if $(PYTHON) scripts/check_vt_share.py --def tests/cases/vt_share_high.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --limit $(SLVT_SHARE_LIMIT) > $(FLOW_DIR)/vt_share_high.out 2>&1; then \
+	  cat $(FLOW_DIR)/vt_share_high.out; echo "check_vt_share passed a high SLVT share"; exit 1; fi
+	@grep -q "FAIL SLVT cells are 75.0% of the logic cells" $(FLOW_DIR)/vt_share_high.out
+	@echo "check_grid_share and check_vt_share failed their bad cases, as they must"
+
+SIGNOFF ?= signoff
+
+# Constraints and taps of the placed design, as sign-off reads them
+signoff-early: $(FLOW_DIR)/4_place.stamp
+	$(SIGNOFF) run signoff/mdp.toml --early $(FLOW_DIR)/4_place.def
+
+# Sign-off from a clean checkout: the flow to GDS, the project's own layout
+# and flow checks, then the sign-off command on the final files
+signoff: final
+	@failed=""; \
+	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
+	$(MAKE) --no-print-directory check-route || failed="$$failed check-route"; \
+	$(SIGNOFF) run signoff/mdp.toml || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.stamp
@@ -148,4 +274,5 @@ check-placed-timing: $(REPORT_STAMP)
 	  wns = float(figures['wns_ps']); print(f'placed wns {wns} ps, tns {figures[\"tns_ps\"]} ps, limit $(PLACED_WNS_LIMIT_PS) ps'); \
 	  sys.exit(0 if wns >= $(PLACED_WNS_LIMIT_PS) else 1)"
 
-.PHONY: platform synth size floorplan scan pdn place report check-floorplan check-floorplan-bad-case check-placed-timing
+.PHONY: platform synth size floorplan scan pdn place cts route eco gds final picture report route-report check-route check-route-bad-case \
+  check-layout check-layout-bad-cases signoff signoff-early check-floorplan check-floorplan-bad-case check-placed-timing

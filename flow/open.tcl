@@ -4,8 +4,20 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set stage $::env(STAGE)
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# Slow corner alone up to placement; from the clock tree on, the fast corner
+# too, for hold
+if {[info exists both_corners] && $both_corners} {
+  define_corners slow fast
+  foreach lib $::env(LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists previous_stage]} {

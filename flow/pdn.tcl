@@ -25,6 +25,33 @@ proc strap_offset {pitch width origin} {
   return [expr {$centre - $origin}]
 }
 
+# Pin escape beside the macros
+# The core M5 straps join every row's M2 rail through a stack of vias, which
+# leaves an M4 pad at each rail. Near a macro's pin edge those pads cut the
+# M4 tracks by which its pins leave, and the router then climbs to M6 at the
+# pin itself, where the vias of neighbouring pins break the M5 end-of-line
+# rules. No core strap is drawn within pin_escape of a pin edge; the rows
+# there take their supply along the rails from the straps further in.
+set escape_blocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {double([$box xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax]) / $dbu}]
+  set y0 [expr {double([$box yMin]) / $dbu - $macro_halo}]
+  set y1 [expr {double([$box yMax]) / $dbu + $macro_halo}]
+  # The kit's macros have their pins on the west edge; MY and R180 turn
+  # them east.
+  if {[$inst getOrient] in {MY R180}} {
+    set region [list $x1 $y0 [expr {$x1 + $pin_escape}] $y1]
+  } else {
+    set region [list [expr {$x0 - $pin_escape}] $y0 $x0 $y1]
+  }
+  lappend escape_blocks [create_obstruction -region $region -layer M5]
+}
+
 # Standard-cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -57,6 +84,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+foreach obstruction $escape_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Every macro must have vias onto its M4 supply pins for both nets
 foreach inst [$block getInsts] {

@@ -30,7 +30,8 @@ set pin_corner_clearance 2.0
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
-set min_clock_layer M4
+set min_clock_layer M5
+set max_clock_layer M6
 
 # Power grid
 set strap_m5_width 0.216
@@ -41,6 +42,7 @@ set strap_m7_width 1.0
 set strap_m7_pitch 10.0
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.5
+set pin_escape 5.0
 
 # Placement
 set place_density 0.68

@@ -5,3 +5,12 @@ place-02b,place-02-lq-ram-position,66746,placement,-22.6,-97.8,-7.4,12078,not ru
 place-02c,place-02-lq-ram-position,66746,placement,-13.4,-24.0,-7.4,15509,not run,14895
 place-03,place-03-placed-timing,66733,placement,-26.0,-42.2,-7.4,10460,not run,14858
 place-04,place-04-reset-path,66800,placement,32.0,0.0,-7.4,12888,not run,14885
+place-05,place-05-scan-chains,66800,placement,50.1,0.0,not run,not run,not run,14902
+cts-01,cts-01-clock-tree,66800,clock tree,96.3,0.0,9.9,not run,not run,not measured
+cts-03,cts-01-clock-tree,66800,clock tree,34.9,0.0,-2.8,not run,not run,not measured
+route-01,route-01-lower-leg-congestion,66800,detailed route (stopped),-208.6,not measured,-55.7,17477,7207,not measured
+route-02,route-01-lower-leg-congestion,66800,detailed route (fill failed),-56.1,not measured,3.4,17754,2961,not measured
+route-03,route-03-routed,66800,detailed route and fill,-12.2,not measured,10.0,17736,2806,15640
+route-04,route-03-routed,66800,detailed route and fill,-0.9,not measured,5.7,19993,2072,not measured
+route-06,route-06-regfile-pin-edges,66800,detailed route and fill,-104.1,not measured,-24.9,not measured,2504,not measured
+route-07,route-07-depth-72,62580,detailed route and fill,-16.9,-16.9,0.4,9083,0,14827

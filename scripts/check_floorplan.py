@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -19,13 +20,23 @@ PIN_SIDES = [
 ]
 TEST_PINS = r"^(scan_en$|test_mode$|scan_in\[|scan_out\[)"
 
-# DEF orientations with the macro pins still on a vertical edge
+# DEF orientations with the macro pins still on a vertical edge. The kit's
+# macros have their pins on the west edge, so R0 and MX keep them west and
+# MY and R180 turn them east; a unit pairs one of each around its channel.
 VERTICAL_PIN_ORIENTS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+PINS_WEST = ("N", "FS")
+PINS_EAST = ("FN", "S")
+
+# Scan chains on clk_core; one more runs on clk_uncore
+SCAN_CHAINS_CORE = 16
+
+# Clock wire that may run below the clock layers, to reach the register pins
+CLOCK_LAYER_SHARE = 0.85
 
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
 RESET_SYNC_FLOP = re.compile(r"^DFFASRHQN")
-PASS_CELL = re.compile(r"^(BUF|INV|HB)")
+PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 
 
 class Check:
@@ -129,6 +140,7 @@ def read_def(path):
         }
 
     nets = {}
+    wiring = {"clock": {}, "signal": {}}
     try:
         body = section(text, "NETS")
     except ValueError:
@@ -136,11 +148,37 @@ def read_def(path):
     for entry in statements(body):
         name = entry.split()[1]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        kind = "clock" if re.search(r"\+\s+USE\s+CLOCK", entry) else "signal"
+        for layer, length in wire_lengths(entry, scale):
+            wiring[kind][layer] = wiring[kind].get(layer, 0.0) + length
 
     used_layers = set(re.findall(r"\b(?:LAYER|NEW)\s+(\w+)", text))
     used_layers |= set(re.findall(r"^TRACKS\s+[XY]\s+-?\d+\s+DO\s+\d+\s+STEP\s+\d+\s+LAYER\s+(\w+)", text, re.M))
     return {"points": points, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "layers": used_layers}
+            "layers": used_layers, "wiring": wiring}
+
+
+WIRE_START = re.compile(r"(?:ROUTED|NEW)\s+(\w+)")
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def wire_lengths(entry, scale):
+    """Length of each routed segment of a net, by layer, in um."""
+    starts = list(WIRE_START.finditer(entry))
+    for index, start in enumerate(starts):
+        end = starts[index + 1].start() if index + 1 < len(starts) else len(entry)
+        text = entry[start.end():end].split("RECT")[0]
+        last = None
+        length = 0.0
+        for x, y in POINT.findall(text):
+            if last is None:
+                last = (int(x), int(y))
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+        if length:
+            yield start.group(1), length / scale
 
 
 # Geometry of the L
@@ -336,12 +374,12 @@ def check_channels(check, design, settings, masters):
     units = 0
     short = []
     for name, west in macros:
-        if west["orient"] != "FN":
+        if west["orient"] not in PINS_EAST:
             continue
         width, height = masters[west["master"]]["size"]
         east_x = west["x"] + width + channel
         partner = [other for other, east in macros
-                   if east["orient"] == "N" and abs(east["x"] - east_x) < 0.06 and abs(east["y"] - west["y"]) < 0.01]
+                   if east["orient"] in PINS_WEST and abs(east["x"] - east_x) < 0.06 and abs(east["y"] - west["y"]) < 0.01]
         if not partner:
             short.append(f"{name} has no mirrored partner {channel:g} um east")
             continue
@@ -371,6 +409,29 @@ def check_layers(check, design, settings, layers):
                      f"setting {key} = {value} is at or below M7")
     above = sorted(name for name in design["layers"] if re.match(r"^(M8|M9|V7|V8|V9|Pad)$", name))
     check.expect(not above, "DEF names no layer above M7" + (f" ({', '.join(above)})" if above else ""))
+
+
+def check_wiring(check, design, settings, layers):
+    """Routed signal wires within the routing layers, clock wires on the clock layers."""
+    routing = [name for name, kind in layers if kind == "ROUTING"]
+    signal = design["wiring"]["signal"]
+    clock = design["wiring"]["clock"]
+    if not signal or not clock:
+        check.expect(False, "the design has routed signal and clock nets")
+        return
+    top = routing.index(settings["max_routing_layer"])
+    high = sorted(layer for layer in set(signal) | set(clock) if layer in routing and routing.index(layer) > top)
+    for kind, lengths in (("signal", signal), ("clock", clock)):
+        check.figure(f"{kind}_wire_um", ", ".join(f"{layer} {lengths[layer]:.0f}" for layer in routing if layer in lengths))
+    check.expect(not high, f"no routed wire above {settings['max_routing_layer']}" + (f" ({', '.join(high)})" if high else ""))
+    low = routing.index(settings["min_routing_layer"])
+    below = sum(length for layer, length in signal.items() if layer in routing and routing.index(layer) < low)
+    check.figure("signal_wire_below_min_layer_pct", f"{100.0 * below / sum(signal.values()):.2f}")
+    clock_layers = routing[routing.index(settings["min_clock_layer"]):routing.index(settings["max_clock_layer"]) + 1]
+    share = sum(length for layer, length in clock.items() if layer in clock_layers) / sum(clock.values())
+    check.figure("clock_wire_on_clock_layers_pct", f"{100.0 * share:.1f}")
+    check.expect(share >= CLOCK_LAYER_SHARE, f"clock wires on {'/'.join(clock_layers)} "
+                 f"(at least {100 * CLOCK_LAYER_SHARE:.0f}% of their length; the rest is the way into the pins)")
 
 
 def clock_root(design, masters, inst, pin, drivers):
@@ -473,6 +534,98 @@ def check_scan(check, design, masters, nonscan_path):
             listed = {line.split("\t")[0] for line in handle if line.strip()}
         check.expect(listed == set(reset_sync) | set(first_stages),
                      "flops left without scan match the list of the scan swap")
+    return drivers, scan
+
+
+def chain_step(design, masters, drivers, loads, net):
+    """Scan inputs and scan-out ports that a net reaches through buffers and inverters alone."""
+    found = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        current = frontier.pop()
+        if current in seen or len(seen) > 4096:
+            continue
+        seen.add(current)
+        for inst, pin in loads.get(current, ()):
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(("PIN", pin))
+                continue
+            master = design["components"][inst]["master"]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                found.append((inst, pin))
+            elif PASS_CELL.match(master):
+                outputs = [name for name, direction in masters.get(master, {}).get("pins", {}).items() if direction == "OUTPUT"]
+                for output in outputs:
+                    following = drivers["pin_net"].get((inst, output))
+                    if following:
+                        frontier.append(following)
+    return found
+
+
+def check_chains(check, design, masters, drivers, scan, chains_dir, core_chains):
+    """Trace each chain from scan_in to scan_out through the nets."""
+    loads = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                if pin.startswith("scan_out["):
+                    loads.setdefault(net, []).append((inst, pin))
+                continue
+            master = design["components"].get(inst, {}).get("master")
+            direction = masters.get(master, {}).get("pins", {}).get(pin)
+            if direction == "INPUT":
+                loads.setdefault(net, []).append((inst, pin))
+
+    traced = {}
+    faults = []
+    for chain in range(core_chains + 1):
+        net = drivers["pin_net"].get(("PIN", f"scan_in[{chain}]"))
+        order = []
+        while net is not None:
+            step = chain_step(design, masters, drivers, loads, net)
+            if len(step) != 1:
+                faults.append(f"chain {chain} splits or stops after {len(order)} flops ({len(step)} ways on)")
+                break
+            inst, pin = step[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    faults.append(f"chain {chain} ends at {pin}")
+                break
+            if inst in order:
+                faults.append(f"chain {chain} loops at {inst}")
+                break
+            order.append(inst)
+            net = drivers["pin_net"].get((inst, "QN"))
+        traced[chain] = order
+    check.figure("scan_chain_lengths", " ".join(str(len(traced[chain])) for chain in sorted(traced)))
+    check.expect(not faults, "every chain runs from its scan_in to its scan_out" + (f" ({faults[0]})" if faults else ""))
+
+    chained = [inst for order in traced.values() for inst in order]
+    check.expect(len(chained) == len(set(chained)) and set(chained) == set(scan),
+                 f"every scan flop is on exactly one chain ({len(set(scan) - set(chained))} on none)")
+
+    mixed = []
+    for chain, order in traced.items():
+        wanted = "clk_uncore" if chain == core_chains else "clk_core"
+        roots = {clock_root(design, masters, inst, "CLK", drivers) for inst in order}
+        if roots != {wanted}:
+            mixed.append(f"chain {chain} on {', '.join(sorted(str(root) for root in roots))}")
+    check.expect(not mixed, f"chains 0 to {core_chains - 1} on clk_core and chain {core_chains} on clk_uncore"
+                 + (f" ({mixed[0]})" if mixed else ""))
+    lengths = [len(traced[chain]) for chain in range(core_chains)]
+    check.expect(max(lengths) - min(lengths) <= 1, f"clk_core chains balanced ({min(lengths)} to {max(lengths)} flops)")
+
+    if chains_dir:
+        differ = []
+        for chain, order in traced.items():
+            path = os.path.join(chains_dir, f"chain_{chain:02d}.txt")
+            with open(path) as handle:
+                listed = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+            if listed != order:
+                differ.append(os.path.basename(path))
+        check.expect(not differ, "chain files match the traced chains" + (f" ({differ[0]} differs)" if differ else ""))
 
 
 def utilization(design, masters, core_width):
@@ -485,7 +638,7 @@ def utilization(design, masters, core_width):
         area = info["size"][0] * info["size"][1]
         if info["class"].startswith("BLOCK"):
             macros += area
-        else:
+        elif not info["class"].startswith("CORE SPACER"):
             cells += area
     core = 3.0 * core_width ** 2 / 8.0
     return cells, macros, core
@@ -499,6 +652,8 @@ def main():
     parser.add_argument("--size", help="sizing figures of the flow")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--nonscan", help="flops the scan swap left alone")
+    parser.add_argument("--chains", nargs="?", const="", help="trace the scan chains; with a folder, compare them with its chain files")
+    parser.add_argument("--routed", action="store_true", help="also hold the routed wires to the routing layers")
     args = parser.parse_args()
 
     check = Check()
@@ -518,7 +673,15 @@ def main():
         check_macros(check, design, settings, masters)
         check_channels(check, design, settings, masters)
         check_layers(check, design, settings, layers)
-        check_scan(check, design, masters, args.nonscan)
+        if args.routed:
+            check_wiring(check, design, settings, layers)
+        else:
+            print("  note: placed design, routed wires not judged")
+        drivers, scan = check_scan(check, design, masters, args.nonscan)
+        if args.chains is not None:
+            check_chains(check, design, masters, drivers, scan, args.chains or None, SCAN_CHAINS_CORE)
+        else:
+            print("  note: chains not traced (no --chains given)")
 
         target = float(settings["target_utilization"])
         cells, macros, core = utilization(design, masters, core_width)

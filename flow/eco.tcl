@@ -1,0 +1,115 @@
+# Last repairs on the routed mdp, timed on the parasitics of sign-off when
+# they are at hand
+
+set previous_stage 7_route
+set read_constraints 1
+set both_corners 1
+set ::clock_tree_built 1
+source flow/open.tcl
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_wire_rc -clock -layers [list $min_clock_layer $max_clock_layer]
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Parasitics of sign-off
+# The ECO acts on the parasitics that a sign-off run extracted from this
+# layout (one SPEF per corner). Without them it only reports, since the
+# global-route estimates read up to 60 ps worse than sign-off here.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+} else {
+  set setup 0
+  set hold 0
+  set slews 0
+  puts "ECO: no sign-off parasitics given (ECO_SPEF_DIR), nothing is judged"
+}
+puts "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, slew violations $slews"
+
+# Repair round, only where something fails
+if {$setup < 0 || $hold < 0 || $slews > 0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route
+  global_route -start_incremental
+
+  # Sizing and threshold swaps only, so that the change stays small and most
+  # wires stand. Cells that exist now are locked while the new and resized
+  # ones are legalized.
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -sequence {size vt_swap}
+  repair_timing -hold -hold_margin 5
+
+  # Hold buffers stand beside their sinks, at the end of the nets that feed
+  # them, so slew is repaired once more behind them.
+  repair_design -slew_margin 20 -cap_margin 10
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of cells that are new, resized or moved lose their wires and are
+  # routed again.
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "ECO: wires of $touched nets taken up"
+  global_route -end_incremental
+  # As in the routing stage, the router is called again while that gains.
+  set left -1
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $flow_dir/8_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer
+    set count 0
+    set input [open $flow_dir/8_eco_drc.rpt]
+    while {[gets $input line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $input
+    puts "ECO detailed route call $call: $count violations"
+    if {$count == 0 || ($left >= 0 && $count > 0.8 * $left)} {
+      break
+    }
+    set left $count
+  }
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+} else {
+  puts "ECO: nothing fails, the routed design stands"
+}
+
+save_stage
