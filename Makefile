@@ -14,6 +14,9 @@ include model/model.mk
 
 .PHONY: help test ci clean
 
+test:
+	$(PYTHON) scripts/ci_checks.py
+
 help:
 	@echo "make test       the checks that CI runs (bench, design, floorplan through placement)"
 	@echo "make bench      testbench runs on the RTL"
