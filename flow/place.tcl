@@ -83,6 +83,31 @@ puts "cells moved off the notch after global placement: [clear_notch]"
 source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs
 
+# Uncore reset delay for the scan modes
+# With test_mode high, rst_uncore_n is a tester input with no minimum input
+# delay, and its pin stands beside the uncore reset synchronizer and the link
+# logic, so its hold and removal checks there need delay that the mission-mode
+# repair never sees. In mission mode the pin only clears the synchronizer,
+# with several hundred picoseconds of recovery slack to spare.
+set block [ord::get_db_block]
+set reset_port_net [[$block findBTerm rst_uncore_n] getNet]
+set reset_input_buffer ""
+foreach iterm [$reset_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set reset_input_buffer [$iterm getInst]
+  }
+}
+if {$reset_input_buffer eq ""} {
+  error "rst_uncore_n has no input buffer"
+}
+set reset_net [[$reset_input_buffer findITerm Y] getNet]
+for {set stage 0} {$stage < 4} {incr stage} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [$reset_net getName] \
+    -buffer_name rst_uncore_delay -net_name rst_uncore_delayed
+}
+set_dont_touch [get_cells rst_uncore_delay*]
+puts "uncore reset delay: [llength [get_cells rst_uncore_delay*]] cells after [$reset_input_buffer getName]"
+
 # Repair and legalize
 # Ports under case analysis (scan_en, test_mode) are buffered too, so the
 # scan enable gets a tree of its own.

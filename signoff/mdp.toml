@@ -44,6 +44,40 @@ lef = [
   "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef",
 ]
 
+# Structure
+# Every one of these follows from the interface, not from the layout.
+[[allow]]
+what = "constant_output"
+names = ["unc_hint_data[48]", "unc_hint_data[49]", "unc_hint_data[50]",
+  "unc_hint_data[51]", "unc_hint_data[52]", "unc_hint_data[53]", "unc_hint_data[54]",
+  "unc_hint_data[55]", "unc_hint_data[56]", "unc_hint_data[57]", "unc_hint_data[58]",
+  "unc_hint_data[59]", "unc_hint_data[60]", "unc_hint_data[61]"]
+reason = "bits 61:48 of a hint or status word are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["iss_st_pc[0]", "iss_st_pc[1]", "iss_st_pc[48]", "iss_st_pc[49]", "sta_pc[0]",
+  "sta_pc[1]", "sta_pc[48]", "sta_pc[49]", "lda_addr[0]", "lda_addr[1]", "lda_addr[2]",
+  "lda_addr[44]", "lda_addr[45]", "lda_addr[46]", "sta_addr[0]", "sta_addr[1]",
+  "sta_addr[2]", "sta_addr[44]", "sta_addr[45]", "sta_addr[46]"]
+reason = "store PCs are hashed from bit 2 up, and addresses are compared on the 8-byte word, bits 43:3, with the byte mask, as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["unc_cfg_data[10]", "unc_cfg_data[11]", "unc_cfg_data[12]",
+  "unc_cfg_data[13]", "unc_cfg_data[14]", "unc_cfg_data[15]", "unc_cfg_data[16]",
+  "unc_cfg_data[17]", "unc_cfg_data[18]", "unc_cfg_data[19]", "unc_cfg_data[20]",
+  "unc_cfg_data[21]", "unc_cfg_data[22]", "unc_cfg_data[23]", "unc_cfg_data[24]",
+  "unc_cfg_data[25]", "unc_cfg_data[26]", "unc_cfg_data[27]", "unc_cfg_data[28]",
+  "unc_cfg_data[29]", "unc_cfg_data[30]", "unc_cfg_data[31]", "unc_cfg_data[32]",
+  "unc_cfg_data[33]", "unc_cfg_data[34]", "unc_cfg_data[35]", "unc_cfg_data[36]",
+  "unc_cfg_data[37]", "unc_cfg_data[38]", "unc_cfg_data[39]", "unc_cfg_data[40]",
+  "unc_cfg_data[41]", "unc_cfg_data[42]", "unc_cfg_data[43]", "unc_cfg_data[44]",
+  "unc_cfg_data[45]", "unc_cfg_data[46]", "unc_cfg_data[47]", "unc_cfg_data[48]",
+  "unc_cfg_data[49]", "unc_cfg_data[50]", "unc_cfg_data[51]", "unc_cfg_data[52]",
+  "unc_cfg_data[53]", "unc_cfg_data[54]", "unc_cfg_data[55]"]
+reason = "no configuration packet has an operand above bit 9"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
