@@ -54,7 +54,7 @@ DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* \
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 export DONT_USE TOP KIT_DIR PLATFORM_DIR SYNTH_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SDC_HELPER_DIR
-export LIBS := $(CELL_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
+export SLOW_LIBS := $(CELL_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
 # The SRAM views are typical only and serve both corners.
 export FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_DRIVER_LIB) $(MACRO_LIBS)
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -76,7 +76,7 @@ platform: $(PLATFORM_STAMP)
 SYNTH_STAMP := $(SYNTH_DIR)/synth.stamp
 $(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) $(FLOW_MAKEFILES) | $(SYNTH_DIR)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL under rtl/"; exit 1; }
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(LIBS)" \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) LQ_DEPTH=$(LQ_DEPTH) \
 	$(STAMP) $@ --in $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) \
@@ -103,7 +103,7 @@ PLATFORM_FILES := $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tra
 define layout_stage
 $(FLOW_DIR)/$(1).stamp: $(3) flow/$(2) flow/settings.tcl flow/open.tcl $(4) $(FLOW_MAKEFILES) | $(FLOW_DIR)
 	STAGE=$(1) $(STAMP) $$@ --in $(filter-out %.stamp,$(3) $(4)) $(5) $(PLATFORM_FILES) flow/$(2) flow/settings.tcl flow/open.tcl \
-	  --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
+	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
 	  --log $(FLOW_DIR)/$(1).log -- $(PNR) flow/$(2)
 endef
 
@@ -127,12 +127,12 @@ export ECO_SPEF_DIR
 ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 $(FLOW_DIR)/8_eco.stamp: $(FLOW_DIR)/7_route.stamp $(ECO_SPEF) flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
 	STAGE=8_eco $(STAMP) $@ --in $(SDC_FILE) $(FLOW_DIR)/7_route.odb $(ECO_SPEF) $(PLATFORM_FILES) flow/eco.tcl \
-	  flow/settings.tcl flow/open.tcl --env THREADS LIBS FAST_LIBS DONT_USE ECO_SPEF_DIR \
+	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_SPEF_DIR \
 	  --out $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def --log $(FLOW_DIR)/8_eco.log -- $(PNR) flow/eco.tcl
 
 $(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
 	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl \
-	  --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
 	  --log $(FLOW_DIR)/9_final.log -- $(PNR) flow/final.tcl
 
 # GDS of the final layout, with the kit's cell layouts; the SRAM views have
@@ -161,7 +161,7 @@ REPORT_STAMP := $(FLOW_DIR)/5_report.stamp
 PICTURE_STAMP := $(FLOW_DIR)/5_picture.stamp
 $(REPORT_STAMP): $(FLOW_DIR)/4_place.stamp flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
 	STAGE=5_report $(STAMP) $@ --in $(FLOW_DIR)/4_place.odb flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
-	  --env THREADS LIBS DONT_USE --out $(FLOW_DIR)/5_report/timing.rpt $(FLOW_DIR)/5_report/summary.rpt \
+	  --env THREADS SLOW_LIBS DONT_USE --out $(FLOW_DIR)/5_report/timing.rpt $(FLOW_DIR)/5_report/summary.rpt \
 	  --log $(FLOW_DIR)/5_report.log -- $(PNR) flow/report.tcl
 
 $(PICTURE_STAMP): $(FLOW_DIR)/4_place.stamp flow/picture.tcl $(FLOW_MAKEFILES)
@@ -191,7 +191,7 @@ runs/layout.png: $(FLOW_DIR)/9_final.stamp flow/picture.tcl
 ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
 $(ROUTE_REPORT_STAMP): $(FLOW_DIR)/8_eco.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
 	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
-	  $(PLATFORM_FILES) --env THREADS LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/route_report/checks.rpt \
+	  $(PLATFORM_FILES) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/route_report/checks.rpt \
 	  --log $(FLOW_DIR)/route_report.log -- $(PNR) flow/route_report.tcl
 
 route-report: $(ROUTE_REPORT_STAMP)

@@ -8,14 +8,14 @@ set stage $::env(STAGE)
 # too, for hold
 if {[info exists both_corners] && $both_corners} {
   define_corners slow fast
-  foreach lib $::env(LIBS) {
+  foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
   }
   foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
   }
 } else {
-  foreach lib $::env(LIBS) {
+  foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
   }
 }

@@ -10,8 +10,6 @@ TB_BAD := smoke_bad_output smoke_bad_commit
 TB_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_MODELS := models/fakeregfile_128x64.v models/fakeram_256x64.v tb/kit_cells.sv
 TB_BODY := tb/mdp_tb_body.svh
-# The flow include exports LIBS, which the simulator's own generated makefile would link in.
-TB_ENV := env -u LIBS
 TB_VERILATOR_FLAGS := --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb
 
 # Each run passes when its last line is BENCH PASS, ahead of the simulator's own closing report.
@@ -35,12 +33,12 @@ cases:
 
 $(TB_BUILD)/verilator/mdp_tb: tb/mdp_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/verilator
-	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_tb $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv \
+	$(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_tb $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv \
 		--Mdir $(TB_BUILD)/verilator -o mdp_tb > $(TB_BUILD)/verilator.log 2>&1 || (tail -20 $(TB_BUILD)/verilator.log; false)
 
 $(TB_BUILD)/depth%/mdp_depth_tb: tb/mdp_depth_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/depth$*
-	$(TB_ENV) $(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_depth_tb -GDEPTH=$* $(TB_MODELS) $(TB_RTL) \
+	$(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module mdp_depth_tb -GDEPTH=$* $(TB_MODELS) $(TB_RTL) \
 		tb/mdp_depth_tb.sv --Mdir $(TB_BUILD)/depth$* -o mdp_depth_tb > $(TB_BUILD)/depth$*.log 2>&1 || \
 		(tail -20 $(TB_BUILD)/depth$*.log; false)
 
@@ -94,7 +92,7 @@ define netlist_run
 	@mkdir -p $(NETLIST_BUILD)/$(2)
 	$(PYTHON) scripts/liberty_models.py --netlist $(1) --lib $(NETLIST_LIBS) --out $(NETLIST_BUILD)/$(2)/cells.v
 	@echo $(NETLIST_BUILD)/$(2)/cells.v $(NETLIST_MODELS) $(1) $(4) | tr ' ' '\n' > $(NETLIST_BUILD)/$(2)/files.f
-	$(TB_ENV) $(call SIM_POPPY_NETLIST,$(NETLIST_BUILD)/$(2)/files.f,$(3)) > $(NETLIST_BUILD)/$(2)/sim.log 2>&1; \
+	$(call SIM_POPPY_NETLIST,$(NETLIST_BUILD)/$(2)/files.f,$(3)) > $(NETLIST_BUILD)/$(2)/sim.log 2>&1; \
 		echo "exit $$?" >> $(NETLIST_BUILD)/$(2)/sim.log
 endef
 
