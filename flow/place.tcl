@@ -101,7 +101,7 @@ if {$reset_input_buffer eq ""} {
   error "rst_uncore_n has no input buffer"
 }
 set reset_net [[$reset_input_buffer findITerm Y] getNet]
-for {set stage 0} {$stage < 4} {incr stage} {
+for {set delay_cell 0} {$delay_cell < 4} {incr delay_cell} {
   insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [$reset_net getName] \
     -buffer_name rst_uncore_delay -net_name rst_uncore_delayed
 }

@@ -69,6 +69,12 @@ def main():
             return
         os.remove(args.stamp)
 
+    # Outputs of an earlier run go first, so a stage that writes nothing
+    # can never pass on stale files.
+    for path in args.outputs:
+        if os.path.isfile(path):
+            os.remove(path)
+
     print(f"{stage}: {' '.join(command)}", flush=True)
     start = time.monotonic()
     if args.log:
