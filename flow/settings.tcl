@@ -36,9 +36,9 @@ set max_clock_layer M6
 # Power grid
 set strap_m5_width 0.216
 set strap_m5_pitch 5.4
-set strap_m6_width 0.6
-set strap_m6_pitch 6.0
-set strap_m7_width 0.6
+set strap_m6_width 0.544
+set strap_m6_pitch 10.0
+set strap_m7_width 0.544
 set strap_m7_pitch 6.0
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.5
