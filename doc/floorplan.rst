@@ -17,24 +17,26 @@ global placement with the scan flops and the tap cells in::
 
 The flow computes W from the synthesized netlist (``scripts/floorplan_size.py``
 writes ``build/flow/size.json``), so the outline follows the RTL until it is
-frozen. For the netlist of run place-04 (see ``runs/``):
+frozen. For the frozen netlist at LQ_DEPTH 72 (run route-08, see ``runs/``):
 
 ===========================================  ============
 quantity                                     value
 ===========================================  ============
-synthesized cell area                        7,710 um2
-area added by the scan swap (9,466 flops)    690 um2
-tap cells (estimate)                         145 um2
-standard-cell area at global placement       8,545 um2
+synthesized cell area (62,580 cells)         7,226 um2
+area added by the scan swap (8,898 flops)    649 um2
+tap cells (estimate)                         142 um2
+standard-cell area at global placement       8,016 um2
 macro area (10 regfiles, 4 RAMs)             5,618 um2
-L-shaped core area                           24,361 um2
-W, on the site grid                          254.88 um
-core height (W/2) and each leg (W/4)         127.44 um, 63.72 um
-die bounding box                             257.04 x 129.60 um
+L-shaped core area                           23,543 um2
+W, on the site grid                          250.56 um
+core height (W/2) and each leg (W/4)         125.28 um, 62.64 um
+die bounding box                             252.72 x 127.44 um (32,207 um2)
+L-shaped die area                            24,359 um2
 ===========================================  ============
 
-The plan's estimate was W = 247 um from 8,600 flops. Synthesis gives about
-9,470 flops, and W grew to 255 um accordingly.
+The plan's estimate was W = 247 um from 8,600 flops at LQ_DEPTH 80. At 80
+synthesis gave about 9,470 flops and W came to 255 um; at the chosen depth of
+72 the netlist has 8,898 flops and W is 250.56 um.
 
 Regions
 -------
@@ -64,8 +66,8 @@ write-data fanout and hold buffers, and soft blockages 3 um deep keep the
 placer from packing the channel mouths. Units stand 4 um apart.
 
 The plan hung the load-queue regfile unit from the notch's lower edge at the
-inner corner. At this W the store-set row reaches x = 153 um, and the lower
-leg is only 64 um high, so a unit hung from the notch at x = 127 um overlaps
+inner corner. At W = 255 um the store-set row reached x = 153 um, and the lower
+leg was only 64 um high, so a unit hung from the notch at x = 127 um overlaps
 it. Hung just east of the table instead, it staggered against the table and
 pinched every horizontal route of the lower leg (global-route overflow 22,779
 tracks, 277% in one tile); in line with the table on the south edge the same
@@ -99,12 +101,17 @@ Power grid
 M1 and M2 carry the followpins of every row. M5 straps (0.216 um every
 5.4 um) run over the logic, and each macro gets M5 straps of its own
 (every 4 um) across its M4 supply pins. M6 (horizontal) and M7 (vertical)
-straps are 1.0 um wide with one strap of each rail every 10 um, which takes
-10% of each layer's tracks per rail by width and about 23.5% for both rails
-with the wide-metal spacing. The M7 straps lie under the chip's feed lattice:
-VDD at x = 15 + 30i um and VSS at x = 30i um from the die origin, with the
-points 15 um apart in y, as ``scripts/power_sources.py`` writes them into the
-sign-off configuration. Vias between M6 and M7 use a cut pitch of
+straps are 0.544 um wide, the widest that the grid generator allows under
+the deck's maximum width of 640 nm. M6 has one strap of each rail every
+10 um and M7 one every 6 um. M6 carries most of the horizontal signal
+wiring over the load queue, and at a 6 um pitch detailed routing there
+stalled near 4,000 markers, so M7, where signals are few, carries the extra
+metal. The grid takes 12.5% of the M6 and 22.7% of the M7 tracks
+(``make check-layout``). The straps lie under the chip's feed lattice: VSS
+on multiples of the pitch from the die origin and VDD half a pitch on, so
+the feed points, VDD at (15 + 30i, 15 + 30j) um and VSS at (30i, 30j) um,
+each land on an M7 strap of their rail. ``scripts/power_sources.py``
+writes those points into the sign-off configuration. Vias between M6 and M7 use a cut pitch of
 0.34 x 0.08 um, because the default arrays break the V6 spacing rule.
 
 Clocks
@@ -118,3 +125,15 @@ one per load-queue entry, per last-store group of eight sets, per
 prediction-pipeline stage and per FIFO word. The port registers (predictions,
 rollback, the pin flops of every input) stay on the free-running clock, so
 they share the tree's ungated branches and sit near its mean arrival.
+
+The trees are built with LVT buffers and clock wires on M5 and M6, with the
+SRAM clock pins taken off the nets first. After the tree each SRAM hangs on
+the register leaf nearest to it through a buffer of its own; hung straight
+on the leaves, their 25 fF pins had slowed the clock edge at the registers
+beside them to 197 ps. In run route-08 ``clk_core`` reaches its registers
+after 266 to 280 ps with 15 ps of skew at the tree's estimate.
+
+Scan chains are stitched by location after the first global placement: 16 on
+``clk_core`` of 541 or 542 flops and one of 217 flops on ``clk_uncore``. Each
+chain keeps the flops of one clock branch together, which took the hold
+buffers of the shift paths from 3,805 to about 1,500.

@@ -47,3 +47,19 @@ The ECO stage then ran on the sign-off parasitics of this layout. It read
 the same figures (setup +65.4 ps, hold -2.1 ps, four slew violations),
 resized nine cells, added seven buffers and 182 hold buffers, took up the
 wires of 52 nets and routed them again.
+
+SRAM clock buffers (route-08)
+-----------------------------
+
+The clock check of that sign-off run failed on clock-pin slew at the typical
+corner (196.6 ps against 60, on 144 of 8,902 pins) and on port skew (90 ps
+against 46.9, on 6 of 718 port registers, ``u_lq.lda_valid_q[0]`` the worst).
+Both sat on leaf nets that also carried SRAM clock pins, about 25 fF each:
+``clknet_leaf_74_clk_core`` drove four of them beside 14 registers, among them
+the load-address port registers. The clock stage now puts a buffer of its
+own in front of each SRAM's clock pins once they are hung on the tree.
+Route-08, with that change and the constraints of the same day, routed in
+3.5 minutes to no violation after two calls of the router, with setup +4.1 ps
+and hold +10.2 ps on the global-route estimates. Its sign-off run was stopped
+after the placement check so as not to run beside a whole sign-off run, so the
+clock figures of route-08 are not measured yet.

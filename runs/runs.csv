@@ -14,3 +14,5 @@ route-03,route-03-routed,66800,detailed route and fill,-12.2,not measured,10.0,1
 route-04,route-03-routed,66800,detailed route and fill,-0.9,not measured,5.7,19993,2072,not measured
 route-06,route-06-regfile-pin-edges,66800,detailed route and fill,-104.1,not measured,-24.9,not measured,2504,not measured
 route-07,route-07-depth-72,62580,detailed route and fill,-16.9,-16.9,0.4,9083,0,14827
+route-08,route-07-depth-72,62580,detailed route and fill,2.6,0.0,9.9,9061,0,14809
+signoff-01,signoff-01-whole,62566,sign-off of route-08,68.7,0.0,-66.3,not measured,63,14700

@@ -14,7 +14,7 @@ routed layout at 80 (run final-04 of the layout record):
 LQ_DEPTH   synthesized cells  synthesized area  placed cells
 =========  =================  ================  ===============
 64         58,215             12,259 um2        not placed
-72         62,580             12,729 um2        see below
+72         62,580             12,729 um2        77,400
 80         66,800             13,214 um2        84,311
 88         71,237             13,734 um2        not placed
 96         74,797             14,173 um2        not placed
@@ -34,3 +34,11 @@ the 222 it asks for); that is a limit of the generator, listed here.
 
 The RTL's default, the Makefile and the bench now use LQ_DEPTH 72. The
 directed cases also run at 32 and 96 (``make bench-depth``).
+
+The first whole sign-off run (``runs/signoff-01-whole.rst``) counted 77,400
+placed cells at 72, 1.237 times the synthesized count, with less repair than
+the congested layout at 80 had needed. At that factor 76 would come to about
+80,000 and 80 to about 82,600. The generator's same-edge sweep fails its own
+expectation at 76 as well (154 combinations against 228), so 72 stays, 3%
+below the figure; moving to 76 needs that sweep rewritten for depths that are
+not a multiple of eight.

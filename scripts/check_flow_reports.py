@@ -25,6 +25,13 @@ EXCUSED_BY = {
     "setup_wns_ps": ("slack", "slack:setup/func/"),
     "hold_wns_ps": ("slack", "slack:hold/func/"),
 }
+# The project's own rows, for figures of the flow's estimates that sign-off
+# measures afresh: a key without a colon.
+OWN_KEYS = {
+    "router_violations": "flow-router",
+    "setup_wns_ps": "flow-setup",
+    "hold_wns_ps": "flow-hold",
+}
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing)")
 
 
@@ -46,19 +53,24 @@ def read_figures(path):
 
 def pending_keys(path, design):
     keys = []
+    own = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words and words[0].startswith(design + ":"):
                 keys.append(words[0][len(design) + 1:])
-    return keys
+            elif words and ":" not in words[0]:
+                own.append(words[0])
+    return keys, own
 
 
-def excused(name, keys):
+def excused(name, keys, own, design):
     for key in keys:
         for prefix in EXCUSED_BY.get(name, ()):
             if key == prefix or (prefix.endswith((":", "/")) and key.startswith(prefix)):
-                return key
+                return f"{design}:{key}"
+    if OWN_KEYS.get(name) in own:
+        return OWN_KEYS[name]
     return None
 
 
@@ -73,7 +85,7 @@ def main():
     misses = 0
     try:
         figures = read_figures(args.checks)
-        keys = pending_keys(args.pending, args.design)
+        keys, own = pending_keys(args.pending, args.design)
         unmatched = []
         for path in args.logs:
             with open(path) as handle:
@@ -91,9 +103,9 @@ def main():
             if not bad:
                 print(f"PASS {text}: {value:g}")
                 continue
-            key = excused(name, keys)
+            key = excused(name, keys, own, args.design)
             if key:
-                print(f"PASS {text}: {value:g}, listed in pending as {args.design}:{key}")
+                print(f"PASS {text}: {value:g}, listed in pending as {key}")
                 continue
             misses += 1
             print(f"FAIL {text}: {value:g}")
