@@ -217,8 +217,8 @@ cells. The SRAMs use the project's models.
      - ``test_mode`` and ``scan_en`` high, a pseudo-random pattern shifted
        through all 17 chains at once; each bit must reach ``scan_out`` after
        the chain's length, inverted once per flop
-     - final netlist of the layout flow: pass, 17 chains of 576, 577 and
-       217 flops
+     - final netlist of the layout flow at ``LQ_DEPTH`` 72: pass, 16 chains
+       of 541 or 542 flops and one of 217
    * - ``make netlist-scan-bad``
      - the same with the scan input of flop 300 of chain 5 tied low
      - fails as required (chain 5: 120 of 256 bits wrong)
@@ -228,9 +228,9 @@ one, and ``SCAN_NETLIST`` with the chain files in ``SCAN_CHAIN_DIR``, by
 default the layout flow's final netlist and its stitching), so both runs are
 repeated whenever the layout changes. The scan run reads the chain lengths
 from the chain files, so a netlist and chain files of different layout runs
-fail it. The results above were taken on the netlists built at ``LQ_DEPTH``
-80, before the default moved to 72, and are to be repeated on the new
-layout.
+fail it. CI runs the X check and the scan run, and both failing cases, on the
+final netlist of the flow it has just run; the figures above are from such
+a run at ``LQ_DEPTH`` 72.
 
 Models
 ------
