@@ -22,9 +22,9 @@ VIEWER = env QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -threads $(THREADS) -no_in
 # use the simulator below. $(1) is a file list, $(2) the top.
 SIM_TOOL := poppy
 SIM_VERILATOR ?= verilator
-SIM_POPPY = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 -Itb -f $(1) --top $(2)
+SIM_RTL_RUN = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 -Itb -f $(1) --top $(2)
 # Netlists run in four states with the cells' timing paths and checks off
-SIM_POPPY_NETLIST = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 -nospecify -f $(1) --top $(2)
+SIM_NETLIST_RUN = $(SIM_TOOL) sim --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 -nospecify -f $(1) --top $(2)
 
 tool-versions:
 	@echo "$(SYNTH_TOOL) $(SYNTH_VERSION): $$($(SYNTH_TOOL) --version | head -1)"
