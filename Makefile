@@ -7,7 +7,7 @@ LQ_DEPTH ?= 72
 BUILD := build
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk

@@ -206,7 +206,7 @@ check-route: $(ROUTE_REPORT_STAMP)
 
 check-route-bad-case: | $(FLOW_DIR)
 	@if $(PYTHON) scripts/check_flow_reports.py --checks tests/cases/route_checks_bad.rpt \
-	  --logs tests/cases/route_checks_bad.log --pending tests/cases/route_checks_pending.txt > $(FLOW_DIR)/route_checks_bad.out 2>&1; then \
+	  --logs tests/cases/route_checks_bad_log.txt --pending tests/cases/route_checks_pending.txt > $(FLOW_DIR)/route_checks_bad.out 2>&1; then \
 	  cat $(FLOW_DIR)/route_checks_bad.out; echo "check_flow_reports passed a bad case"; exit 1; fi
 	@grep -q "FAIL every constraint matches something (1 warnings" $(FLOW_DIR)/route_checks_bad.out
 	@grep -q "FAIL router violations: 3" $(FLOW_DIR)/route_checks_bad.out

@@ -69,9 +69,9 @@ $(TB_BUILD)/files.f: design.json
 	@echo $(TB_MODELS) $(TB_RTL) tb/mdp_tb.sv | tr ' ' '\n' > $@
 
 bench: $(TB_BUILD)/files.f
-	@[ -n "$(SIM_POPPY)" ] || (echo "SIM_POPPY is not defined by the tools include"; false)
+	@[ -n "$(SIM_RTL_RUN)" ] || (echo "SIM_RTL_RUN is not defined by the tools include"; false)
 	@rm -f $(TB_BUILD)/failed
-	$(foreach run,$(TB_RUNS),$(call tb_run,$(call SIM_POPPY,$<,mdp_tb),+case=$(run),$(TB_BUILD)/sim/$(run).log)$(newline))
+	$(foreach run,$(TB_RUNS),$(call tb_run,$(call SIM_RTL_RUN,$<,mdp_tb),+case=$(run),$(TB_BUILD)/sim/$(run).log)$(newline))
 	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
 
 define newline
@@ -92,7 +92,7 @@ define netlist_run
 	@mkdir -p $(NETLIST_BUILD)/$(2)
 	$(PYTHON) scripts/liberty_models.py --netlist $(1) --lib $(NETLIST_LIBS) --out $(NETLIST_BUILD)/$(2)/cells.v
 	@echo $(NETLIST_BUILD)/$(2)/cells.v $(NETLIST_MODELS) $(1) $(4) | tr ' ' '\n' > $(NETLIST_BUILD)/$(2)/files.f
-	$(call SIM_POPPY_NETLIST,$(NETLIST_BUILD)/$(2)/files.f,$(3)) > $(NETLIST_BUILD)/$(2)/sim.log 2>&1; \
+	$(call SIM_NETLIST_RUN,$(NETLIST_BUILD)/$(2)/files.f,$(3)) > $(NETLIST_BUILD)/$(2)/sim.log 2>&1; \
 		echo "exit $$?" >> $(NETLIST_BUILD)/$(2)/sim.log
 endef
 
