@@ -16,3 +16,4 @@ route-06,route-06-regfile-pin-edges,66800,detailed route and fill,-104.1,not mea
 route-07,route-07-depth-72,62580,detailed route and fill,-16.9,-16.9,0.4,9083,0,14827
 route-08,route-07-depth-72,62580,detailed route and fill,2.6,0.0,9.9,9061,0,14809
 signoff-01,signoff-01-whole,62566,sign-off of route-08,68.7,0.0,-66.3,not measured,63,14700
+signoff-02,signoff-02-whole,62566,sign-off of the CI layout of 341312b,59.4,0.0,4.0,not measured,0,14621
