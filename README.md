@@ -44,8 +44,9 @@ check but the IR drop. Open: the IR drop, and LQ_DEPTH 76, which would come
 nearer 80,000 placed cells but needs the bench's case generator reworked
 (`runs/sizing-01-lq-depth.rst`).
 
-**RTL freeze.** The RTL is frozen from this commit on: a change to `rtl/`
-needs a reason from a report, a review or a failing test. The frozen netlist
+**RTL freeze.** The RTL is frozen as of commit `2a6931e`, its last change:
+from now on a change to `rtl/` needs a reason from a report, a review or a
+failing test. The frozen netlist
 at 58% starting utilization sets the outline at W = 250.56 um and H = 125.28 um
 for the core, a die of 252.72 x 127.44 um (bounding box 32,207 um2), an
 L-shaped core of 23,543 um2 and an L-shaped die of 24,359 um2.
