@@ -248,6 +248,9 @@ signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-route || failed="$$failed check-route"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed netlist-xcheck"; \
+	$(MAKE) --no-print-directory netlist-scan || failed="$$failed netlist-scan"; \
 	$(SIGNOFF) run signoff/mdp.toml || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
