@@ -13,9 +13,12 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power for static IR drop (estimates)
+# SRAM power for static IR drop
+# The SRAM views' own power on the workload (about 5.9 mW for each 1R1W and
+# 3.0 mW for each single-port macro) is already above the specification's
+# estimates of 1.8 and 2.2 mW, so nothing is added to it.
 [power]
-macro_mw = { fakeregfile_128x64 = 1.8, fakeram_256x64 = 2.2 }
+macro_mw = { fakeregfile_128x64 = 0.0, fakeram_256x64 = 0.0 }
 
 # Clock-domain crossings and asynchronous inputs are bounded by one core period
 [timing]
@@ -94,3 +97,9 @@ max = 5
 [[goal]]
 figure = "macro_area_um2"
 min = 5617
+
+# Outline at 58% starting utilization on the frozen netlist:
+# a 252.72 x 127.44 um bounding box around the notched die
+[[goal]]
+figure = "die_area_um2"
+max = 32207
