@@ -1,5 +1,4 @@
-# Last repairs on the routed mdp, timed on the parasitics of sign-off when
-# they are at hand
+# Last repairs on the routed mdp, timed on its extracted parasitics
 
 set previous_stage 7_route
 set read_constraints 1
@@ -14,23 +13,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_wire_rc -clock -layers [list $min_clock_layer $max_clock_layer]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
-# Parasitics of sign-off
-# The ECO acts on the parasitics that a sign-off run extracted from this
-# layout (one SPEF per corner). Without them it only reports, since the
-# global-route estimates read up to 60 ps worse than sign-off here.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-if {$spef_dir ne ""} {
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-  set setup [sta::worst_slack -max]
-  set hold [sta::worst_slack -min]
-  set slews [sta::max_slew_violation_count]
-} else {
-  set setup 0
-  set hold 0
-  set slews 0
-  puts "ECO: no sign-off parasitics given (ECO_SPEF_DIR), nothing is judged"
-}
+# Parasitics of the routed layout
+# The global-route estimates read 30 to 60 ps worse than the extracted
+# wires, so the ECO judges and repairs on the extraction alone.
+read_spef -corner slow $flow_dir/7_route.spef
+read_spef -corner fast $flow_dir/7_route.spef
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slews [sta::max_slew_violation_count]
 puts "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, slew violations $slews"
 
 # Repair round, only where something fails

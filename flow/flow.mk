@@ -116,18 +116,22 @@ $(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE)
 $(eval $(call layout_stage,6_cts,cts.tcl,$(FLOW_DIR)/4_place.stamp,$(SDC_FILE),$(FLOW_DIR)/4_place.odb))
 $(eval $(call layout_stage,7_route,route.tcl,$(FLOW_DIR)/6_cts.stamp,$(SDC_FILE),$(FLOW_DIR)/6_cts.odb,$(FLOW_DIR)/7_route/drc.rpt))
 
-# The ECO repairs on the parasitics of a sign-off run of the routed layout:
-# SS.spef and FF.spef copied from that run's parasitics folder into
-# $(FLOW_DIR)/eco_parasitics, with route.sha256 (sha256sum of the
-# 7_route.odb that the run judged). They are used only while that database
-# stands; otherwise the ECO reports only. So a clean build routes, runs
-# sign-off, and takes one more pass through the ECO once the copy is there.
-ECO_SPEF_DIR ?= $(shell sha256sum --status -c $(FLOW_DIR)/eco_parasitics/route.sha256 2>/dev/null && echo $(FLOW_DIR)/eco_parasitics)
-export ECO_SPEF_DIR
-ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
-$(FLOW_DIR)/8_eco.stamp: $(FLOW_DIR)/7_route.stamp $(ECO_SPEF) flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=8_eco $(STAMP) $@ --in $(SDC_FILE) $(FLOW_DIR)/7_route.odb $(ECO_SPEF) $(PLATFORM_FILES) flow/eco.tcl \
-	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_SPEF_DIR \
+# Parasitics of a routed database, extracted with the kit's rules
+RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+export RCX_RULES
+define extract_stage
+$(FLOW_DIR)/$(1).spef.stamp: $(FLOW_DIR)/$(2) flow/extract.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1)_extract EXTRACT_STAGE=$(1) $$(STAMP) $$@ --in $(FLOW_DIR)/$(1).odb $(RCX_RULES) $(PLATFORM_FILES) flow/extract.tcl \
+	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).spef \
+	  --log $(FLOW_DIR)/$(1)_extract.log -- $$(PNR) flow/extract.tcl
+endef
+$(eval $(call extract_stage,7_route,7_route.stamp))
+$(eval $(call extract_stage,final,9_final.stamp))
+
+# The ECO repairs where the routed layout's own parasitics show a violation.
+$(FLOW_DIR)/8_eco.stamp: $(FLOW_DIR)/7_route.stamp $(FLOW_DIR)/7_route.spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=8_eco $(STAMP) $@ --in $(SDC_FILE) $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(PLATFORM_FILES) flow/eco.tcl \
+	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE \
 	  --out $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def --log $(FLOW_DIR)/8_eco.log -- $(PNR) flow/eco.tcl
 
 $(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
@@ -189,8 +193,8 @@ runs/layout.png: $(FLOW_DIR)/9_final.stamp flow/picture.tcl
 
 # Checks and timing of the routed design
 ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
-$(ROUTE_REPORT_STAMP): $(FLOW_DIR)/8_eco.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
-	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
+$(ROUTE_REPORT_STAMP): $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
+	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
 	  $(PLATFORM_FILES) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/route_report/checks.rpt \
 	  --log $(FLOW_DIR)/route_report.log -- $(PNR) flow/route_report.tcl
 

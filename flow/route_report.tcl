@@ -1,6 +1,6 @@
 # Checks and timing of the routed mdp, read by scripts/check_flow_reports.py
 
-set previous_stage 8_eco
+set previous_stage final
 set read_constraints 1
 set both_corners 1
 set ::clock_tree_built 1
@@ -119,11 +119,9 @@ foreach report [list $flow_dir/7_route/drc.rpt $flow_dir/8_eco_drc.rpt] {
 }
 puts $figures "router_violations $markers"
 
-# Timing on the global routes of the routed nets
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
-set_wire_rc -clock -layers [list $min_clock_layer $max_clock_layer]
-global_route
-estimate_parasitics -global_routing
+# Timing on the extracted parasitics of the final layout
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew cap} -digits 1 > $out/hold.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $out/setup_ends.rpt
