@@ -9,6 +9,7 @@ BUILD := build
 include tools/tools.mk
 include tools/equivalence.mk
 include flow/flow.mk
+include flow/checks.mk
 include tb/tb.mk
 include model/model.mk
 

@@ -420,7 +420,9 @@ def check_wiring(check, design, settings, layers):
         check.expect(False, "the design has routed signal and clock nets")
         return
     top = routing.index(settings["max_routing_layer"])
-    high = sorted(layer for layer in set(signal) | set(clock) if layer in routing and routing.index(layer) > top)
+    # A wire on a layer that the LEF does not list counts as above the top,
+    # because the seven-layer LEF has no M8 or M9 to rank it against.
+    high = sorted(layer for layer in set(signal) | set(clock) if layer not in routing or routing.index(layer) > top)
     for kind, lengths in (("signal", signal), ("clock", clock)):
         check.figure(f"{kind}_wire_um", ", ".join(f"{layer} {lengths[layer]:.0f}" for layer in routing if layer in lengths))
     check.expect(not high, f"no routed wire above {settings['max_routing_layer']}" + (f" ({', '.join(high)})" if high else ""))
