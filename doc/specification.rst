@@ -119,6 +119,13 @@ An entry is invalidated at edge e + 1 when, at edge e,
 Invalidations at an edge are applied before the same edge's updates, so a
 store of the P3 bundle may take an entry that is being invalidated.
 
+The table names one store per set. When a younger store of a set takes the
+entry and its own address then invalidates it, an older store of that set
+that is still in flight is no longer named, and a later load of the set is
+predicted not to wait. The prediction is only a hint, so such a load may
+issue ahead of the older store, and an overlap is then caught by the load
+queue as a violation like any other.
+
 Two limits follow from one entry per set, and both are accepted. A load that
 issues before a store of its set never waits for it: the translator's hoists
 put loads into earlier bundles than their stores, so such a load is caught by
@@ -255,8 +262,9 @@ the queue is empty.
 Configuration
 ~~~~~~~~~~~~~
 
-Packets from the uncore link pass through the configuration FIFO and are
-carried out one at a time in the core domain, in order. A sweep packet waits
+Packets from the uncore link pass through the configuration FIFO, which
+holds eight packets, and are carried out one at a time in the core domain,
+in order. A sweep packet waits
 for a running sweep of its table to end, the init sweep included. A status
 packet waits for room in the hint FIFO and for an edge without a hint, and
 carries the counter values held before that edge. The counters are cleared

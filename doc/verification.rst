@@ -30,8 +30,8 @@ Structure
    * - ``model/reference/gen_cases.py``
      - the cases, directed and random (``make cases``)
    * - ``tests/cases/``
-     - event files at ``LQ_DEPTH`` 72, and in ``depth32/`` and ``depth96/``
-       the directed cases at the smallest and largest depth
+     - event files at ``LQ_DEPTH`` 72, and in ``depth32/``, ``depth76/`` and
+       ``depth96/`` the directed cases at those depths
    * - ``tb/mdp_tb_body.svh``
      - replay, output compare, hint check, protocol checker and figures,
        shared by ``mdp_tb`` and ``mdp_depth_tb``
@@ -40,9 +40,9 @@ Structure
 
 The block model raises an error when a case puts an event into a window
 whose outcome the specification leaves open (a crossing delay, a running
-sweep, a closed link), so every expected output in an event file is fixed
-by the specification. Fields without a valid bit are driven with random
-values by the bench.
+sweep, a closed link, a hint that may meet a full hint FIFO), so every
+expected output in an event file is fixed by the specification. Fields
+without a valid bit are driven with random values by the bench.
 
 Program order and hoisting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -57,6 +57,53 @@ stores. A commit names the youngest tag of a region and a flush its oldest,
 which may belong to a bundle not yet issued. A region whose hint has left is
 taken as retranslated: its loads then wait for every older store of the
 region, issued or not.
+
+Same-edge entry sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+The sweep in ``violations`` checks the direct compare of a load address
+sampled at the same edge as a store address, at every load-queue entry, from
+both load ports against both store ports. It issues pairs of regions. The
+first region of a pair holds two loads, or one, on bytes its stores do not
+touch. The second holds two stores and the two loads that meet them at the
+same edges, load slot 0 at the pair's start entry and slot 1 at the next,
+each against the store port that the pair's crossing picks. A flush re-issues
+its regions onto the entries they held, so the generator knows every entry
+from the load count. It takes the one-load step only when the two-load step
+would land on a start entry and crossing already done, and stops when every
+entry has started a pair under both crossings. At every even depth from 32 to
+96 that takes exactly ``2 * LQ_DEPTH`` pairs (144 at 72), and the generator
+checks that the sweep itself reached all ``4 * LQ_DEPTH`` combinations of
+entry, load port and store port.
+
+Uncore FIFOs
+~~~~~~~~~~~~
+
+The block model keeps the hint path of the specification, eight words in
+the FIFO and one on ``unc_hint_data``. A hint word counts as held from its
+push until the channel has run for 80 edges. A status word counts as held
+from the edge its packet is offered, and its 80 edges start only at the end
+of its window, because the crossing delay is open. A hint pushed while nine
+words are surely held is dropped, and its region stays unhinted. A hint
+pushed while the FIFO may be full has no fixed outcome, so the model refuses
+the case.
+
+``fifofull`` stalls the hint channel, lets one hint word reach
+``unc_hint_data``, then fills the FIFO with eight more. A tenth hint of
+region 189 meets the full FIFO and is dropped. A status packet then waits for
+room in the hint FIFO and holds the core side of the link, so the 23 packets
+behind it fill the configuration FIFO. Between them are a clear of region
+180, thresholds 3, 5 and 2 in that order, and an unknown opcode. The bench
+checks, at every uncore edge of a window that starts once every packet has
+had time to be taken, that ``unc_hint_valid`` is high and that
+``unc_cfg_ready`` is low for an offered packet, and that at least one packet
+was held back (``G`` record). The channel is then released. The bench checks
+the nine hint words and 19 status words in order with none lost or
+duplicated, and that every packet is taken. Afterwards region 189 is hinted
+at count 2, region 180 counts from zero again and is hinted at its second
+violation, and region 182, still hinted, gives no word. So the dropped hint
+left its region unhinted, the clear was carried out, and the last threshold
+sent is the one in force.
 
 Protocol checker
 ~~~~~~~~~~~~~~~~
@@ -75,8 +122,10 @@ a flush a run up to the youngest, in issue order.
 Runs
 ----
 
-All twelve runs take 2.2 s together in Verilator (sign-off run
-``build/tb2/so_bench``).
+The twelve runs of sign-off take 1.8 s of simulation together in Verilator
+(sign-off run ``build/so-bench``). ``fifofull`` runs in ``make bench`` and
+``make bench-verilator`` only, because the sign-off bench takes at most
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +148,9 @@ All twelve runs take 2.2 s together in Verilator (sign-off run
    * - ``violations``
      - two rollbacks and two flushes under suppression, the oldest
        violator, commit at exactly s + 7, training after a flush one edge
-       behind the rollback, a same-edge load compare at every entry and port
-       pair, ten back-to-back rollbacks filling the count queue, then 40
-       hoisted regions on three words
+       behind the rollback, the same-edge entry sweep, ten back-to-back
+       rollbacks filling the count queue, then 40 hoisted regions on three
+       words
      - suppression, training and counting, R2, R3, R5, R9, C6
    * - ``lqfull``
      - a region of ``LQ_DEPTH`` - 2 loads into a full queue, two-load bundles
@@ -123,6 +172,10 @@ All twelve runs take 2.2 s together in Verilator (sign-off run
        counts, status packets against a stopped hint channel, a saturated
        count
      - configuration, sweeps, uncore link
+   * - ``fifofull``
+     - both uncore FIFOs full with the far side stalled, a hint dropped by
+       the full hint FIFO, then the drain (see "Uncore FIFOs")
+     - training and counting, configuration, uncore link
    * - ``core_reset``, ``uncore_reset``
      - each reset alone in mid-traffic with hints pending and packets in
        flight, and near the other clock's edge
@@ -177,15 +230,38 @@ generator checks on the model:
 Depth runs
 ~~~~~~~~~~
 
-``make bench-depth`` runs the nine directed cases at ``LQ_DEPTH`` 32 and 96
-(``mdp_depth_tb``, outside sign-off). All 18 pass.
+``make bench-depth`` runs the ten directed cases at ``LQ_DEPTH`` 32, 76 and
+96 (``mdp_depth_tb``, outside sign-off). By the estimate of the run record
+*Load-queue depth*, 76 is the depth whose placed design would come nearest
+80,000 cells. All 30 runs pass. The generator writes every directed case at every even depth from 32
+to 96, but the bench runs only these three.
 
 Corrupted cases
 ~~~~~~~~~~~~~~~
 
-``make bench-bad`` runs two copies of ``smoke`` with one fault each, which
-must fail: a wrong expected ``prd_st_ssid``, and a commit three edges early
-that the protocol checker must flag (R2). Both fail as required.
+``make bench-bad`` runs copies of two cases with one fault each, which must
+fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - case
+     - fault
+   * - ``smoke_bad_output``
+     - a wrong expected ``prd_st_ssid``
+   * - ``smoke_bad_commit``
+     - a commit three edges early, which the protocol checker must flag (R2)
+   * - ``fifofull_bad_hint``
+     - the fifth of the nine held hint words is wrong
+   * - ``fifofull_bad_ready``
+     - the full window starts with the first held packet, before the
+       configuration FIFO can be full
+
+All four fail as required, each with a ``MISMATCH`` line. The check that a
+packet was held back in the window was seen to fail on a copy of
+``fifofull`` whose window lies before the packets are offered. That copy is
+not kept.
 
 Netlist runs
 ------------
@@ -242,10 +318,20 @@ counterexamples has a directed case here: C1 and R2 in ``violations`` and
 ``hoist``, C5 (R5) in ``violations``, C6 in the entry sweep of
 ``violations``, and C8 (R8) in ``lqfull``.
 
+The pipeline model also checks that a load is told to wait for the youngest
+older store of its set that is in flight and was issued with it or before
+it, within the limits the specification states, including the void wait.
+Dropping the table read or the same-bundle bypass makes the check fail. It
+also fails on the model as specified for a store that a younger store of its
+set displaced from the last-store entry, a limit the specification states
+only for stores removed by a flush in bundle f - 3. That counterexample is
+kept as the model run ``pipeline_wait_on_displaced_store`` and has no bench
+case.
+
 Figures
 -------
 
-From ``case=workload`` in the sign-off run ``build/tb2/so_bench``:
+From ``case=workload`` in the sign-off run ``build/so-bench``:
 
 =================================  =====
 figure                             value
@@ -265,13 +351,11 @@ Coverage and mutants
    * - sign-off run
      - result
      - left
-   * - ``--only design,bench,coverage`` (``build/tb2/so_bench``)
-     - lines 100 %, branches 100 %
+   * - ``--only design,bench,coverage,mutants`` (``build/so-bench``)
+     - lines 100 % (526 of 526), branches 100 % (204 of 204), mutants 30
+       of 30, control 20 of 20
      -
-   * - ``--only mutants`` (``build/tb2/so_mut``)
-     - 30 of 30, control 20 of 20
-     -
-   * - ``--only mutants --seed 2`` (``build/tb2/so_mut_seed2``)
+   * - ``--only mutants --seed 2`` (``build/so-mut-seed2``)
      - 30 of 30, control 20 of 20
      -
 
@@ -288,8 +372,20 @@ Not covered
 * Tag wrap-around is reached only by the long random and directed runs,
   not aimed at.
 * The bench never offers a bundle while ``iss_ready`` is low except around
-  resets, and never lets the hint FIFO fill beyond four words, because the
-  specification gives no FIFO depth.
+  resets.
+* ``fifofull`` checks ``unc_cfg_ready`` only after every packet has had
+  time to be taken, and prints how many were held back (15 of 24 in
+  ``make bench-verilator``) without checking that number against the
+  eight-packet depth of the configuration FIFO. A configuration side that
+  takes all 24 packets fails the case.
+* No case pushes a hint while the hint FIFO may have just filled or
+  drained, because the full flag may lag, so the exact point at which hints
+  start to drop is not checked.
+* The sign-off bench runs twelve cases and leaves out ``fifofull``.
+* A load that comes after a store displaced from its last-store entry waits
+  for no store (model run ``pipeline_wait_on_displaced_store``). The
+  specification states this limit under "Last-store table", and no bench
+  case aims at it.
 * The model treats the crossing delays as unknown, so no case checks an
   exact crossing delay, and a count or hint decided while the link may be
   closed is never checked.

@@ -9,6 +9,7 @@ const
   PROGRAM: 0;
 
   -- rules under test, each true as specified
+  WAIT_ON_TABLE: true;
   BYPASS_SAME_BUNDLE: true;
   COMPARE_SAME_EDGE_LOAD: true;
   INVALIDATE_BEFORE_UPDATE: true;
@@ -16,6 +17,10 @@ const
   MATCH_CLEAR_AT_FLUSH: true;
   SUPPRESS_SET_AT_V3: true;
   SPONTANEOUS_FLUSH: false;
+
+  -- The required-wait check leaves out a store whose entry a younger store of its set has
+  -- taken. With false, the check also asks for a wait on such a store.
+  LOST_ENTRY_LIMIT: true;
 
   INSTRS: 4 + (PROGRAM = 1 ? 1 : 0);
   REGIONS: 2;
@@ -44,6 +49,7 @@ type
     addr_age: Age;
     violated: boolean;
     ssid: SetId;
+    displaced: boolean;
     generation: Generation;
   end;
 
@@ -60,6 +66,7 @@ type
   Prediction: record
     valid: boolean;
     generation: Generation;
+    ssid: SetId;
     wait: boolean;
     wait_tag: Tag;
     wait_generation: Generation;
@@ -205,6 +212,7 @@ begin
   undefine instr[i].addr_age;
   undefine instr[i].violated;
   undefine instr[i].ssid;
+  undefine instr[i].displaced;
 end;
 
 procedure ClearSlot(i: Tag);
@@ -279,12 +287,39 @@ begin
   training.store_ssid := rbk.store_ssid;
 end;
 
+-- The load must wait for the youngest store of its set that is older than it, in flight and
+-- issued with it or before it. No wait is asked for once that store's address has been sampled,
+-- because the wait would be void, nor while a younger store of the set issued before the load
+-- holds the entry, nor for a store that a younger one has displaced from the entry.
+procedure CheckRequiredWait(i: Tag);
+var w: 0..INSTRS;
+begin
+  if prediction[i].ssid = NO_SET then return; endif;
+  w := INSTRS;
+  for j: Tag do
+    if !IsLoad(j) & instr[j].issued then
+      if instr[j].age >= instr[i].age then
+        if j < i & instr[j].ssid = prediction[i].ssid then w := j; endif;
+        if j > i & instr[j].age > instr[i].age & instr[j].ssid = prediction[i].ssid then return; endif;
+      endif;
+    endif;
+  endfor;
+  if w = INSTRS then return; endif;
+  if instr[w].sent then return; endif;
+  if LOST_ENTRY_LIMIT & instr[w].displaced then return; endif;
+  if prediction[i].wait then
+    if prediction[i].wait_tag = w & prediction[i].wait_generation = instr[w].generation then return; endif;
+  endif;
+  error "a required wait is missing";
+end;
+
 -- prediction sampled by the core at t + 5
 procedure TakePrediction(i: Tag);
 var w: Tag;
 begin
   -- the core drops a prediction for a load that it has flushed
   if !instr[i].issued | instr[i].generation != prediction[i].generation then return; endif;
+  CheckRequiredWait(i);
   if !prediction[i].wait then return; endif;
   w := prediction[i].wait_tag;
   if w >= i then
@@ -298,6 +333,27 @@ begin
       error "wait names a store whose address was sampled before t + 2";
     endif;
   endif;
+end;
+
+-- P3 update: the store takes its set's entry unless the entry names the same or a younger store.
+-- A store that loses the entry, or never gets it, is marked displaced.
+procedure UpdateLastStore(i: Tag);
+var s: Set;
+begin
+  s := slot[i].ssid;
+  if lfst[s].valid then
+    if lfst[s].tag >= i then
+      instr[i].displaced := true;
+      return;
+    endif;
+    if instr[lfst[s].tag].issued then
+      if instr[lfst[s].tag].generation = lfst[s].generation then instr[lfst[s].tag].displaced := true; endif;
+    endif;
+  endif;
+  lfst[s].valid := true;
+  lfst[s].tag := i;
+  lfst[s].generation := slot[i].generation;
+  lfst[s].removed := false;
 end;
 
 procedure WriteSsit(i: Tag; s: SetId);
@@ -519,7 +575,7 @@ begin
         slot[i].wait := false;
         set := slot[i].ssid;
         if set != NO_SET then
-          if lfst[set].valid then
+          if lfst[set].valid & WAIT_ON_TABLE then
             if lfst[set].tag < i then
               slot[i].wait := true;
               slot[i].wait_tag := lfst[set].tag;
@@ -549,12 +605,7 @@ begin
     for i: Tag do
       if !isundefined(slot[i].stage) then
         if slot[i].stage = 2 & !IsLoad(i) & slot[i].ssid != NO_SET then
-          if !lfst[slot[i].ssid].valid | lfst[slot[i].ssid].tag < i then
-            lfst[slot[i].ssid].valid := true;
-            lfst[slot[i].ssid].tag := i;
-            lfst[slot[i].ssid].generation := slot[i].generation;
-            lfst[slot[i].ssid].removed := false;
-          endif;
+          UpdateLastStore(i);
         endif;
       endif;
     endfor;
@@ -581,12 +632,7 @@ begin
     for i: Tag do
       if !isundefined(slot[i].stage) then
         if slot[i].stage = 2 & !IsLoad(i) & slot[i].ssid != NO_SET then
-          if !lfst[slot[i].ssid].valid | lfst[slot[i].ssid].tag < i then
-            lfst[slot[i].ssid].valid := true;
-            lfst[slot[i].ssid].tag := i;
-            lfst[slot[i].ssid].generation := slot[i].generation;
-            lfst[slot[i].ssid].removed := false;
-          endif;
+          UpdateLastStore(i);
         endif;
       endif;
     endfor;
@@ -632,6 +678,7 @@ begin
         prediction[i].valid := true;
         prediction[i].generation := slot[i].generation;
         if IsLoad(i) then
+          prediction[i].ssid := slot[i].ssid;
           prediction[i].wait := slot[i].wait;
           if slot[i].wait then
             prediction[i].wait_tag := slot[i].wait_tag;
@@ -851,6 +898,7 @@ begin
         instr[i].age := 0;
         instr[i].sent := false;
         instr[i].slot := stage.issue_slot[i];
+        instr[i].displaced := false;
         if IsLoad(i) then
           instr[i].violated := false;
           if loads_in = LQ_DEPTH + 2 then error "load count overflow"; endif;

@@ -19,7 +19,10 @@ MODEL_RUNS := \
   pipeline_no_same_edge_compare,mdp_pipeline,violating-load-commits,COMPARE_SAME_EDGE_LOAD=false \
   pipeline_no_stage_kill,mdp_pipeline,still-holds-its-pipeline-slot,FLUSH_KILLS_P_STAGES=false \
   pipeline_no_match_clear,mdp_pipeline,removed-by-an-earlier-flush,MATCH_CLEAR_AT_FLUSH=false \
-  pipeline_suppress_set_at_v4,mdp_pipeline,behind-an-outstanding-rollback,SUPPRESS_SET_AT_V3=false
+  pipeline_suppress_set_at_v4,mdp_pipeline,behind-an-outstanding-rollback,SUPPRESS_SET_AT_V3=false \
+  pipeline_no_table_wait,mdp_pipeline,a-required-wait-is-missing,WAIT_ON_TABLE=false \
+  pipeline_no_same_bundle_bypass,mdp_pipeline,a-required-wait-is-missing,BYPASS_SAME_BUNDLE=false \
+  pipeline_wait_on_displaced_store,mdp_pipeline,a-required-wait-is-missing,LOST_ENTRY_LIMIT=false
 
 .PHONY: model
 
@@ -27,6 +30,8 @@ MODEL_RUNS := \
 # specified, and the named error for a model with one rule dropped, so every
 # check is seen to fail. A time-out or a crash fails the run. Runs that expect
 # an error use one thread, so their traces are the shortest and repeatable.
+# pipeline_wait_on_displaced_store keeps the one counterexample of the wait
+# check that the specification's stated limits do not cover.
 model:
 	@command -v rumur >/dev/null || { echo "make model: rumur is not installed (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)

@@ -61,6 +61,8 @@
   int end_cycle = -1;
   int measure_from = -1;
   int measure_to = -1;
+  int full_from = -1;
+  int full_to = -1;
   int file_depth = 0;
 
   real period_core = 0.9372;
@@ -169,6 +171,10 @@
         "M": begin
           measure_from = int'(v[0]);
           measure_to = int'(v[1]);
+        end
+        "G": begin
+          full_from = cyc;
+          full_to = int'(v[0]);
         end
         "E": end_cycle = cyc;
         default: fail_now({"unknown record: ", line});
@@ -731,6 +737,8 @@
   int uncore_reset_state = 0;
   int uncore_release_edges = 0;
   int uncore_mode = 0;
+  int full_edges = 0;
+  int full_offers = 0;
 
   task automatic uncore_reset_assert(input int mode);
     real t;
@@ -779,6 +787,20 @@
       end
       if (unc_cfg_valid && unc_cfg_ready === 1'b1)
         void'(cfg_q.pop_front());
+
+      // both FIFOs full: the held hint word stays offered and no packet is taken
+      if (running && cycle >= full_from && cycle <= full_to) begin
+        if (full_edges == 0)
+          $display("FIGURE cfg_packets_held_back %0d", cfg_q.size());
+        full_edges++;
+        if (unc_hint_valid !== 1'b1)
+          mismatch($sformatf("cycle %0d unc_hint_valid low while the hint path is full", cycle));
+        if (unc_cfg_valid) begin
+          full_offers++;
+          if (unc_cfg_ready !== 1'b0)
+            mismatch($sformatf("cycle %0d unc_cfg_ready high while the configuration FIFO is full", cycle));
+        end
+      end
 
       #0.01;
       clk_uncore = 1'b1;
@@ -847,6 +869,8 @@
       protocol_error($sformatf("%0d rollbacks never answered by a flush", pending_rbk.size()), cycle);
     if (cfg_q.size() != 0)
       mismatch($sformatf("%0d configuration packets never taken", cfg_q.size()));
+    if (full_from >= 0 && full_offers == 0)
+      mismatch($sformatf("no packet was held back in the full window, %0d uncore edges", full_edges));
     if (measure_from >= 0) begin
       $display("FIGURE bundles_per_cycle %0.3f", real'(accepted_in_window) / real'(measure_to - measure_from + 1));
       $display("FIGURE predict_latency_cycles %0d", predict_max);

@@ -4,9 +4,10 @@ SIM_VERILATOR ?= verilator
 TB_BUILD := $(BUILD)/tb
 TB_THREADS ?= 4
 TB_PERIOD := +period_ns=0.9372
-TB_RUNS := smoke random_1 random_2 workload violations lqfull flush predict config core_reset uncore_reset hoist
-TB_DIRECTED := smoke violations lqfull flush predict config core_reset uncore_reset hoist
-TB_BAD := smoke_bad_output smoke_bad_commit
+TB_RUNS := smoke random_1 random_2 workload violations lqfull flush predict config fifofull core_reset uncore_reset hoist
+TB_DIRECTED := smoke violations lqfull flush predict config fifofull core_reset uncore_reset hoist
+TB_DEPTHS := 32 76 96
+TB_BAD := smoke_bad_output smoke_bad_commit fifofull_bad_hint fifofull_bad_ready
 TB_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_MODELS := models/fakeregfile_128x64.v models/fakeram_256x64.v tb/kit_cells.sv
 TB_BODY := tb/mdp_tb_body.svh
@@ -28,8 +29,7 @@ endef
 cases:
 	$(PYTHON) model/reference/gen_cases.py --out tests/cases $(TB_RUNS)
 	$(PYTHON) model/reference/gen_cases.py --out tests/cases --bad $(TB_BAD)
-	$(PYTHON) model/reference/gen_cases.py --depth 32 --out tests/cases/depth32 $(TB_DIRECTED)
-	$(PYTHON) model/reference/gen_cases.py --depth 96 --out tests/cases/depth96 $(TB_DIRECTED)
+	$(foreach depth,$(TB_DEPTHS),$(PYTHON) model/reference/gen_cases.py --depth $(depth) --out tests/cases/depth$(depth) $(TB_DIRECTED)$(newline))
 
 $(TB_BUILD)/verilator/mdp_tb: tb/mdp_tb.sv $(TB_BODY) $(TB_MODELS) $(TB_RTL)
 	@mkdir -p $(TB_BUILD)/verilator
@@ -48,12 +48,13 @@ bench-verilator: $(TB_BUILD)/verilator/mdp_tb
 	@grep FIGURE $(TB_BUILD)/verilator/workload.log
 	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
 
-bench-depth: $(TB_BUILD)/depth32/mdp_depth_tb $(TB_BUILD)/depth96/mdp_depth_tb
+bench-depth: $(foreach depth,$(TB_DEPTHS),$(TB_BUILD)/depth$(depth)/mdp_depth_tb)
 	@rm -f $(TB_BUILD)/failed
-	$(foreach depth,32 96,$(foreach run,$(TB_DIRECTED),$(call tb_run,$(TB_BUILD)/depth$(depth)/mdp_depth_tb,+case=$(run),$(TB_BUILD)/depth$(depth)/$(run).log)$(newline)))
+	$(foreach depth,$(TB_DEPTHS),$(foreach run,$(TB_DIRECTED),$(call tb_run,$(TB_BUILD)/depth$(depth)/mdp_depth_tb,+case=$(run),$(TB_BUILD)/depth$(depth)/$(run).log)$(newline)))
 	@[ ! -f $(TB_BUILD)/failed ] || (echo "failed: $$(cat $(TB_BUILD)/failed | tr '\n' ' ')"; false)
 
-# The corrupted cases must fail, one on an expected output and one in the protocol checker.
+# The corrupted cases must fail: an expected prediction, an early commit for the protocol
+# checker, an expected hint word, and a full window that starts before the FIFO can be full.
 bench-bad: $(TB_BUILD)/verilator/mdp_tb
 	@for run in $(TB_BAD); do \
 		$< +case=$$run $(TB_PERIOD) > $(TB_BUILD)/verilator/$$run.log 2>&1; \

@@ -5,7 +5,7 @@ import random
 from mdp_model import Mdp, ModelError, Window, younger, at_or_younger
 
 HINT_DELAY = 80
-HINT_OUTSTANDING = 4
+HINT_FIFO = 8
 
 
 class Instr:
@@ -152,6 +152,7 @@ class Case:
         self.run_loads = 0
         self.waiting_words = set()
         self.collisions = 0
+        self.model.hint_room = self.hint_room
 
     # program
 
@@ -665,6 +666,52 @@ class Case:
                 level = value
         return level
 
+    def ready_spans(self, start, end):
+        """(first, last, level) of unc_hint_ready over the cycles start..end."""
+        spans = []
+        for k, (cycle, level) in enumerate(self.ready_changes):
+            following = self.ready_changes[k + 1][0] if k + 1 < len(self.ready_changes) else end + 1
+            first, last = max(cycle, start), min(following - 1, end)
+            if first <= last:
+                spans.append((first, last, level))
+        return spans
+
+    def left_by(self, pushed, x):
+        """True when a word pushed at `pushed` has surely left the hint path by cycle x."""
+        run = 0
+        for first, last, level in self.ready_spans(pushed, x):
+            run = run + last - first + 1 if level else 0
+            if run > HINT_DELAY:
+                return True
+        return any(pushed <= r <= x for r in self.reset_marks)
+
+    def hint_room(self, x):
+        """Whether a hint pushed at edge x finds room. The path holds HINT_FIFO words and the one on
+        unc_hint_data. A status word is pushed at some cycle up to the end of its window."""
+        waiting = []
+        held = 0
+        for index, (pushed, _) in enumerate(self.model.hints):
+            latest = self.model.status_latest.get(index)
+            if self.left_by(pushed if latest is None else latest, x):
+                continue
+            waiting.append(index)
+            if latest is None and all(level == 0 for _, _, level in self.ready_spans(pushed - 4, x)):
+                held += 1
+        if held > HINT_FIFO:
+            return False
+        if len(waiting) < HINT_FIFO:
+            return True
+
+        # Eight words leave room once the oldest has surely reached unc_hint_data and the core side
+        # has seen it leave the FIFO.
+        oldest = waiting[0]
+        pushed = self.model.hints[oldest][0]
+        earlier = [self.model.status_latest.get(i, self.model.hints[i][0]) for i in range(oldest)]
+        if len(waiting) == HINT_FIFO and oldest not in self.model.status_latest and pushed <= x - HINT_DELAY \
+                and all(self.left_by(p, x - HINT_DELAY) for p in earlier):
+            return True
+        raise ModelError("cycle %d: hint pushed while the hint FIFO may be full" % x)
+
     def hint_list(self):
         words = []
         active = []
@@ -688,8 +735,8 @@ class Case:
             raise ModelError("hint of cycle %d meets a reset at %d while it may be moving" % (x, r))
         for x, end in active:
             n = sum(1 for a, b in active if a <= x <= b)
-            if n > HINT_OUTSTANDING:
-                raise ModelError("more than %d hints may be waiting at cycle %d" % (HINT_OUTSTANDING, x))
+            if n > HINT_FIFO + 1:
+                raise ModelError("more than %d hints may be waiting at cycle %d" % (HINT_FIFO + 1, x))
         return words
 
     def text(self, hints):
@@ -708,6 +755,7 @@ class Case:
         K data deadline                configuration packet offered from the cycle (deadline 0: none)
         W level                        unc_hint_ready from the cycle (2: every other uncore edge)
         M from to                      window of the throughput figure
+        G from to                      both uncore FIFOs full: unc_hint_valid high, unc_cfg_ready low
         H word                         next hint or status word, with its push cycle
         E                              end of the case
         """

@@ -248,37 +248,55 @@ def case_violations(depth, seed=5):
             case.run_program([RegionSpec(53 - slot, [B(S(spc, word(440 + 2 * k + slot), timing=("delay", 10))), B(*loads)])],
                              Knobs(flush_delay=1))
 
-    # Eight laps of the queue, each of LQ_DEPTH / 4 region pairs: a one-load region moves the
-    # pairs by one entry every second lap, and the port crossing flips every lap.
+    # Region pairs walk the queue until the hit pair has started at every entry under both port
+    # crossings. A pair takes four entries, or three when its first region keeps one load, and
+    # the shorter step is taken only when the longer one lands on a start already done. Every
+    # flush here re-issues its regions onto the entries they held, so the load count alone
+    # gives each entry.
+    def same_edge():
+        return {key: n for key, n in case.model.cover.items() if key.startswith("same-edge entry")}
+
+    before = same_edge()
     regions = []
-    lap = depth // 4
-    for i in range(8 * lap):
+    starts = {(p, c) for p in range(depth) for c in range(2)}
+    offset = 0
+    i = 0
+    while starts and i < 3 * depth:
+        lead, crossed = 2, i % 2
+        for count in (2, 1):
+            open_crossings = [c for c in (i % 2, 1 - i % 2) if ((offset + count) % depth, c) in starts]
+            if open_crossings:
+                lead, crossed = count, open_crossings[0]
+                break
+        starts.discard(((offset + lead) % depth, crossed))
+
         bit = i % 8
         shared = word(460 + i)
         loads = [L(trained, shared, mask=1 << bit, timing=("delay", 3)),
-                 L(trained1, shared, mask=1 << ((bit + 3) % 8), timing=("delay", 3))]
-        if i % (2 * lap) == 2 * lap - 1:
-            loads = loads[:1]
+                 L(trained1, shared, mask=1 << ((bit + 3) % 8), timing=("delay", 3))][:lead]
         spare = 0xFF ^ (1 << bit) ^ (1 << ((bit + 3) % 8))
         regions.append(RegionSpec(58 + i % 2, [
             B(S(code_pc(60, i % 64, 0), shared, mask=spare, timing=("delay", 5)),
               S(code_pc(60, i % 64, 1), shared, mask=spare & 0x3C, timing=("delay", 5))),
             B(*loads)]))
 
-        # the younger load meets its store first, so that both rollbacks are seen
+        # The younger load meets its store first, so that both rollbacks are seen. Load slot 0
+        # and slot 1 each meet the store of the port that the crossing picks.
         fresh = 0x3000_0000_0000 | (i << 8)
         first, second = word(3000 + 2 * i), word(3001 + 2 * i)
-        crossed = (i + i // lap) % 2
         stores = [S(fresh | 0x10, first if crossed else second, mask=0x18, timing=("delay", 8 if crossed else 9)),
                   S(fresh | 0x14, second if crossed else first, mask=0x18, timing=("delay", 9 if crossed else 8))]
-        sets = (i // 4 + i // lap) % 4
+        sets = (i // 4 + offset // depth) % 4
         plain = i % 4 == 3
         hits = [L(fresh | 0x40 if plain else keyed[0][sets], second, mask=0x10, timing=("delay", 8)),
                 L(fresh | 0x44 if plain else keyed[1][sets], first, mask=0x08, timing=("delay", 7))]
         regions.append(RegionSpec(62 + i % 2, [B(*stores), B(*hits)]))
+        offset += lead + 2
+        i += 1
     case.run_program(regions, Knobs(flush_delay=2, reissue_gap=0, commit_delay=0))
-    seen = set(k for k in case.model.cover if k.startswith("same-edge entry"))
-    expect(len(seen) >= 3 * depth, "same-edge compares at most entries and ports, %d" % len(seen))
+    reached = [key for key, n in same_edge().items() if n > before.get(key, 0)]
+    expect(len(reached) == 4 * depth, "same-edge compares at every entry and port pair, %d of %d in %d region pairs"
+           % (len(reached), 4 * depth, i))
 
     # back-to-back rollbacks at falling positions fill the count queue
     stores = []
@@ -584,6 +602,48 @@ def case_config(depth, seed=9):
     return case
 
 
+def case_fifofull(depth, seed=13):
+    case = Case("fifofull", depth, seed, "both uncore FIFOs full with the far side stalled: nine hint words held, "
+                "a hint lost to the full FIFO, packets held back by unc_cfg_ready, then the drain")
+    knobs = Knobs(flush_delay=1, commit_delay=0)
+    case.config((0x01 << 56) | 1)
+    case.hint_ready(0)
+
+    # The first word moves onto unc_hint_data before the next eight fill the FIFO behind it.
+    case.run_program([violation(180, 1)], knobs)
+    case.idle(100)
+    case.run_program([violation(181 + n, 2 + n) for n in range(8)], knobs)
+    case.idle(100)
+    expect([w & 0x3FF for _, w in case.model.hints] == list(range(180, 189)), "nine hint words held")
+
+    # a tenth hint meets the full FIFO, so its count rises and the region stays unhinted
+    case.run_program([violation(189, 10)], knobs)
+    expect(case.model.cover["hint FIFO full"] == 1 and case.model.region_table[189] == (1, False),
+           "hint of region 189 dropped")
+
+    # The first status packet waits for room in the hint FIFO and stops the core side, so the
+    # packets behind it fill the configuration FIFO. Its depth is not specified, so the bench
+    # checks unc_cfg_ready only once every packet has had time to be taken.
+    held = [0x06 << 56, (0x03 << 56) | 180, (0x01 << 56) | 3, 0x06 << 56, (0x07 << 56) | 0x55,
+            (0x01 << 56) | 5, 0x06 << 56, (0x01 << 56) | 2] + [0x06 << 56] * 16
+    start = case.cycle
+    for data in held:
+        case.config_async(data, deadline=0, settle=600)
+    full = start + 2 * len(held) + 100
+    case.rec(full, "G", full + 120)
+    case.idle(full + 124 - case.cycle)
+    case.hint_ready(1)
+    case.idle(start + 700 - case.cycle)
+
+    # After the drain: threshold 2 is the last one sent, region 180 was cleared, and 189 was never
+    # marked hinted, while 182 still is.
+    first = len(case.model.hints)
+    case.run_program([violation(189, 11), violation(180, 12), violation(180, 13), violation(182, 14)], knobs)
+    expect([w for _, w in case.model.hints[first:]] == [(2 << 16) | 189, (2 << 16) | 180], "hints after the drain")
+    case.config(0x06 << 56)
+    return case
+
+
 def case_core_reset(depth, seed=10):
     case = Case("core_reset", depth, seed, "rst_core_n alone in mid-traffic with a hint pending and packets in "
                 "flight, and alone near an uncore edge with an empty configuration FIFO")
@@ -876,23 +936,25 @@ CASES = {
     "flush": case_flush,
     "predict": case_predict,
     "config": case_config,
+    "fifofull": case_fifofull,
     "core_reset": case_core_reset,
     "uncore_reset": case_uncore_reset,
     "hoist": case_hoist,
 }
 
 
-def corrupt(text, kind):
-    """Copies the smoke case with one deliberate fault, for the bench's own failure check."""
+def corrupt(text, name):
+    """Copies a case with one deliberate fault, for the bench's own failure check."""
+    base, kind = name.split("_bad_")
     lines = text.splitlines()
-    lines[0] = lines[0].replace("case smoke", "case smoke_bad_%s" % kind)
+    lines[0] = lines[0].replace("case %s" % base, "case %s" % name)
     if kind == "output":
         i = next(i for i, l in enumerate(lines) if l.startswith("P "))
         fields = lines[i].split()
         fields[-1] = "%x" % (int(fields[-1], 16) ^ 0x80)
         lines[i] = " ".join(fields)
         lines[1] = "# one expected prediction is wrong on purpose, so the bench must fail"
-    else:
+    elif kind == "commit":
         i = next(i for i, l in enumerate(lines) if l.startswith("C "))
         fields = lines[i].split()
         fields[1] = str(int(fields[1]) - 3)
@@ -900,6 +962,21 @@ def corrupt(text, kind):
         lines[1] = "# one commit comes three edges too early on purpose, so the protocol checker must fail"
         lines.sort(key=lambda l: (0, 0) if not l[0].isalpha() or l[0] == "D" or l[0] == "#" else
                    (1, int(l.split()[1])) if l[0] != "H" else (2, 0))
+    elif kind == "hint":
+        i = [i for i, l in enumerate(lines) if l.startswith("H ")][4]
+        fields = lines[i].split()
+        fields[2] = "%x" % (int(fields[2], 16) ^ 0x200)
+        lines[i] = " ".join(fields)
+        lines[1] = "# the fifth expected hint word is wrong on purpose, so the bench must fail"
+    elif kind == "ready":
+        i = next(i for i, l in enumerate(lines) if l.startswith("G "))
+        fields = lines[i].split()
+        offers = [int(l.split()[1]) for l in lines if l.startswith("K ")]
+        fields[1] = str(max(c for c in offers if c < int(fields[1])))
+        lines[i] = " ".join(fields)
+        lines[1] = "# the full window starts with the held packets, before the FIFO can be full, so the bench must fail"
+    else:
+        raise ValueError("no corruption named " + kind)
     return "\n".join(lines) + "\n"
 
 
@@ -922,11 +999,14 @@ def main():
     names = args.cases or list(CASES)
     os.makedirs(args.out, exist_ok=True)
     if args.bad:
-        case = case_smoke(args.depth)
-        text = case.text(case.finish())
+        texts = {}
         for name in names:
+            base = name.split("_bad_")[0]
+            if base not in texts:
+                case = CASES[base](args.depth)
+                texts[base] = case.text(case.finish())
             with open(os.path.join(args.out, name + ".txt"), "w") as f:
-                f.write(corrupt(text, name.split("_")[-1]))
+                f.write(corrupt(texts[base], name))
         return
     for name in names:
         case = CASES[name](args.depth)

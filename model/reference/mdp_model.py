@@ -91,6 +91,8 @@ class Mdp:
         self.ssit = {}
         self.region_table = {}
         self.hints = []
+        self.status_latest = {}
+        self.hint_room = None
         self.windows = []
         self.ssit_drop_windows = []
         self.region_drop_windows = []
@@ -203,6 +205,7 @@ class Mdp:
             self.region_drop_windows.append((cycle + span, cycle + 255))
         elif opcode == 0x06:
             self.windows.append(Window(cycle, cycle + span, {"counters", "hint"}, "status"))
+            self.status_latest[len(self.hints)] = cycle + span
             self.hints.append((cycle, self.status_word()))
 
     def uncore_reset(self, cycle, release):
@@ -581,8 +584,13 @@ class Mdp:
             new = min(count + 1, 255)
             self.cover["count saturated" if count == 255 else "count"] += 1
             if self.threshold != 0 and new >= self.threshold and not hinted:
-                self.push_hint((new << 16) | region, "hint of region %d" % region)
-                hinted = True
+                # A hint that meets a full hint FIFO is dropped and leaves the hinted bit clear.
+                if self.hint_room is not None and not self.hint_room(e):
+                    self.check_window("hint", "hint of region %d into a full FIFO" % region)
+                    self.cover["hint FIFO full"] += 1
+                else:
+                    self.push_hint((new << 16) | region, "hint of region %d" % region)
+                    hinted = True
             self.region_table[region] = (new, hinted)
 
         # pop
