@@ -10,7 +10,9 @@ include tools/tools.mk
 include tools/equivalence.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 include tb/tb.mk
+include flow/ir.mk
 include model/model.mk
 
 .PHONY: help test ci clean
