@@ -120,3 +120,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, chains and scan outputs are added after synthesis, and are compared in mission mode"
+
+# Committed views, written by make views and copied by make views-copy
+[[rebuilt]]
+committed = "views/mdp.lef"
+built = "build/views/mdp.lef"
+
+[[rebuilt]]
+committed = "views/mdp_*.lib"
+built = "build/views/mdp_*.lib"
+
+[[rebuilt]]
+committed = "views/mdp_*.sdc"
+built = "build/views/mdp_*.sdc"
