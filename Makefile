@@ -13,6 +13,7 @@ include flow/checks.mk
 include flow/views.mk
 include tb/tb.mk
 include flow/ir.mk
+include flow/integration.mk
 include model/model.mk
 
 .PHONY: help test ci clean

@@ -1,6 +1,502 @@
 Integration notes
 =================
 
+``mdp`` goes into the chip as a hard block on the seven-layer stack (M1 to
+M7). This document gives the chip team what it needs to place, feed, clock,
+reset and test the block. The behaviour behind the ports is in the interface
+document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
+exceptions are in the timing constraints (Timing constraints of mdp).
+
+Every figure here comes from the layout of commit COMMIT and the checks run
+on it. ``make integration-figures THREADS=4`` prints them all, each with the
+file it was read from. It runs ``flow/integration_figures.tcl`` once per
+corner on the final database and its extracted parasitics, brings the own IR
+check up to date, and hands the results to
+``scripts/integration_figures.py``. A new layout needs a new run, and the
+tables below are then updated from its output. On an up-to-date build the
+target takes about 4 s, and about a minute when the IR check has to be run
+again.
+
+Outline
+-------
+
+The die is a 2:1 box with its northeast quarter cut away, so both the die
+and the core are an L. Coordinates are in um from the die origin at the
+southwest corner.
+
+=======================  ================================================
+item                     value
+=======================  ================================================
+die bounding box         (0, 0) to (252.72, 127.44), 32,207 um2
+die outline              (0, 0), (0, 127.44), (127.44, 127.44),
+                         (127.44, 64.80), (252.72, 64.80), (252.72, 0)
+die area of the L        24,359 um2
+notch                    (127.44, 64.80) to (252.72, 127.44),
+                         125.28 x 62.64
+core bounding box        (1.08, 1.08) to (251.64, 126.36)
+core lower leg           x 1.08 to 251.64, y 1.08 to 63.72
+core west leg            x 1.08 to 126.36, y 63.72 to 126.36
+core area of the L       23,543 um2
+core to die margin       1.08 on every edge, the notch included
+rows                     464 rows of 0.270 um
+=======================  ================================================
+
+Nothing of the block lies in the notch, and no pin stands on the two edges
+that face it. The abstract covers the whole bounding box and obstructs the
+notch on every layer (see "Views" below). The chip's tools therefore see the
+notch as blocked unless they cut the abstract back to the L.
+
+Pins
+----
+
+The block has 869 signal pins and the two supply nets. Signal pins are on M4
+on the west and east edges and on M5 on the south and north edges, with
+every pin 0.084 um long into the block and 0.024 um wide.
+
+=====  =====  ====  ==================
+edge   layer  pins  closest pitch (um)
+=====  =====  ====  ==================
+west   M4     326   0.192
+south  M5     366   0.240
+east   M4     43    1.392
+north  M5     134   0.480
+=====  =====  ====  ==================
+
+The table gives each bus with the span of its pin centres along its edge: y
+on the west and east edges, x on the south and north edges. On the west edge
+the buses run from south to north, and on the south and north edges from
+west to east.
+
+==========================  ====  ===  =====  =====  ===========================
+port                        bits  dir  edge   layer  centres along the edge (um)
+==========================  ====  ===  =====  =====  ===========================
+``prd_st_ssid[15:0]``       16    out  west   M4     39.76 to 43.69
+``prd_st_valid[1:0]``       2     out  west   M4     43.93 to 44.22
+``prd_ld_store_seq[19:0]``  20    out  west   M4     44.46 to 49.45
+``prd_ld_wait[1:0]``        2     out  west   M4     49.69 to 49.98
+``prd_ld_valid[1:0]``       2     out  west   M4     50.22 to 50.51
+``iss_ld_ready``            1     out  west   M4     50.75
+``iss_ready``               1     out  west   M4     51.04
+``iss_region[9:0]``         10    in   west   M4     51.28 to 53.63
+``iss_st_seq[19:0]``        20    in   west   M4     53.92 to 58.86
+``iss_st_pc[95:0]``         96    in   west   M4     59.15 to 84.01
+``iss_st_valid[1:0]``       2     in   west   M4     84.30 to 84.54
+``iss_ld_seq[19:0]``        20    in   west   M4     84.78 to 89.77
+``iss_ld_pc[95:0]``         96    in   west   M4     90.06 to 114.92
+``iss_ld_valid[1:0]``       2     in   west   M4     115.16 to 115.45
+``scan_out[16:0]``          17    out  west   M4     117.42 to 121.12
+``scan_in[16:0]``           17    in   west   M4     121.31 to 125.00
+``test_mode``               1     in   west   M4     125.20
+``scan_en``                 1     in   west   M4     125.44
+``clk_core``                1     in   south  M5     136.72
+``rst_core_n``              1     in   south  M5     137.68
+``lda_valid[1:0]``          2     in   south  M5     156.54 to 156.78
+``lda_seq[19:0]``           20    in   south  M5     157.07 to 161.87
+``lda_addr[87:0]``          88    in   south  M5     162.11 to 184.09
+``lda_mask[15:0]``          16    in   south  M5     184.33 to 188.12
+``sta_valid[1:0]``          2     in   south  M5     190.14 to 190.38
+``sta_seq[19:0]``           20    in   south  M5     190.67 to 195.52
+``sta_addr[87:0]``          88    in   south  M5     195.76 to 218.03
+``sta_mask[15:0]``          16    in   south  M5     218.27 to 222.11
+``sta_pc[95:0]``            96    in   south  M5     222.35 to 246.64
+``sta_ssid[15:0]``          16    in   south  M5     246.88 to 250.72
+``cmt_flush_seq[9:0]``      10    in   east   M4     3.08 to 15.66
+``cmt_flush_valid``         1     in   east   M4     17.05
+``cmt_commit_seq[9:0]``     10    in   east   M4     18.44 to 31.02
+``cmt_commit_valid``        1     in   east   M4     32.41
+``rbk_store_seq[9:0]``      10    out  east   M4     33.80 to 46.38
+``rbk_load_seq[9:0]``       10    out  east   M4     47.77 to 60.35
+``rbk_valid``               1     out  east   M4     61.74
+``clk_uncore``              1     in   north  M5     3.08
+``unc_cfg_valid``           1     in   north  M5     3.56
+``unc_cfg_data[63:0]``      64    in   north  M5     4.09 to 35.24
+``unc_cfg_ready``           1     out  north  M5     35.77
+``rst_uncore_n``            1     in   north  M5     36.25
+``unc_hint_valid``          1     out  north  M5     36.73
+``unc_hint_ready``          1     in   north  M5     37.26
+``unc_hint_data[63:0]``     64    out  north  M5     37.74 to 68.94
+==========================  ====  ===  =====  =====  ===========================
+
+Some inputs are not used inside the block, and their pins have no load: the
+unused low PC bits ``iss_st_pc[49:48,1:0]`` and ``sta_pc[49:48,1:0]``, the
+byte-offset bits ``lda_addr[46:44,2:0]`` and ``sta_addr[46:44,2:0]``, and
+``unc_cfg_data[55:10]``, which no packet uses (66 pins in all). The outputs
+``unc_hint_data[61:48]`` come from no register, because no hint or status
+word uses those bits. The chip may leave the unused inputs undriven only if
+its own rules allow floating gates on a block pin. Otherwise it should tie
+them.
+
+Clocks
+------
+
+``clk_core`` enters on the south edge at x = 136.72 um and ``clk_uncore`` on
+the north edge at x = 3.08 um. The two clocks are asynchronous, and the
+block's trees are not balanced against each other.
+
+The insertion delay below is the latency of the rising edge from the clock
+port to each register clock pin. It is timed on the final layout with its
+extracted parasitics, with propagated clocks and no on-chip variation
+derates, one corner per session. The port is driven by the constraints'
+input driver (``BUFx4_ASAP7_75t_R``), which gives 54.0 ps of slew on
+``clk_core`` and 27.8 ps on ``clk_uncore`` at SS (25.2 ps and 13.9 ps at
+FF). The timer gives each pin an early and a late arrival, and we quote the
+point midway between them. The two differ by at most 19.1 ps at SS and
+10.7 ps at FF.
+
+.. list-table:: Insertion delay (ps)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - count
+     - min
+     - mean
+     - max
+   * - SS
+     - ``clk_core``
+     - registers
+     - 8,672
+     - 261.9
+     - 278.0
+     - 322.0
+   * - SS
+     - ``clk_core``
+     - SRAM clock pins (estimate)
+     - 14
+     - 225.7
+     - 303.7
+     - 351.3
+   * - SS
+     - ``clk_uncore``
+     - registers
+     - 230
+     - 88.7
+     - 91.8
+     - 93.9
+   * - FF
+     - ``clk_core``
+     - registers
+     - 8,672
+     - 150.8
+     - 162.1
+     - 196.2
+   * - FF
+     - ``clk_core``
+     - SRAM clock pins (estimate)
+     - 14
+     - 127.6
+     - 175.3
+     - 202.8
+   * - FF
+     - ``clk_uncore``
+     - registers
+     - 230
+     - 50.6
+     - 52.9
+     - 54.5
+
+The chip's tree should be balanced against the port registers, which are
+the flops that capture the inputs and launch the outputs. They stay on the
+free-running clock, and the port budgets of the constraints count from the
+register nearest their mean (Timing constraints of mdp, "Port budgets").
+
+.. list-table:: Port registers (ps)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - registers
+     - ports
+     - pins
+     - min
+     - mean
+     - max
+     - skew
+   * - SS
+     - ``clk_core``
+     - inputs and outputs
+     - 677
+     - 686
+     - 262.8
+     - 274.6
+     - 281.9
+     - 19.1
+   * - SS
+     - ``clk_uncore``
+     - inputs and outputs
+     - 72
+     - 205
+     - 88.7
+     - 91.7
+     - 93.9
+     - 5.2
+   * - SS
+     - ``clk_uncore``
+     - clock gates behind inputs
+     - 2
+     - 9
+     - 42.5
+     - 63.6
+     - 67.5
+     - 25.0
+   * - FF
+     - ``clk_core``
+     - inputs and outputs
+     - 677
+     - 686
+     - 152.7
+     - 160.5
+     - 166.1
+     - 13.4
+   * - FF
+     - ``clk_uncore``
+     - inputs and outputs
+     - 72
+     - 205
+     - 50.6
+     - 52.8
+     - 54.5
+     - 3.9
+   * - FF
+     - ``clk_uncore``
+     - clock gates behind inputs
+     - 2
+     - 9
+     - 25.3
+     - 36.9
+     - 39.0
+     - 13.8
+
+On ``clk_core`` the input flops alone span 262.8 to 281.9 ps and the output
+flops 268.2 to 279.8 ps at SS. The uncore inputs go straight into the words
+of the configuration FIFO, so each ``unc_cfg_data`` bit has eight capturing
+flops. ``unc_cfg_valid`` and ``unc_hint_ready`` also reach the enables of
+nine clock gates (one per configuration FIFO word and the hint FIFO's read
+gate). Those gates sit higher in the tree than the flops, so these two
+inputs are checked against an earlier clock and their setup window is the
+tighter one on that side. The SRAM clock pins hang on buffers of their own
+after the tree (Floorplan and clocking, "Clocks"), and their arrivals depend
+on the pin loads of the typical-only SRAM views, so they are estimates.
+
+Resets
+------
+
+``rst_core_n`` (south edge, x = 137.68 um, beside ``clk_core``) and
+``rst_uncore_n`` (north edge, x = 36.25 um, between ``unc_cfg_ready`` and
+``unc_hint_valid``) are active low. Each is asserted asynchronously and
+released through a synchronizer of its own domain, so the chip needs no
+timing relation between a reset edge and either clock. Each reset must stay
+asserted for at least 7.6 ns, and each domain can be reset alone. The
+behaviour of the block during and after each reset is in the interface
+document (Interface of mdp, "Resets").
+
+For the chip's timing, each reset pin has one core period (937 ps) for wire
+and logic inside the block and no removal check at the pin. Note that the
+path from ``rst_uncore_n`` to ``unc_hint_valid`` and ``unc_cfg_ready`` leaves
+only 92 ps inside the block, because those outputs keep their 845 ps budget
+(Timing constraints of mdp, "Exceptions"). With ``test_mode`` high the reset
+synchronizers pass the pins straight through, so the tester controls both
+resets.
+
+Supply
+------
+
+The block is fed on M7 at the points of the chip's feed lattice. The lattice
+has a pitch of 30 um in both directions, with VDD at (15 + 30i, 15 + 30j) um
+and VSS at (30i, 30j) um from the die origin. Points outside the L or too
+close to its edges are dropped, which leaves 24 feed points on each rail.
+The block's M7 straps are 0.544 um wide, one of each rail every 6 um, VSS on
+multiples of 6 um and VDD halfway between. The layout has 41 straps of each
+rail, and every feed point lands on a strap of its own rail. The abstract
+keeps the straps under the feed points as its VDD and VSS pins, and the
+lattice is written into the sign-off configuration from the die width
+(Floorplan and clocking, "Power grid").
+
+The current through the feed points was taken from the own IR check on the
+workload at the typical corner (0.7 V). The solver reports the current in
+every resistor of each rail. A feed point is tied to its source over a square
+as wide as the strap, so the current that it delivers is the sum of the
+currents in the resistors that leave its square. The script checks that the
+24 squares of a rail together carry the rail's power divided by the supply
+to within 1%, and they agree to 0.1 mA. Both rails carry the same total.
+
+.. list-table:: Current at the feed points on the workload, per rail
+   :header-rows: 1
+
+   * - SRAM load
+     - power (mW)
+     - per rail (mA)
+     - mean per point (mA)
+     - largest VDD point (mA)
+     - largest VSS point (mA)
+   * - specified, 1.8 and 2.2 mW per SRAM
+     - 48.9
+     - 69.9
+     - 2.91
+     - 4.05 at (165, 15)
+     - 5.80 at (30, 30)
+   * - the SRAM views' own (estimate)
+     - 92.8
+     - 132.6
+     - 5.52
+     - 10.26 at (165, 15)
+     - 15.45 at (30, 30)
+
+The largest VDD point stands over the load-queue regfiles on the south edge,
+and the largest VSS point over the store-set regfiles at the west end of
+that edge.
+The smallest carry 2.00 mA (VDD) and 0.88 mA (VSS) at the specified load.
+
+IR budget
+---------
+
+The specification gives the block 3% of the supply per rail (21 mV of
+0.7 V). In a hierarchy the drops of the levels add, so the chip's own drop
+from its bumps to the feed points comes on top of the block's. The block's
+figures assume an ideal voltage source at every lattice point on M7, each a
+square as wide as the strap it lands on (0.544 um), and no bump size or
+package. The chip must therefore hold its own drop to the feed points
+within its own budget, at the currents given above.
+
+The own check (``make check-ir``) solves both rails of the final layout on
+the workload's activity at the typical corner, once with the SRAMs at the
+specification's estimate and once at the power of their views.
+
+.. list-table:: Static IR drop of the block, own check on the layout of commit COMMIT
+   :header-rows: 1
+
+   * - SRAM load
+     - VDD
+     - VSS
+     - against 3%
+   * - specified (26.8 mW for 14 SRAMs, total 48.9 mW)
+     - 34.5 mV, 4.93%
+     - 22.7 mV, 3.24%
+     - both rails over the limit
+   * - the SRAM views' own (70.7 mW, total 92.8 mW, estimate)
+     - 47.7 mV, 6.81%
+     - 65.8 mV, 9.40%
+     - not judged
+
+The check fails on this layout. The worst VDD point is at (183.0, 1.4) um on
+the south edge beside the load-queue regfiles, and the worst VSS point is
+inside the first store-set regfile at (7.4, 18.7) um. The grid is being
+reworked, so the chip team should plan with the figures of the final run.
+
+Power on the workload
+---------------------
+
+The power below comes from the same IR check run: the workload on the final
+netlist at 1.067 GHz, the typical corner and 0.7 V. Logic activity comes
+from the simulation dump, and the SRAM figures come from their typical-only
+views, so they are estimates. The specification's estimate of 1.8 mW per
+regfile and 2.2 mW per RAM (26.8 mW for the 14 SRAMs) is far lower than the
+views' 70.7 mW.
+
+.. list-table:: Power on the workload at TT (mW)
+   :header-rows: 1
+
+   * - group
+     - internal
+     - switching
+     - leakage
+     - total
+   * - sequential
+     - 3.37
+     - 0.57
+     - 0.03
+     - 3.97
+   * - combinational
+     - 3.42
+     - 11.19
+     - 0.10
+     - 14.71
+   * - clock
+     - 1.29
+     - 2.11
+     - 0.00
+     - 3.40
+   * - logic
+     - 8.08
+     - 13.87
+     - 0.13
+     - 22.08
+   * - SRAMs (estimate)
+     - 68.92
+     - 0.00
+     - 1.80
+     - 70.73
+   * - total
+     - 77.00
+     - 13.87
+     - 1.93
+     - 92.81
+
+Scan
+----
+
+The block has 17 scan chains with 8,876 scan flops. Chains 0 to 15 shift on
+``clk_core`` and chain 16 on ``clk_uncore``. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` and ``test_mode`` are held
+high during shift. The scan ports are on the west edge. Shift runs at
+100 MHz, with both clocks at 10 ns and 3 ns of the period for the logic
+outside the block on each scan port (Timing constraints of mdp). The tester
+drives both clocks from one 100 MHz source, but the two trees are not
+balanced against each other, so capture must pulse one domain at a time.
+
+The kit's scan flops have only a QN output, and the chain files state that
+every flop passes its SI inverted to QN. We checked this in the final
+netlist by walking each chain from its ``scan_in`` through every flop to its
+``scan_out``. Every flop is a QN-only cell, and the buffers between the flops
+hold an even number of inverters on every chain. A chain with an odd number
+of flops therefore delivers its data inverted at ``scan_out``, and the
+pattern generator must take that into account.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0, 4, 8
+     - ``clk_core``
+     - 542
+     - true
+   * - 1 to 3, 5 to 7, 9 to 15
+     - ``clk_core``
+     - 541
+     - inverted
+   * - 16
+     - ``clk_uncore``
+     - 217
+     - inverted
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout, and the
+small text views are kept in ``views/``:
+
+* The abstract (``mdp.lef``) is the die's bounding box. The notch is
+  obstructed on every layer and M1 to M7 over the whole box. Signal pins are
+  the layout's own, and VDD and VSS are the M7 straps under the feed points.
+* Timing models at SS, FF and TT (``mdp_ss.lib``, ``mdp_ff.lib``,
+  ``mdp_tt.lib``) are each written in mission mode in a session of their own.
+* Stand-alone constraints are given for the three modes (``mdp_func.sdc``,
+  ``mdp_shift.sdc``, ``mdp_capture.sdc``).
+* The merged GDS that sign-off judged, the logic and physical netlists and
+  one copy of the parasitics per corner stay in ``build/views/``.
+
+The SRAM views exist at the typical corner only and serve every corner. Every
+arc through an SRAM in the timing models, the SRAMs' share of the leakage,
+the SRAM power, the IR drop and feed currents at the views' own load, and
+the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
+empty cells in the GDS, so the chip must merge the real macro layouts before
+its own DRC and LVS. The views of the layout of commit COMMIT were not
+rebuilt for this document, and no figure here is read from them.
+
 Seven-layer stack
 -----------------
 

@@ -18,6 +18,12 @@ VIEWER_TOOL := openroad
 VIEWER_VERSION := 26Q2
 VIEWER = env QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -threads $(THREADS) -no_init -no_splash -exit
 
+# Parasitic extraction: the place-and-route tool's own extraction read 27 ps
+# of setup slack below sign-off's on the same layout, so the open tool that
+# sign-off runs extracts the routed DEF.
+EXTRACT_TOOL := $(VIEWER_TOOL)
+EXTRACT = $(EXTRACT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+
 # Simulation: the sign-off bench builds with Verilator; the project's own runs
 # use the simulator below. $(1) is a file list, $(2) the top.
 SIM_TOOL := poppy
