@@ -23,6 +23,8 @@ set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 puts "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, slew violations $slews"
 
+file delete $flow_dir/8_eco_drc.rpt
+
 # Repair round, only where something fails
 if {$setup < 0 || $hold < 0 || $slews > 0} {
   set before {}
@@ -100,6 +102,80 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   check_placement -verbose
 } else {
   puts "ECO: nothing fails, the routed design stands"
+}
+
+# Router markers left by the last detailed route
+# A marker that routing alone does not clear sits at a cell's pin. The cells
+# that the markers name get a site of padding on each side and are legalized
+# again, which moves them off that spot, and every net of theirs, with the
+# nets the markers name, is routed again. At most three rounds, while the
+# count falls.
+proc marker_sources {report} {
+  set nets {}
+  set insts {}
+  set count 0
+  set input [open $report]
+  while {[gets $input line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
+      set name [string map {\\ ""} $name]
+      if {$kind eq "net" && $name ni $nets} {
+        lappend nets $name
+      } elseif {$kind eq "inst" && $name ni $insts} {
+        lappend insts $name
+      }
+    }
+  }
+  close $input
+  return [list $count $nets $insts]
+}
+
+set report [expr {[file exists $flow_dir/8_eco_drc.rpt] ? "$flow_dir/8_eco_drc.rpt" : "$flow_dir/7_route/drc.rpt"}]
+lassign [marker_sources $report] left nets insts
+for {set round 1} {$round <= 3 && $left > 0} {incr round} {
+  set moved {}
+  foreach name $insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} {
+      continue
+    }
+    lappend moved $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  remove_fillers
+  if {[llength $moved] > 0} {
+    set_placement_padding -instances $moved -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $moved -left 0 -right 0
+  }
+  global_route -start_incremental
+  set taken 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $flow_dir/8_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
+  lassign [marker_sources $flow_dir/8_eco_drc.rpt] count nets insts
+  puts "ECO marker round $round: $left markers, [llength $moved] cells moved, $taken nets routed again, $count markers left"
+  if {$count >= $left} {
+    break
+  }
+  set left $count
 }
 
 save_stage

@@ -116,14 +116,15 @@ $(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE)
 $(eval $(call layout_stage,6_cts,cts.tcl,$(FLOW_DIR)/4_place.stamp,$(SDC_FILE),$(FLOW_DIR)/4_place.odb))
 $(eval $(call layout_stage,7_route,route.tcl,$(FLOW_DIR)/6_cts.stamp,$(SDC_FILE),$(FLOW_DIR)/6_cts.odb,$(FLOW_DIR)/7_route/drc.rpt))
 
-# Parasitics of a routed database, extracted with the kit's rules
+# Parasitics of a routed layout, extracted from its DEF with the kit's rules
+# by the extraction tool of the tools include
 RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
 export RCX_RULES
 define extract_stage
-$(FLOW_DIR)/$(1).spef.stamp: $(FLOW_DIR)/$(2) flow/extract.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=$(1)_extract EXTRACT_STAGE=$(1) $$(STAMP) $$@ --in $(FLOW_DIR)/$(1).odb $(RCX_RULES) $(PLATFORM_FILES) flow/extract.tcl \
-	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).spef \
-	  --log $(FLOW_DIR)/$(1)_extract.log -- $$(PNR) flow/extract.tcl
+$(FLOW_DIR)/$(1).spef.stamp: $(FLOW_DIR)/$(2) flow/extract.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1)_extract EXTRACT_STAGE=$(1) $$(STAMP) $$@ --in $(FLOW_DIR)/$(1).def $(RCX_RULES) $(PLATFORM_FILES) flow/extract.tcl \
+	  --env THREADS SLOW_LIBS CELL_LEFS MACRO_LEFS --out $(FLOW_DIR)/$(1).spef \
+	  --log $(FLOW_DIR)/$(1)_extract.log -- $$(EXTRACT) flow/extract.tcl
 endef
 $(eval $(call extract_stage,7_route,7_route.stamp))
 $(eval $(call extract_stage,final,9_final.stamp))
@@ -241,6 +242,8 @@ check-layout-bad-cases: $(PLATFORM_STAMP) | $(FLOW_DIR)
 	@echo "check_grid_share and check_vt_share failed their bad cases, as they must"
 
 SIGNOFF ?= signoff
+# --record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 # Constraints and taps of the placed design, as sign-off reads them
 signoff-early: $(FLOW_DIR)/4_place.stamp
@@ -252,10 +255,15 @@ signoff: final
 	@failed=""; \
 	$(MAKE) --no-print-directory check-layout || failed="$$failed check-layout"; \
 	$(MAKE) --no-print-directory check-route || failed="$$failed check-route"; \
+	$(MAKE) --no-print-directory flow-timing || failed="$$failed flow-timing"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-stack || failed="$$failed check-stack"; \
 	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(FLOW_DIR)/final.v || failed="$$failed netlist-xcheck"; \
 	$(MAKE) --no-print-directory netlist-scan || failed="$$failed netlist-scan"; \
-	$(SIGNOFF) run signoff/mdp.toml || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory check-ir || failed="$$failed check-ir"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(SIGNOFF) run signoff/mdp.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
@@ -281,5 +289,20 @@ check-placed-timing: $(REPORT_STAMP)
 	  wns = float(figures['wns_ps']); print(f'placed wns {wns} ps, tns {figures[\"tns_ps\"]} ps, limit $(PLACED_WNS_LIMIT_PS) ps'); \
 	  sys.exit(0 if wns >= $(PLACED_WNS_LIMIT_PS) else 1)"
 
-.PHONY: platform synth size floorplan scan pdn place cts route eco gds final picture report route-report check-route check-route-bad-case \
+.PHONY: platform synth size floorplan scan pdn place cts route eco gds final picture report route-report check-route check-route-bad-case flow-timing \
   check-layout check-layout-bad-cases signoff signoff-early check-floorplan check-floorplan-bad-case check-placed-timing
+
+# Setup and hold of the final layout in every mode at the slow and fast
+# corners, each in a session of its own, on the flow's extraction
+TIMING_MODES := func shift capture
+TIMING_CORNERS := slow fast
+TIMING_STAMPS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(FLOW_DIR)/timing/$(mode)_$(corner).stamp))
+$(FLOW_DIR)/timing/%.stamp: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/timing.tcl $(SDC_FILE) $(SDC_SOURCED) \
+  constraints/mdp_shift.sdc constraints/mdp_capture.sdc constraints/mdp_test.sdc $(FLOW_MAKEFILES)
+	@mkdir -p $(FLOW_DIR)/timing
+	STAGE=timing TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/timing.tcl constraints/*.sdc \
+	  --env SLOW_LIBS FAST_LIBS TIMING_MODE TIMING_CORNER --out $(FLOW_DIR)/timing/$*.txt --log $(FLOW_DIR)/timing/$*.log -- $(PNR) flow/timing.tcl
+
+flow-timing: $(TIMING_STAMPS)
+	@for stamp in $(TIMING_STAMPS); do echo "$$(basename $$stamp .stamp) $$(tr '\n' ' ' < $${stamp%.stamp}.txt)"; done

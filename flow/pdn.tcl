@@ -9,29 +9,52 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strap offsets from the core origin, measured to the strap centre. The grid
-# starts with VSS, so VSS straps are centred on multiples of the pitch and VDD
-# straps halfway between them. With a 10 um pitch on M7 both rails lie under
-# the chip's 30 um feed lattice (VDD at 15 + 30i, VSS at 30i from the die
-# origin).
+# Strap offsets from the core origin, measured to the centre of the first
+# (VSS) strap. The chip feeds both rails on rows of its 30 um lattice, VDD
+# and VSS columns 15 um apart, so each M7 strap pitch puts a strap of the
+# right rail under every feed point.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 
-proc strap_offset {pitch width origin} {
-  set centre [expr {ceil(($origin + $width) / $pitch) * $pitch}]
+proc strap_offset {pitch width origin phase} {
+  set centre [expr {$phase + ceil(($origin + $width - $phase) / $pitch) * $pitch}]
   return [expr {$centre - $origin}]
 }
+
+set m7_phase [expr {fmod($feed_vss_column, $strap_m7_pitch)}]
+if {abs(fmod($feed_vdd_column - $feed_vss_column + 10 * $strap_m7_pitch, $strap_m7_pitch) - $strap_m7_pitch / 2.0) > 0.001} {
+  error "feed columns $feed_vdd_column and $feed_vss_column do not both land on M7 straps of pitch $strap_m7_pitch"
+}
+
+# The store-set and load-queue SRAMs in the south band draw most of the
+# current, and the IR check takes each macro's current at its centre. The
+# M6 straps of the two rails sit symmetric about the band's centre line,
+# so both rails reach those macros alike.
+set band_low {}
+set band_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $ssit_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend band_low [expr {double([$box yMin]) / $dbu}]
+  lappend band_high [expr {double([$box yMax]) / $dbu}]
+}
+set band_centre [expr {([tcl::mathfunc::min {*}$band_low] + [tcl::mathfunc::max {*}$band_high]) / 2.0}]
+set m6_phase [expr {fmod($band_centre + $strap_m6_pitch / 4.0, $strap_m6_pitch)}]
 
 # Pin escape beside the macros
 # The core M5 straps join every row's M2 rail through a stack of vias, which
 # leaves an M4 pad at each rail. Near a macro's pin edge those pads cut the
 # M4 tracks by which its pins leave, and the router then climbs to M6 at the
 # pin itself, where the vias of neighbouring pins break the M5 end-of-line
-# rules. No core strap is drawn within pin_escape of a pin edge; the rows
-# there take their supply along the rails from the straps further in.
+# rules. No core strap is drawn within pin_escape of a pin edge, over the
+# rows in front of the signal pins; those rows take their supply along the
+# rails from the straps further in. Rows above and below the pins keep their
+# straps, since the rows at the die's edge draw their current from them.
 set escape_blocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -40,8 +63,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [expr {double([$box xMin]) / $dbu}]
   set x1 [expr {double([$box xMax]) / $dbu}]
-  set y0 [expr {double([$box yMin]) / $dbu - $macro_halo}]
-  set y1 [expr {double([$box yMax]) / $dbu + $macro_halo}]
+  set pin_low {}
+  set pin_high {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend pin_low [$pin yMin]
+    lappend pin_high [$pin yMax]
+  }
+  set y0 [expr {double([tcl::mathfunc::min {*}$pin_low]) / $dbu - $pin_escape_margin}]
+  set y1 [expr {double([tcl::mathfunc::max {*}$pin_high]) / $dbu + $pin_escape_margin}]
   # The kit's macros have their pins on the west edge; MY and R180 turn
   # them east.
   if {[$inst getOrient] in {MY R180}} {
@@ -58,13 +91,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width \
   -spacing [expr {$strap_m5_pitch / 2.0 - $strap_m5_width}] -pitch $strap_m5_pitch \
-  -offset [strap_offset $strap_m5_pitch $strap_m5_width $core_x0]
+  -offset [strap_offset $strap_m5_pitch $strap_m5_width $core_x0 $strap_m5_phase]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width \
   -spacing [expr {$strap_m6_pitch / 2.0 - $strap_m6_width}] -pitch $strap_m6_pitch \
-  -offset [strap_offset $strap_m6_pitch $strap_m6_width $core_y0]
+  -offset [strap_offset $strap_m6_pitch $strap_m6_width $core_y0 $m6_phase]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width \
   -spacing [expr {$strap_m7_pitch / 2.0 - $strap_m7_width}] -pitch $strap_m7_pitch \
-  -offset [strap_offset $strap_m7_pitch $strap_m7_width $core_x0]
+  -offset [strap_offset $strap_m7_pitch $strap_m7_width $core_x0 $m7_phase]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -78,8 +111,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # own across its M4 supply pins, joined to the M6 straps above.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells [list $ssit_master $region_master] -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width $strap_m5_width \
-  -spacing [expr {$macro_strap_pitch / 2.0 - $strap_m5_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_stripe -grid macros -layer M5 -width $macro_strap_width \
+  -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}] -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

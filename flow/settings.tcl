@@ -36,13 +36,22 @@ set max_clock_layer M6
 # Power grid
 set strap_m5_width 0.216
 set strap_m5_pitch 5.4
+set strap_m5_phase 2.7
 set strap_m6_width 0.544
-set strap_m6_pitch 10.0
+set strap_m6_pitch 7.5
 set strap_m7_width 0.544
 set strap_m7_pitch 6.0
-set macro_strap_pitch 4.0
+set macro_strap_width 0.6
+set macro_strap_pitch 2.0
 set macro_strap_offset 0.5
+
+# Supply feed lattice of the chip on M7, from the die origin
+set feed_pitch 30.0
+set feed_row 15.0
+set feed_vdd_column 7.5
+set feed_vss_column 22.5
 set pin_escape 5.0
+set pin_escape_margin 1.0
 
 # Placement
 set place_density 0.68

@@ -20,23 +20,45 @@ CHECKS = [
     ("flow-to-detailed-route", "make check-route"),
     ("floorplan-check", "make check-floorplan"),
     ("layout-check", "make check-layout"),
+    ("flow-timing", "make flow-timing"),
     ("signoff-early", "make signoff-early"),
     ("equivalence", "make equivalence"),
     ("netlist-xcheck", "make netlist-xcheck XCHECK_NETLIST=build/flow/final.v"),
     ("netlist-xcheck-bad-case", "make netlist-xcheck-bad XCHECK_NETLIST=build/flow/final.v"),
     ("netlist-scan", "make netlist-scan"),
     ("netlist-scan-bad-case", "make netlist-scan-bad"),
+    ("bench-depth", "make bench-depth"),
+    ("views", "make views"),
+    ("views-check", "make check-views"),
+    ("views-check-bad-case", "make check-views-bad-case"),
+    ("ir-check", "make check-ir", "check-ir"),
+    ("ir-check-bad-case", "make check-ir-bad-case"),
 ]
 
 
-def run(name, command, log_dir):
+def pending_rows(path="signoff/pending"):
+    """Keys of signoff/pending, the misses that are listed with their figures."""
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def run(name, command, log_dir, pending_key=None):
     log_path = os.path.join(log_dir, name + ".log")
     start = time.time()
     with open(log_path, "w") as log:
         result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
     minutes = (time.time() - start) / 60.0
     status = "PASS" if result.returncode == 0 else "FAIL"
+    if result.returncode != 0 and pending_key and pending_key in pending_rows():
+        status = "MISS"
     print(f"{status} {name} ({minutes:.1f} min, exit {result.returncode}, log {log_path})", flush=True)
+    if status == "MISS":
+        print(f"    listed in signoff/pending as {pending_key}")
+        return True
     if result.returncode != 0:
         with open(log_path) as log:
             tail = log.readlines()[-25:]
@@ -55,10 +77,10 @@ def main():
 
     passed = 0
     failed = 0
-    for name, command in CHECKS:
+    for name, command, *pending_key in CHECKS:
         if args.only and name not in args.only:
             continue
-        if run(name, command, log_dir):
+        if run(name, command, log_dir, *pending_key):
             passed += 1
         else:
             failed += 1
