@@ -118,6 +118,26 @@ dict for {macro pins} $macro_pins {
   }
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $loads \
     -buffer_name ${label}_clock_buffer -net_name ${label}_clock
+
+  # The buffer switches every cycle, so it stands just outside the pin
+  # escape of its SRAM, where the rows have supply straps of their own.
+  set sram [$block findInst $macro]
+  set clock_pin [$sram findITerm [lindex [split [lindex $pins 0] /] end]]
+  set buffer ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set box [$sram getBBox]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set reach [expr {round(($pin_escape + 1.0) * [$block getDbUnitsPerMicron])}]
+  if {[$sram getOrient] in {MY R180}} {
+    set buffer_x [expr {[$box xMax] + $reach}]
+  } else {
+    set buffer_x [expr {[$box xMin] - $reach - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
 }
 
 # Port budgets against the built tree

@@ -1,6 +1,8 @@
 # Last repairs on the routed mdp, timed on its extracted parasitics
+# The stage runs twice: on the routed layout, and again on the layout that the
+# first pass left, with the parasitics of its new wires.
 
-set previous_stage 7_route
+set previous_stage $::env(ECO_FROM)
 set read_constraints 1
 set both_corners 1
 set ::clock_tree_built 1
@@ -16,14 +18,15 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 # Parasitics of the routed layout
 # The global-route estimates read 30 to 60 ps worse than the extracted
 # wires, so the ECO judges and repairs on the extraction alone.
-read_spef -corner slow $flow_dir/7_route.spef
-read_spef -corner fast $flow_dir/7_route.spef
+read_spef -corner slow $flow_dir/$previous_stage.spef
+read_spef -corner fast $flow_dir/$previous_stage.spef
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
-puts "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, slew violations $slews"
+puts "before $stage: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, slew violations $slews"
 
-file delete $flow_dir/8_eco_drc.rpt
+set drc_report $flow_dir/${stage}_drc.rpt
+file delete $drc_report
 
 # Repair round, only where something fails
 if {$setup < 0 || $hold < 0 || $slews > 0} {
@@ -81,10 +84,10 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   # As in the routing stage, the router is called again while that gains.
   set left -1
   for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $flow_dir/8_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer
     set count 0
-    set input [open $flow_dir/8_eco_drc.rpt]
+    set input [open $drc_report]
     while {[gets $input line] >= 0} {
       if {[string match "violation type:*" $line]} {
         incr count
@@ -132,7 +135,15 @@ proc marker_sources {report} {
   return [list $count $nets $insts]
 }
 
-set report [expr {[file exists $flow_dir/8_eco_drc.rpt] ? "$flow_dir/8_eco_drc.rpt" : "$flow_dir/7_route/drc.rpt"}]
+# A previous pass that routed nothing left no report, and then the routing
+# stage's markers stand.
+set report $drc_report
+if {![file exists $report]} {
+  set report $flow_dir/${previous_stage}_drc.rpt
+}
+if {![file exists $report]} {
+  set report $flow_dir/7_route/drc.rpt
+}
 lassign [marker_sources $report] left nets insts
 for {set round 1} {$round <= 3 && $left > 0} {incr round} {
   set moved {}
@@ -165,12 +176,12 @@ for {set round 1} {$round <= 3 && $left > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $flow_dir/8_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer
   filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
   global_connect
   check_placement -verbose
-  lassign [marker_sources $flow_dir/8_eco_drc.rpt] count nets insts
+  lassign [marker_sources $drc_report] count nets insts
   puts "ECO marker round $round: $left markers, [llength $moved] cells moved, $taken nets routed again, $count markers left"
   if {$count >= $left} {
     break

@@ -129,14 +129,20 @@ endef
 $(eval $(call extract_stage,7_route,7_route.stamp))
 $(eval $(call extract_stage,final,9_final.stamp))
 
-# The ECO repairs where the routed layout's own parasitics show a violation.
-$(FLOW_DIR)/8_eco.stamp: $(FLOW_DIR)/7_route.stamp $(FLOW_DIR)/7_route.spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=8_eco $(STAMP) $@ --in $(SDC_FILE) $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/7_route.spef $(PLATFORM_FILES) flow/eco.tcl \
-	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE \
-	  --out $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def --log $(FLOW_DIR)/8_eco.log -- $(PNR) flow/eco.tcl
+# The ECO repairs where the routed layout's own parasitics show a violation,
+# then once more on the parasitics of the wires that it routed again.
+define eco_stage
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(FLOW_DIR)/$(2).spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1) ECO_FROM=$(2) $$(STAMP) $$@ --in $(SDC_FILE) $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).spef $(PLATFORM_FILES) flow/eco.tcl \
+	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_FROM \
+	  --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def --log $(FLOW_DIR)/$(1).log -- $$(PNR) flow/eco.tcl
+endef
+$(eval $(call eco_stage,8_eco,7_route))
+$(eval $(call extract_stage,8_eco,8_eco.stamp))
+$(eval $(call eco_stage,8_eco2,8_eco))
 
-$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl \
+$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco2.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco2.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl \
 	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
 	  --log $(FLOW_DIR)/9_final.log -- $(PNR) flow/final.tcl
 
@@ -157,7 +163,7 @@ pdn: $(FLOW_DIR)/3_pdn.stamp
 place: $(FLOW_DIR)/4_place.stamp
 cts: $(FLOW_DIR)/6_cts.stamp
 route: $(FLOW_DIR)/7_route.stamp
-eco: $(FLOW_DIR)/8_eco.stamp
+eco: $(FLOW_DIR)/8_eco2.stamp
 gds: $(GDS_STAMP)
 final: $(FLOW_DIR)/9_final.stamp $(GDS_STAMP) $(FINAL_PICTURE_STAMP)
 
@@ -187,10 +193,10 @@ $(FINAL_PICTURE_STAMP): $(FLOW_DIR)/9_final.stamp flow/picture.tcl $(FLOW_MAKEFI
 
 picture: $(FINAL_PICTURE_STAMP)
 
-# The small picture of the final layout that runs/ keeps
-runs/layout.png: $(FLOW_DIR)/9_final.stamp flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_DIR=runs PICTURE_NAME=layout.png PICTURE_RESOLUTION=0.3 PICTURE_CLOCKS_ONLY=1 \
-	  $(VIEWER) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+# The small picture of the final layout that runs/ keeps: cells coloured by
+# unit, macros and the M6 and M7 straps
+runs/layout.png: $(FLOW_DIR)/9_final.stamp scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) -o $@
 
 # Checks and timing of the routed design
 ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
@@ -215,6 +221,7 @@ check-route-bad-case: | $(FLOW_DIR)
 	  cat $(FLOW_DIR)/route_checks_bad.out; echo "check_flow_reports passed a bad case"; exit 1; fi
 	@grep -q "FAIL every constraint matches something (1 warnings" $(FLOW_DIR)/route_checks_bad.out
 	@grep -q "FAIL router violations: 3" $(FLOW_DIR)/route_checks_bad.out
+	@grep -q "FAIL pins over their slew limit at either corner: 2" $(FLOW_DIR)/route_checks_bad.out
 	@grep -q "FAIL worst hold slack: -4" $(FLOW_DIR)/route_checks_bad.out
 	@grep -q "PASS worst setup slack: -12, listed in pending" $(FLOW_DIR)/route_checks_bad.out
 	@echo "check_flow_reports failed the bad case, as it must"

@@ -104,7 +104,7 @@ puts $figures "unrouted_nets $unrouted"
 
 # Router violations left by the last detailed route
 set markers 0
-foreach report [list $flow_dir/7_route/drc.rpt $flow_dir/8_eco_drc.rpt] {
+foreach report [list $flow_dir/7_route/drc.rpt $flow_dir/8_eco_drc.rpt $flow_dir/8_eco2_drc.rpt] {
   if {![file exists $report] || ($report ne "$flow_dir/7_route/drc.rpt" && [file mtime $report] < [file mtime $flow_dir/7_route.odb])} {
     continue
   }
@@ -127,6 +127,7 @@ report_checks -path_delay min -sort_by_slack -group_path_count 10 -fields {slew 
 report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $out/setup_ends.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 200 -format end -digits 1 > $out/hold_ends.rpt
 report_clock_skew -digits 1 > $out/skew.rpt
+puts $figures "slew_violations [sta::max_slew_violation_count]"
 puts $figures [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $figures [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $figures [format "hold_wns_ps %.1f" [sta::worst_slack -min]]

@@ -13,6 +13,7 @@ FIGURES = {
     "unconnected_supply": "supply pins off their net, or a grid in pieces",
     "unrouted_nets": "nets without wires",
     "router_violations": "router violations",
+    "slew_violations": "pins over their slew limit at either corner",
     "setup_wns_ps": "worst setup slack",
     "hold_wns_ps": "worst hold slack",
 }
@@ -22,6 +23,7 @@ INFORMATION = {"setup_tns_ps", "hold_tns_ps"}
 # an item of the right kind; the flow times mission mode only.
 EXCUSED_BY = {
     "router_violations": ("routing", "routing:"),
+    "slew_violations": ("electrical", "electrical:slew/"),
     "setup_wns_ps": ("slack", "slack:setup/func/"),
     "hold_wns_ps": ("slack", "slack:hold/func/"),
 }
@@ -29,6 +31,7 @@ EXCUSED_BY = {
 # measures afresh: a key without a colon.
 OWN_KEYS = {
     "router_violations": "flow-router",
+    "slew_violations": "flow-slew",
     "setup_wns_ps": "flow-setup",
     "hold_wns_ps": "flow-hold",
 }
