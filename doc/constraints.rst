@@ -186,6 +186,18 @@ but only 937 - 845 = 92 ps from ``rst_uncore_n`` to ``unc_hint_valid`` and
 ``unc_cfg_ready``. The reset pin and these two outputs should therefore sit
 together on the north edge.
 
+Power and IR drop
+-----------------
+
+The specification's static IR limit is 3% per rail with each 1R1W macro at
+1.8 mW and each single-port macro at 2.2 mW (estimates), the logic at its
+workload power. The sign-off configuration judges the drop at a heavier
+load, the SRAM Liberty views' own power on the workload (about 5.9 and
+3.0 mW a macro, 70.7 mW for the fourteen), because those views already give
+more than the estimates. The grid is judged at both loads
+("Floorplan and clocking", "IR budget"). The power analysis uses the func mode
+and the typical corner, with the activity of the workload run.
+
 Names that the constraints rely on
 ----------------------------------
 

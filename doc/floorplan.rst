@@ -49,7 +49,7 @@ load queue to the rollback pins on the east end of the lower leg.
 =========================================  ==========================================
 region                                     contents
 =========================================  ==========================================
-lower leg, south edge from the west corner store-set table: 8 regfiles as 4 units
+lower leg, south edge, west corner         store-set table: 8 regfiles as 4 units
 lower leg, south edge, east of the table   load-queue regfiles: one unit
 lower leg, band above the macros           issue flops, P1 to P3, last-store table
 lower leg, centre and east                 load-queue CAM over the address pins,
@@ -79,7 +79,7 @@ Pins
 ===========  ======  ===============================================  =======
 edge         layer   ports                                            count
 ===========  ======  ===============================================  =======
-west         M4      ``iss_``, ``prd_``; ``scan_``, ``test_mode`` at  327
+west         M4      ``iss_``, ``prd_``; ``scan_``, ``test_mode`` at  326
                      the north end
 south        M5      ``lda_`` under the west of the load queue,       366
                      ``sta_`` under its east; ``clk_core`` and
@@ -99,20 +99,43 @@ Power grid
 ----------
 
 M1 and M2 carry the followpins of every row. M5 straps (0.216 um every
-5.4 um) run over the logic, and each macro gets M5 straps of its own
-(every 4 um) across its M4 supply pins. M6 (horizontal) and M7 (vertical)
-straps are 0.544 um wide, the widest that the grid generator allows under
-the deck's maximum width of 640 nm. M6 has one strap of each rail every
-10 um and M7 one every 6 um. M6 carries most of the horizontal signal
-wiring over the load queue, and at a 6 um pitch detailed routing there
-stalled near 4,000 markers, so M7, where signals are few, carries the extra
-metal. The grid takes 12.5% of the M6 and 22.7% of the M7 tracks
-(``make check-layout``). The straps lie under the chip's feed lattice: VSS
-on multiples of the pitch from the die origin and VDD half a pitch on, so
-the feed points, VDD at (15 + 30i, 15 + 30j) um and VSS at (30i, 30j) um,
-each land on an M7 strap of their rail. ``scripts/power_sources.py``
-writes those points into the sign-off configuration. Vias between M6 and M7 use a cut pitch of
-0.34 x 0.08 um, because the default arrays break the V6 spacing rule.
+5.4 um for each rail) run over the logic, and each macro gets M5 straps of
+its own, 0.6 um wide every 2 um, across its M4 supply pins. M6 (horizontal)
+and M7 (vertical) straps are 0.544 um wide, the widest that the grid
+generator allows under the deck's maximum width of 640 nm. M6 has one strap
+of each rail every 7.5 um and M7 one every 6 um. The grid takes 17.7% of the
+M6 and 23.1% of the M7 tracks (``make check-layout``), against the
+specification's quarter.
+
+The chip feeds both rails on M7 at the points of a 30 um lattice: rows at
+y = 15 + 30j um, VDD columns at x = 7.5 + 30i um and VSS columns at
+x = 22.5 + 30i um from the die origin, with no point within 3 um of an edge
+or in the notch. The M7 strap pitch puts a strap of the right rail under
+every point. ``scripts/power_sources.py`` writes these points into the
+sign-off configuration from ``flow/settings.tcl``. Vias between M6 and M7
+use a cut pitch of 0.34 x 0.08 um, because the default arrays break the V6
+spacing rule.
+
+Most of the current is drawn by the ten regfiles of the south band, and the
+IR check takes each macro's current at its centre. The M6 straps of the two
+rails therefore sit symmetric about the band's centre line, and the dense
+macro straps spread the current of each macro to several M6 crossings. The
+core M5 straps of the two rails are placed so that a VDD strap stands
+nearer the load-queue channel's pin edges, where the rows in front of the
+pins have no strap of their own (see "Pin escape" in the grid script).
+
+IR budget
+~~~~~~~~~
+
+The specification allows a static drop of 3% per rail (21 mV at the typical
+corner's 0.7 V), with each 1R1W macro at 1.8 mW and each single-port macro
+at 2.2 mW (26.8 mW in all, estimates) and the logic at its workload power.
+The feed points are taken as ideal sources, so the chip's own drop to them
+adds to the block's. The sign-off configuration loads each SRAM with its
+Liberty view's own power on the workload instead (about 5.9 mW for each
+1R1W and 3.0 mW for each single-port macro, 70.7 mW in all), a load well
+above the specification's, and the grid was sized against both. The grids
+tried and their figures are in the run record grid-01.
 
 Clocks
 ------
@@ -130,7 +153,9 @@ The trees are built with LVT buffers and clock wires on M5 and M6, with the
 SRAM clock pins taken off the nets first. After the tree each SRAM hangs on
 the register leaf nearest to it through a buffer of its own; hung straight
 on the leaves, their 25 fF pins had slowed the clock edge at the registers
-beside them to 197 ps. In run route-08 ``clk_core`` reaches its registers
+beside them to 197 ps. The buffer stands 1 um beyond the SRAM's pin escape:
+it switches every cycle, and inside the escape, where the rows have no strap,
+it had set the worst VDD drop of the block (run record grid-01). In run route-08 ``clk_core`` reaches its registers
 after 266 to 280 ps with 15 ps of skew at the tree's estimate.
 
 Scan chains are stitched by location after the first global placement: 16 on

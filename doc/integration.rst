@@ -7,8 +7,8 @@ reset and test the block. The behaviour behind the ports is in the interface
 document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
-Every figure here comes from the layout of commit COMMIT and the checks run
-on it. ``make integration-figures THREADS=4`` prints them all, each with the
+Every figure here comes from the layout of commit ``5cafb52`` and the checks
+run on it. ``make integration-figures`` prints them all, each with the
 file it was read from. It runs ``flow/integration_figures.tcl`` once per
 corner on the final database and its extracted parasitics, brings the own IR
 check up to date, and hands the results to
@@ -137,11 +137,11 @@ The insertion delay below is the latency of the rising edge from the clock
 port to each register clock pin. It is timed on the final layout with its
 extracted parasitics, with propagated clocks and no on-chip variation
 derates, one corner per session. The port is driven by the constraints'
-input driver (``BUFx4_ASAP7_75t_R``), which gives 54.0 ps of slew on
-``clk_core`` and 27.8 ps on ``clk_uncore`` at SS (25.2 ps and 13.9 ps at
+input driver (``BUFx4_ASAP7_75t_R``), which gives 44.5 ps of slew on
+``clk_core`` and 29.2 ps on ``clk_uncore`` at SS (21.4 ps and 14.4 ps at
 FF). The timer gives each pin an early and a late arrival, and we quote the
-point midway between them. The two differ by at most 19.1 ps at SS and
-10.7 ps at FF.
+point midway between them. The two differ by at most 16.9 ps at SS and
+8.7 ps at FF.
 
 .. list-table:: Insertion delay (ps)
    :header-rows: 1
@@ -157,44 +157,44 @@ point midway between them. The two differ by at most 19.1 ps at SS and
      - ``clk_core``
      - registers
      - 8,672
-     - 261.9
-     - 278.0
-     - 322.0
+     - 228.3
+     - 241.2
+     - 302.6
    * - SS
      - ``clk_core``
      - SRAM clock pins (estimate)
      - 14
-     - 225.7
-     - 303.7
-     - 351.3
+     - 213.0
+     - 284.8
+     - 319.3
    * - SS
      - ``clk_uncore``
      - registers
      - 230
-     - 88.7
-     - 91.8
-     - 93.9
+     - 107.7
+     - 109.0
+     - 111.6
    * - FF
      - ``clk_core``
      - registers
      - 8,672
-     - 150.8
-     - 162.1
-     - 196.2
+     - 130.1
+     - 142.2
+     - 189.8
    * - FF
      - ``clk_core``
      - SRAM clock pins (estimate)
      - 14
-     - 127.6
-     - 175.3
-     - 202.8
+     - 123.4
+     - 166.2
+     - 187.9
    * - FF
      - ``clk_uncore``
      - registers
      - 230
-     - 50.6
-     - 52.9
-     - 54.5
+     - 62.0
+     - 63.2
+     - 64.5
 
 The chip's tree should be balanced against the port registers, which are
 the flops that capture the inputs and launch the outputs. They stay on the
@@ -218,58 +218,58 @@ register nearest their mean (Timing constraints of mdp, "Port budgets").
      - inputs and outputs
      - 677
      - 686
-     - 262.8
-     - 274.6
-     - 281.9
-     - 19.1
+     - 228.3
+     - 238.7
+     - 245.5
+     - 17.3
    * - SS
      - ``clk_uncore``
      - inputs and outputs
      - 72
      - 205
-     - 88.7
-     - 91.7
-     - 93.9
-     - 5.2
+     - 107.7
+     - 108.9
+     - 110.6
+     - 2.9
    * - SS
      - ``clk_uncore``
      - clock gates behind inputs
      - 2
      - 9
-     - 42.5
-     - 63.6
-     - 67.5
-     - 25.0
+     - 61.5
+     - 82.6
+     - 85.7
+     - 24.2
    * - FF
      - ``clk_core``
      - inputs and outputs
      - 677
      - 686
-     - 152.7
-     - 160.5
-     - 166.1
-     - 13.4
+     - 132.5
+     - 141.8
+     - 147.0
+     - 14.5
    * - FF
      - ``clk_uncore``
      - inputs and outputs
      - 72
      - 205
-     - 50.6
-     - 52.8
-     - 54.5
-     - 3.9
+     - 62.0
+     - 63.1
+     - 64.2
+     - 2.2
    * - FF
      - ``clk_uncore``
      - clock gates behind inputs
      - 2
      - 9
-     - 25.3
-     - 36.9
-     - 39.0
-     - 13.8
+     - 36.4
+     - 48.3
+     - 49.9
+     - 13.6
 
-On ``clk_core`` the input flops alone span 262.8 to 281.9 ps and the output
-flops 268.2 to 279.8 ps at SS. The uncore inputs go straight into the words
+On ``clk_core`` the input flops alone span 228.3 to 245.5 ps and the output
+flops 231.6 to 242.2 ps at SS. The uncore inputs go straight into the words
 of the configuration FIFO, so each ``unc_cfg_data`` bit has eight capturing
 flops. ``unc_cfg_valid`` and ``unc_hint_ready`` also reach the enables of
 nine clock gates (one per configuration FIFO word and the hint FIFO's read
@@ -303,12 +303,13 @@ Supply
 ------
 
 The block is fed on M7 at the points of the chip's feed lattice. The lattice
-has a pitch of 30 um in both directions, with VDD at (15 + 30i, 15 + 30j) um
-and VSS at (30i, 30j) um from the die origin. Points outside the L or too
-close to its edges are dropped, which leaves 24 feed points on each rail.
-The block's M7 straps are 0.544 um wide, one of each rail every 6 um, VSS on
-multiples of 6 um and VDD halfway between. The layout has 41 straps of each
-rail, and every feed point lands on a strap of its own rail. The abstract
+has a pitch of 30 um in both directions for each rail. Both rails use the
+same rows, and their columns are 15 um apart: VDD at (7.5 + 30i, 15 + 30j) um
+and VSS at (22.5 + 30i, 15 + 30j) um from the die origin. Points outside the
+L or within 3 um of its edges are dropped, which leaves 26 VDD and 24 VSS
+feed points. The block's M7 straps are 0.544 um wide, one of each rail every
+6 um, VDD at x = 7.5 + 6k um and VSS 3 um on. The layout has 41 VDD and 42
+VSS straps, and every feed point lands on a strap of its own rail. The abstract
 keeps the straps under the feed points as its VDD and VSS pins, and the
 lattice is written into the sign-off configuration from the die width
 (Floorplan and clocking, "Power grid").
@@ -331,22 +332,21 @@ to within 1%, and they agree to 0.1 mA. Both rails carry the same total.
      - largest VDD point (mA)
      - largest VSS point (mA)
    * - specified, 1.8 and 2.2 mW per SRAM
-     - 48.9
-     - 69.9
-     - 2.91
-     - 4.05 at (165, 15)
-     - 5.80 at (30, 30)
+     - 48.6
+     - 69.4
+     - 2.67 (VDD), 2.90 (VSS)
+     - 4.13 at (157.5, 15)
+     - 4.03 at (112.5, 15)
    * - the SRAM views' own (estimate)
-     - 92.8
-     - 132.6
-     - 5.52
-     - 10.26 at (165, 15)
-     - 15.45 at (30, 30)
+     - 92.6
+     - 132.3
+     - 5.09 (VDD), 5.51 (VSS)
+     - 10.22 at (127.5, 15)
+     - 10.22 at (112.5, 15)
 
-The largest VDD point stands over the load-queue regfiles on the south edge,
-and the largest VSS point over the store-set regfiles at the west end of
-that edge.
-The smallest carry 2.00 mA (VDD) and 0.88 mA (VSS) at the specified load.
+The largest points stand on the row over the south band of regfiles. The
+smallest carry 1.08 mA (VDD) and 1.82 mA (VSS) at the specified load, at
+the east end of the lower leg.
 
 IR budget
 ---------
@@ -363,26 +363,27 @@ The own check (``make check-ir``) solves both rails of the final layout on
 the workload's activity at the typical corner, once with the SRAMs at the
 specification's estimate and once at the power of their views.
 
-.. list-table:: Static IR drop of the block, own check on the layout of commit COMMIT
+.. list-table:: Static IR drop of the block, own check on the layout of commit 5cafb52
    :header-rows: 1
 
    * - SRAM load
      - VDD
      - VSS
      - against 3%
-   * - specified (26.8 mW for 14 SRAMs, total 48.9 mW)
-     - 34.5 mV, 4.93%
-     - 22.7 mV, 3.24%
-     - both rails over the limit
-   * - the SRAM views' own (70.7 mW, total 92.8 mW, estimate)
-     - 47.7 mV, 6.81%
-     - 65.8 mV, 9.40%
+   * - specified (26.8 mW for 14 SRAMs, total 48.6 mW)
+     - 16.8 mV, 2.40%
+     - 17.7 mV, 2.53%
+     - both rails within the limit
+   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate)
+     - 25.1 mV, 3.58%
+     - 27.2 mV, 3.89%
      - not judged
 
-The check fails on this layout. The worst VDD point is at (183.0, 1.4) um on
-the south edge beside the load-queue regfiles, and the worst VSS point is
-inside the first store-set regfile at (7.4, 18.7) um. The grid is being
-reworked, so the chip team should plan with the figures of the final run.
+At the specified load both worst points lie at the east end of the bottom
+rows beside the load-queue regfiles, near (183.0, 1.4) um. At the views'
+own load the worst VSS point is the centre of the west store-set regfile
+(7.4, 18.7) um. The chip's own drop to the feed points comes on top of
+these figures.
 
 Power on the workload
 ---------------------
@@ -404,34 +405,34 @@ views' 70.7 mW.
      - total
    * - sequential
      - 3.37
-     - 0.57
+     - 0.54
      - 0.03
-     - 3.97
+     - 3.94
    * - combinational
-     - 3.42
-     - 11.19
-     - 0.10
-     - 14.71
+     - 3.61
+     - 10.71
+     - 0.12
+     - 14.43
    * - clock
-     - 1.29
-     - 2.11
+     - 1.42
+     - 2.04
      - 0.00
-     - 3.40
+     - 3.47
    * - logic
-     - 8.08
-     - 13.87
-     - 0.13
-     - 22.08
+     - 8.40
+     - 13.28
+     - 0.15
+     - 21.84
    * - SRAMs (estimate)
      - 68.92
      - 0.00
      - 1.80
      - 70.73
    * - total
-     - 77.00
-     - 13.87
-     - 1.93
-     - 92.81
+     - 77.33
+     - 13.28
+     - 1.95
+     - 92.57
 
 Scan
 ----
@@ -494,8 +495,8 @@ arc through an SRAM in the timing models, the SRAMs' share of the leakage,
 the SRAM power, the IR drop and feed currents at the views' own load, and
 the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
 empty cells in the GDS, so the chip must merge the real macro layouts before
-its own DRC and LVS. The views of the layout of commit COMMIT were not
-rebuilt for this document, and no figure here is read from them.
+its own DRC and LVS. The committed views are those of the layout of commit
+``5cafb52``, and no figure here is read from them.
 
 Seven-layer stack
 -----------------

@@ -308,6 +308,57 @@ fail it. CI runs the X check and the scan run, and both failing cases, on the
 final netlist of the flow it has just run; the figures above are from such
 a run at ``LQ_DEPTH`` 72.
 
+Layout checks of the project
+----------------------------
+
+Besides the sign-off command, the layout is held to targets that the
+command does not measure by checks of our own. Each one fails on a
+committed or generated bad input, which CI runs beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - check
+     - bad input
+   * - ``make check-floorplan``, ``make check-layout``
+     - outline, notch, pin edges and layers, macro placement, routing layers,
+       scan chains traced against the chain files, grid track share, SLVT
+       share
+     - a pin in the notch, a chain file out of order, a wire on M8, a dense
+       grid, a high SLVT share
+   * - ``make check-stack``
+     - the seven-layer stack against the installed kit: only the layers
+       above M7 and their vias removed
+     - a copy with the M7 spacing widened
+   * - ``make check-route``
+     - the flow's report of the final layout on its own extraction: no
+       unconstrained endpoint, unmatched constraint, illegal macro, open
+       supply, unrouted net, router marker, slew violation or negative slack
+       that ``signoff/pending`` does not list
+     - a report with markers, slew violations, a hold miss and an unmatched
+       constraint
+   * - ``make check-ir``
+     - static IR drop of the final layout at the specified SRAM load, at
+       most 3% per rail
+     - a copy of the database with every second M6 strap removed
+   * - ``make check-views``
+     - the hand-off views read by a fresh session, timed in a small top, and
+       held to the flat timing of the same layout
+     - an M8 pin, a shifted setup arc, a missing arc, a GDS with M8, a
+       shifted input budget
+
+Known weaknesses of ``scripts/check_floorplan.py``, found by probe inputs
+and not fixed: it reads the layer of a routed wire only after ``LAYER`` or
+``NEW``, so the first segment of a ``ROUTED``, ``FIXED`` or ``COVER``
+statement, and the special nets, escape the "no layer above M7" rule; wire
+lengths count only ``ROUTED`` and ``NEW`` segments, so a wire written as
+``FIXED`` on M8 passes both layer rules; signal wire below the lowest
+routing layer is printed as a figure and never fails; and chain files beyond
+``chain_16`` are ignored. The views' GDS check flags only the layers that the
+kit's layer map has and the seven-layer map lacks.
+
 Models
 ------
 

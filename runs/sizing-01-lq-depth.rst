@@ -42,3 +42,8 @@ the congested layout at 80 had needed. At that factor 76 would come to about
 expectation at 76 as well (154 combinations against 228), so 72 stays, 3%
 below the figure; moving to 76 needs that sweep rewritten for depths that are
 not a multiple of eight.
+
+Later the case generator's sweep was rewritten so that it reaches every entry
+and port pair at any depth from 32 to 96, and the directed cases now also run
+at 76 (``make bench-depth``). The depth stays at 72: the RTL and the outline
+were frozen at that depth, and 76 would change both.
