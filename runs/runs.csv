@@ -17,3 +17,8 @@ route-07,route-07-depth-72,62580,detailed route and fill,-16.9,-16.9,0.4,9083,0,
 route-08,route-07-depth-72,62580,detailed route and fill,2.6,0.0,9.9,9061,0,14809
 signoff-01,signoff-01-whole,62566,sign-off of route-08,68.7,0.0,-66.3,not measured,63,14700
 signoff-02,signoff-02-whole,62566,sign-off of the CI layout of 341312b,59.4,0.0,4.0,not measured,0,14621
+extract-01,extract-01-flow-against-signoff,62566,flow extraction of the signoff-02 layout,59.3,0.0,4.0,not measured,0,14621
+grid-G,grid-01-ir-drop,62566,detailed route; ECO and fill of grid G,64.2,0.0,4.4,not measured,0,14637
+signoff-G,signoff-03-whole,62566,sign-off of the clean build of a8bfb3a,65.1,0.0,4.4,not measured,0,14637
+grid-H,grid-01-ir-drop,62566,detailed route; ECO and fill of grid H,65.4,0.0,10.2,not measured,0,14716
+signoff-03,signoff-03-whole,62566,sign-off of the clean build of 5cafb52,66.2,0.0,10.2,not measured,0,14716

@@ -2,16 +2,15 @@ name,figure,value
 mdp,bench_bundles_per_cycle,1
 mdp,bench_predict_latency_cycles,5
 mdp,bench_rollback_latency_cycles,5
-mdp,cell_area_um2,9003.38
+mdp,cell_area_um2,9097.82
 mdp,core_area_um2,31390.2
 mdp,die_area_um2,32206.6
 mdp,excepted_endpoints,554
 mdp,exceptions,16
-mdp,hold_slack_ns,0.004041
+mdp,hold_slack_ns,0.010233
 mdp,max_delays_ns,0.937
 mdp,period_ns,0.9372
-mdp,power_mw,118.495
-mdp,setup_slack_ns,0.059378
+mdp,setup_slack_ns,0.066157
 mdp,synth_cells,62566
 mdp,timed_endpoints,58185
-mdp,wire_length_um,671564
+mdp,wire_length_um,678873
