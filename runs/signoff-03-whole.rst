@@ -51,21 +51,21 @@ project fault is listed), and ``record``, which wrote its 15 figures to
 ``runs/signoff.csv`` instead of comparing them. The DRC deck ran on 68 of
 the die's 338 windows, as it does by default.
 
-==============================  ============  ============
-figure                          signoff-02    signoff-03
-==============================  ============  ============
-setup slack, func, SS           +59.4 ps      +66.2 ps
-setup slack, func, TT / FF      +198 / +248   +206 / +250
-hold slack, worst mode, FF      +4.0 ps       +10.2 ps
-hold slack, SS / TT             +23.1 / +16.3 +29.2 / +17.2
-placed cells                    76,997        77,304
-cell area                       not recorded  9,098 um2
-wire length                     not recorded  678,873 um
-IR drop, command                5.7 / 8.6%    did not run
-IR drop, own check, specified   not run       2.40 / 2.53%
-M6 / M7 track share             12.5 / 22.7%  17.7 / 23.1%
-checks passed, open             27, ir        27, power and ir
-==============================  ============  ============
+==============================  ==============  ==============
+figure                          signoff-02      signoff-03
+==============================  ==============  ==============
+setup slack, func, SS           +59.4 ps        +66.2 ps
+setup slack, func, TT / FF      +198 / +248     +206 / +250
+hold slack, worst mode, FF      +4.0 ps         +10.2 ps
+hold slack, SS / TT             +23.1 / +16.3   +29.2 / +17.2
+placed cells                    76,997          77,304
+cell area                       not recorded    9,098 um2
+wire length                     not recorded    678,873 um
+IR drop, command                5.7 / 8.6%      did not run
+IR drop, own check, specified   not run         2.40 / 2.53%
+M6 / M7 track share             12.5 / 22.7%    17.7 / 23.1%
+checks passed, open             27, ir          27, power and ir
+==============================  ==============  ==============
 
 The IR figures of signoff-02 were taken at a load of 118.5 mW (the SRAMs at
 their views' power plus 1.8 and 2.2 mW each); the own check of signoff-03 at
