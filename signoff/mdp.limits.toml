@@ -13,12 +13,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# SRAM power for static IR drop
-# The SRAM views' own power on the workload (about 5.9 mW for each 1R1W and
-# 3.0 mW for each single-port macro) is already above the specification's
-# estimates of 1.8 and 2.2 mW, so nothing is added to it.
-[power]
-macro_mw = { fakeregfile_128x64 = 0.0, fakeram_256x64 = 0.0 }
+# SRAM power for static IR drop: the views' own power on the workload
+# (about 5.9 mW for each 1R1W and 3.0 mW for each single-port macro) is
+# already above the specification's estimates of 1.8 and 2.2 mW, so the
+# command adds nothing to it.
 
 # Clock-domain crossings and asynchronous inputs are bounded by one core period
 [timing]
