@@ -198,6 +198,17 @@ picture: $(FINAL_PICTURE_STAMP)
 runs/layout.png: $(FLOW_DIR)/9_final.stamp scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) -o $@
 
+# A unit renamed in a copy of the final DEF must leave its cells grey and fail
+check-picture-bad-case: $(FLOW_DIR)/9_final.stamp
+	sed 's/u_lfst\./u_lastst./g' $(FLOW_DIR)/final.def > $(FLOW_DIR)/picture_bad.def
+	@if $(PYTHON) scripts/unit_picture.py --def $(FLOW_DIR)/picture_bad.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  -o $(FLOW_DIR)/picture_bad.png > $(FLOW_DIR)/picture_bad.out 2>&1; then \
+	  cat $(FLOW_DIR)/picture_bad.out; echo "unit_picture passed a DEF with a renamed unit"; exit 1; fi
+	@grep -q "FAIL .* cells stand under u_lastst, which is no unit of the picture" $(FLOW_DIR)/picture_bad.out
+	@grep -q "FAIL no cell is named under u_lfst" $(FLOW_DIR)/picture_bad.out
+	@rm -f $(FLOW_DIR)/picture_bad.def
+	@echo "unit_picture failed the DEF with a renamed unit, as it must"
+
 # Checks and timing of the routed design
 ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
 $(ROUTE_REPORT_STAMP): $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
@@ -297,7 +308,7 @@ check-placed-timing: $(REPORT_STAMP)
 	  sys.exit(0 if wns >= $(PLACED_WNS_LIMIT_PS) else 1)"
 
 .PHONY: platform synth size floorplan scan pdn place cts route eco gds final picture report route-report check-route check-route-bad-case flow-timing \
-  check-layout check-layout-bad-cases signoff signoff-early check-floorplan check-floorplan-bad-case check-placed-timing
+  check-layout check-layout-bad-cases check-picture-bad-case signoff signoff-early check-floorplan check-floorplan-bad-case check-placed-timing
 
 # Setup and hold of the final layout in every mode at the slow and fast
 # corners, each in a session of its own, on the flow's extraction

@@ -2,6 +2,7 @@
 """Share of the routing tracks on a layer that the power grid takes."""
 
 import argparse
+import bisect
 import re
 import sys
 
@@ -111,7 +112,8 @@ def union_length(intervals):
     return total
 
 
-def share(layer_name, layer, points, tracks, shapes):
+def track_lengths(layer_name, layer, points, tracks, shapes):
+    """Position, length inside the outline and length the grid blocks, of every track."""
     horizontal = layer["direction"] == "HORIZONTAL"
     key = (layer_name, "Y" if horizontal else "X")
     if key not in tracks:
@@ -119,8 +121,7 @@ def share(layer_name, layer, points, tracks, shapes):
     start, count, step = tracks[key]
     reach = layer["width"] / 2
     straps = [shape[1:] for shape in shapes if shape[0] == layer_name]
-    total = 0.0
-    taken = 0.0
+    lengths = []
     for index in range(count):
         position = start + index * step
         spans = crossings(points, position, horizontal)
@@ -134,14 +135,55 @@ def share(layer_name, layer, points, tracks, shapes):
             if low - gap < position < high + gap:
                 along = (x0, x1) if horizontal else (y0, y1)
                 blocked.append((along[0] - gap, along[1] + gap))
+        total = 0.0
+        taken = 0.0
         for span_low, span_high in spans:
             total += span_high - span_low
             clipped = [(max(low, span_low), min(high, span_high)) for low, high in blocked
                        if high > span_low and low < span_high]
             taken += union_length(clipped)
-    if total == 0:
+        lengths.append((position, total, taken))
+    if not lengths or sum(total for _, total, _ in lengths) == 0:
         raise ValueError(f"no track of {layer_name} lies inside the outline")
-    return 100.0 * taken / total
+    return lengths
+
+
+def share(lengths):
+    return 100.0 * sum(taken for *_, taken in lengths) / sum(total for _, total, _ in lengths)
+
+
+def densest_window(lengths, extent, size):
+    """Start, track count and share of the densest band of the given size across the tracks."""
+    positions = [position for position, _, _ in lengths]
+    low, high = extent
+    if high - low <= size:
+        return low, len(lengths), share(lengths)
+
+    # The set of tracks in the band changes only where an edge of the band
+    # meets a track, so the band is tried at every such start and halfway
+    # between neighbouring ones.
+    starts = {low, high - size}
+    starts.update(position for position in positions if low <= position <= high - size)
+    starts.update(position - size for position in positions if low <= position - size <= high - size)
+    starts = sorted(starts)
+    starts += [(first + second) / 2 for first, second in zip(starts, starts[1:])]
+
+    totals = [0.0]
+    taken = [0.0]
+    for _, total, blocked in lengths:
+        totals.append(totals[-1] + total)
+        taken.append(taken[-1] + blocked)
+    best = None
+    for start in sorted(starts):
+        first = bisect.bisect_left(positions, start - 1e-9)
+        last = bisect.bisect_right(positions, start + size + 1e-9)
+        length = totals[last] - totals[first]
+        if length <= 0:
+            continue
+        value = 100.0 * (taken[last] - taken[first]) / length
+        if best is None or value > best[2] + 1e-9:
+            best = (start, last - first, value)
+    return best
 
 
 def main():
@@ -150,6 +192,7 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--layers", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True, help="largest share in percent")
+    parser.add_argument("--window", type=float, default=30.0, help="width of the band across the tracks, in um")
     args = parser.parse_args()
 
     misses = 0
@@ -160,10 +203,18 @@ def main():
         for name in args.layers:
             if name not in layers:
                 raise ValueError(f"the LEF has no routing layer {name}")
-            value = share(name, layers[name], points, tracks, shapes)
+            lengths = track_lengths(name, layers[name], points, tracks, shapes)
+            value = share(lengths)
             ok = value <= args.limit
             misses += not ok
             print(f"{'PASS' if ok else 'FAIL'} supply grid takes {value:.1f}% of the {name} tracks (at most {args.limit:g}%)")
+
+            axis = 1 if layers[name]["direction"] == "HORIZONTAL" else 0
+            extent = (min(point[axis] for point in points), max(point[axis] for point in points))
+            start, count, dense = densest_window(lengths, extent, args.window)
+            narrow = f", wider than the block's {extent[1] - extent[0]:.2f} um" if extent[1] - extent[0] <= args.window else ""
+            print(f"INFO densest {args.window:g} um window of {name}: {'xy'[axis]} {start:.2f} to {start + args.window:.2f} um"
+                  f"{narrow}, {count} tracks, supply grid takes {dense:.1f}%")
     except (OSError, ValueError) as error:
         print(f"FAIL could not check: {error}")
         misses += 1

@@ -20,6 +20,7 @@ CHECKS = [
     ("flow-to-detailed-route", "make check-route"),
     ("floorplan-check", "make check-floorplan"),
     ("layout-check", "make check-layout"),
+    ("picture-bad-case", "make check-picture-bad-case"),
     ("flow-timing", "make flow-timing"),
     ("signoff-early", "make signoff-early"),
     ("equivalence", "make equivalence"),
