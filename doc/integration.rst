@@ -42,9 +42,8 @@ rows                     464 rows of 0.270 um
 =======================  ================================================
 
 Nothing of the block lies in the notch, and no pin stands on the two edges
-that face it. The abstract covers the whole bounding box and obstructs the
-notch on every layer (see "Views" below). The chip's tools therefore see the
-notch as blocked unless they cut the abstract back to the L.
+that face it. The abstract leaves the notch to the chip, which can place the
+L1 data cache tags there and route across it (see "Abstract" below).
 
 Pins
 ----
@@ -480,9 +479,9 @@ Views
 ``make views`` writes the hand-off views from the final layout, and the
 small text views are kept in ``views/``:
 
-* The abstract (``mdp.lef``) is the die's bounding box. The notch is
-  obstructed on every layer and M1 to M7 over the whole box. Signal pins are
-  the layout's own, and VDD and VSS are the M7 straps under the feed points.
+* The abstract (``mdp.lef``) has the die's bounding box as its size and the
+  L as its outline. Signal pins are the layout's own, and VDD and VSS are the
+  M7 straps under the feed points.
 * Timing models at SS, FF and TT (``mdp_ss.lib``, ``mdp_ff.lib``,
   ``mdp_tt.lib``) are each written in mission mode in a session of their own.
 * Stand-alone constraints are given for the three modes (``mdp_func.sdc``,
@@ -497,6 +496,47 @@ the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
 empty cells in the GDS, so the chip must merge the real macro layouts before
 its own DRC and LVS. The committed views are those of the layout of commit
 ``5cafb52``, and no figure here is read from them.
+
+Abstract
+~~~~~~~~
+
+A LEF macro has only a rectangular size, so the abstract's ``SIZE`` is the
+die's bounding box, 252.72 x 127.44 um. The L is drawn on the ``OVERLAP``
+layer as two rectangles, the lower leg from (0, 0) to (252.72, 64.8) and the
+west leg from (0, 64.8) to (127.44, 127.44), and every obstruction stops at
+the same edges. M1 to M7 are obstructed over the whole L, so the chip has no
+track inside the block. No pin, obstruction or other shape of the block lies
+in the notch, so the chip can place cells and macros there and route across
+it on every layer.
+
+The chip's technology LEF must define the ``OVERLAP`` layer, which neither
+the kit's technology LEF nor our seven-layer copy of it does::
+
+    LAYER OVERLAP
+      TYPE OVERLAP ;
+    END OVERLAP
+
+A placer that reads the ``OVERLAP`` shapes lets other cells and macros into
+the bounding box outside the L, as OpenROAD's detailed placer does. A tool
+that knows only ``SIZE`` and ignores ``OVERLAP`` treats the whole bounding
+box as the block's. It keeps cells out of the notch, but it may still route
+over the notch, on every layer, because no obstruction lies there. OpenROAD
+with a technology LEF that lacks the layer warns, drops the outline and then
+behaves the same way. The ``OVERLAP`` rectangles stand last in the ``OBS``
+section, because OpenROAD drops the rest of the section from a layer that it
+does not know, and the metal obstructions must survive.
+
+Note that the abstract obstructs the L up to its edges, while the block's
+own M1 ends 1.07 um inside the edges that face the notch. The M1 rail of a
+standard cell reaches 9 nm past the cell, so a cell in the row beside the
+lower leg overlaps the M1 obstruction in the abstract but nothing of the
+block. OpenROAD's router does not check a placed cell against an
+obstruction, and neither does our test. A chip tool that does should keep
+the row beside the lower leg (0.27 um) free.
+
+``make check-views`` places three cells in the notch of a small top, one of
+them in the inner corner against both legs, routes two nets across it and
+checks the result (Hand-off views, "Test").
 
 Seven-layer stack
 -----------------

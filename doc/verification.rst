@@ -345,9 +345,13 @@ committed or generated bad input, which CI runs beside it.
      - a copy of the database with every second M6 strap removed
    * - ``make check-views``
      - the hand-off views read by a fresh session, timed in a small top, and
-       held to the flat timing of the same layout
+       held to the flat timing of the same layout; the notch free in the
+       abstract, the GDS and the DEF, with cells placed and two nets routed
+       across it in a second small top
      - an M8 pin, a shifted setup arc, a missing arc, a GDS with M8, a
-       shifted input budget
+       shifted input budget, the notch obstructed, no OVERLAP outline, an
+       obstruction over the inner corner, a GDS shape and a DEF cell in the
+       notch
 
 Known weaknesses of ``scripts/check_floorplan.py``, found by probe inputs
 and not fixed: it reads the layer of a routed wire only after ``LAYER`` or
@@ -357,7 +361,10 @@ lengths count only ``ROUTED`` and ``NEW`` segments, so a wire written as
 ``FIXED`` on M8 passes both layer rules; signal wire below the lowest
 routing layer is printed as a figure and never fails; and chain files beyond
 ``chain_16`` are ignored. The views' GDS check flags only the layers that the
-kit's layer map has and the seven-layer map lacks.
+kit's layer map has and the seven-layer map lacks. The notch test places
+only standard cells in the notch, not a macro the size of the tags, reads
+the abstract only with OpenROAD, and does not check a placed cell's own
+shapes against the abstract's obstructions.
 
 Models
 ------

@@ -3,7 +3,7 @@
 set report [open $::env(VIEW_REPORT) w]
 
 # Libraries
-read_lef $::env(TECH_LEF)
+read_lef $::env(VIEW_TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }

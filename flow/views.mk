@@ -66,9 +66,9 @@ $(VIEW_DIR)/layout.stamp: $(VIEW_FINAL_STAMPS) flow/views_layout.tcl $(FLOW_MAKE
 
 $(VIEW_DIR)/lef.stamp: $(VIEW_DIR)/layout.stamp scripts/views_lef.py $(POWER_SOURCES) $(FLOW_MAKEFILES) flow/views.mk
 	$(STAMP) $@ --in $(VIEW_DIR)/raw/mdp.lef $(VIEW_DIR)/raw/supply_wires.txt $(POWER_SOURCES) $(FLOW_DIR)/final.def \
-	  $(TECH_LEF) scripts/views_lef.py --out $(VIEW_DIR)/mdp.lef -- \
+	  scripts/views_lef.py --out $(VIEW_DIR)/mdp.lef -- \
 	  $(PYTHON) scripts/views_lef.py --abstract $(VIEW_DIR)/raw/mdp.lef --supply-wires $(VIEW_DIR)/raw/supply_wires.txt \
-	  --power $(POWER_SOURCES) --def $(FLOW_DIR)/final.def --tech-lef $(TECH_LEF) --out $(VIEW_DIR)/mdp.lef
+	  --power $(POWER_SOURCES) --def $(FLOW_DIR)/final.def --out $(VIEW_DIR)/mdp.lef
 
 # Timing models, one session a corner: with several corners loaded, the fast
 # model would get the slow clock-to-output.
@@ -111,18 +111,42 @@ views-copy: views
 	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
 
 # The test: the LEF and the models read afresh by OpenROAD itself and placed in
-# a small top, the GDS's layers, and the models against flat timing
+# a small top, cells placed and routed in the notch, the GDS's layers and
+# notch, and the models against flat timing
 VIEW_WRAPPER := tests/cases/mdp_views_wrapper.v
 VIEW_WRAPPER_SDC := tests/cases/mdp_views_wrapper.sdc
+VIEW_NOTCH_TOP := tests/cases/mdp_views_notch.v
 OPEN_TOOL := $(VIEWER)
+NOTCH_TOOL := $(VIEWER_TOOL) -threads 4 -no_init -no_splash -exit
+
+# The abstract draws its outline on OVERLAP, a layer that neither the kit's
+# technology LEF nor the stack's copy defines. Its readers get a copy with the
+# layer added.
+VIEW_TECH_LEF := $(VIEW_CHECK_DIR)/asap7_tech_7m_overlap.lef
+VIEW_NOTCH_FILE := $(VIEW_CHECK_DIR)/notch.txt
+
+$(VIEW_TECH_LEF) $(VIEW_NOTCH_FILE) &: $(PLATFORM_STAMP) $(FLOW_DIR)/9_final.stamp scripts/check_views.py | $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/check_views.py tech --tech-lef $(TECH_LEF) --def $(FLOW_DIR)/final.def \
+	  --out $(VIEW_TECH_LEF) --notch-out $(VIEW_NOTCH_FILE)
 
 # $(1) corner, $(2) LEF, $(3) Liberty model, $(4) report
 define view_read
 	@echo "$(OPEN_TOOL) flow/check_views.tcl: $(1), $(2), $(3)"
 	@VIEW_CORNER=$(1) VIEW_LEF=$(2) VIEW_LIB=$(3) VIEW_REPORT=$(4) VIEW_LIBS="$$VIEW_LIBS_$(1)" \
-	VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_WRAPPER_SDC=$(VIEW_WRAPPER_SDC) \
+	VIEW_WRAPPER=$(VIEW_WRAPPER) VIEW_WRAPPER_SDC=$(VIEW_WRAPPER_SDC) VIEW_TECH_LEF=$(VIEW_TECH_LEF) \
 	  $(OPEN_TOOL) flow/check_views.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
+
+# $(1) LEF, $(2) report
+define view_notch
+	@echo "$(NOTCH_TOOL) flow/check_views_notch.tcl: $(1)"
+	@VIEW_LEF=$(1) VIEW_REPORT=$(2) VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_NOTCH="$$(cat $(VIEW_NOTCH_FILE))" \
+	VIEW_NOTCH_TOP=$(VIEW_NOTCH_TOP) $(NOTCH_TOOL) flow/check_views_notch.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(1) LEF, $(2) report
+view_notch_check = $(PYTHON) scripts/check_views.py notch --report $(2) --placement $(2).placement --def $(2).def \
+  --lef $(1) --tech-lef $(VIEW_TECH_LEF)
 
 # $(1) corner, $(2) output
 define view_flat
@@ -131,15 +155,17 @@ define view_flat
 	  $(PNR) flow/check_views_flat.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
-check-views: views | $(VIEW_CHECK_DIR)
+check-views: views $(VIEW_TECH_LEF) $(VIEW_NOTCH_FILE) | $(VIEW_CHECK_DIR)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_read,$(corner),$(VIEW_DIR)/mdp.lef,$(VIEW_DIR)/mdp_$(corner).lib,$(VIEW_CHECK_DIR)/read_$(corner).txt)$(newline))
 	$(foreach corner,$(VIEW_FLAT_CORNERS),$(call view_flat,$(corner),$(VIEW_CHECK_DIR)/flat_$(corner).txt)$(newline))
+	$(call view_notch,$(VIEW_DIR)/mdp.lef,$(VIEW_CHECK_DIR)/notch_top.txt)
 	@failed=""; \
 	$(VIEW_PYTHON) scripts/check_views.py gds --gds $(VIEW_DIR)/mdp.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --kit-lyt $(KIT_LYT) || failed="$$failed gds"; \
+	  --kit-lyt $(KIT_LYT) --def $(FLOW_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) || failed="$$failed gds"; \
 	$(PYTHON) scripts/check_views.py lef --lef $(VIEW_DIR)/mdp.lef --dump $(VIEW_CHECK_DIR)/read_ss.txt \
 	  --log $(VIEW_CHECK_DIR)/read_ss.txt.log --def $(FLOW_DIR)/final.def --power $(POWER_SOURCES) \
-	  --tech-lef $(TECH_LEF) --kit-tech-lef $(KIT_TECH_LEF) --kit-dir $(KIT_DIR) || failed="$$failed lef"; \
+	  --tech-lef $(VIEW_TECH_LEF) --kit-tech-lef $(KIT_TECH_LEF) --kit-dir $(KIT_DIR) || failed="$$failed lef"; \
+	$(call view_notch_check,$(VIEW_DIR)/mdp.lef,$(VIEW_CHECK_DIR)/notch_top.txt) || failed="$$failed notch"; \
 	$(PYTHON) scripts/check_views.py liberty --lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_DIR)/mdp_$(corner).lib) \
 	  --flat $(foreach corner,$(VIEW_FLAT_CORNERS),$(corner)=$(VIEW_CHECK_DIR)/flat_$(corner).txt) \
 	  --def $(FLOW_DIR)/final.def --sdc $(VIEW_DIR)/raw/mdp_func_model.sdc --tolerance $(VIEW_TOLERANCE_PS) || failed="$$failed liberty"; \
@@ -153,6 +179,8 @@ check-views: views | $(VIEW_CHECK_DIR)
 VIEW_BAD := $(VIEW_DIR)/bad
 VIEW_BAD_PORT := sta_addr[20]
 VIEW_BAD_OUTPUT := rbk_valid
+VIEW_NOTCH_FAIL_gds_notch := FAIL GDS has no shape in the notch
+VIEW_NOTCH_FAIL_def_notch := FAIL no component of the final DEF lies in the notch
 
 # $(1) name, $(2) command, $(3) message that the failure must contain
 define view_bad
@@ -160,15 +188,29 @@ define view_bad
 	@grep -F -- "$(3)" $(VIEW_BAD)/$(1).out || { cat $(VIEW_BAD)/$(1).out; echo "$(1): the failure does not name the fault"; exit 1; }
 endef
 
-check-views-bad-case: views | $(VIEW_BAD) $(VIEW_CHECK_DIR)
-	$(PYTHON) scripts/views_bad_cases.py --lef $(VIEW_DIR)/mdp.lef --lib $(VIEW_DIR)/mdp_ss.lib --port '$(VIEW_BAD_PORT)' \
+check-views-bad-case: views $(VIEW_TECH_LEF) $(VIEW_NOTCH_FILE) | $(VIEW_BAD) $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/views_bad_cases.py --lef $(VIEW_DIR)/mdp.lef --notch $(VIEW_NOTCH_FILE) --lib $(VIEW_DIR)/mdp_ss.lib --port '$(VIEW_BAD_PORT)' \
 	  --output-port $(VIEW_BAD_OUTPUT) \
 	  --sdc $(VIEW_DIR)/mdp_func.sdc --out $(VIEW_BAD)
-	$(VIEW_PYTHON) scripts/views_bad_cases.py --gds-like $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-lyt $(KIT_LYT) --out $(VIEW_BAD)
+	$(VIEW_PYTHON) scripts/views_bad_cases.py --gds-like $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-lyt $(KIT_LYT) \
+	  --notch $(VIEW_NOTCH_FILE) --def $(FLOW_DIR)/final.def --out $(VIEW_BAD)
 	$(call view_read,ss,$(VIEW_BAD)/mdp_m8.lef,$(VIEW_DIR)/mdp_ss.lib,$(VIEW_BAD)/read_m8.txt)
 	$(call view_bad,lef_m8,$(PYTHON) scripts/check_views.py lef --lef $(VIEW_BAD)/mdp_m8.lef --dump $(VIEW_BAD)/read_m8.txt \
-	  --log $(VIEW_BAD)/read_m8.txt.log --def $(FLOW_DIR)/final.def --power $(POWER_SOURCES) --tech-lef $(TECH_LEF) \
+	  --log $(VIEW_BAD)/read_m8.txt.log --def $(FLOW_DIR)/final.def --power $(POWER_SOURCES) --tech-lef $(VIEW_TECH_LEF) \
 	  --kit-tech-lef $(KIT_TECH_LEF) --kit-dir $(KIT_DIR),M8 lies above M7 (OBS, PIN scan_en))
+	$(foreach case,notch_obs no_overlap,$(call view_read,ss,$(VIEW_BAD)/mdp_$(case).lef,$(VIEW_DIR)/mdp_ss.lib,$(VIEW_BAD)/read_$(case).txt)$(newline))
+	$(call view_bad,lef_notch_obs,$(PYTHON) scripts/check_views.py lef --lef $(VIEW_BAD)/mdp_notch_obs.lef \
+	  --dump $(VIEW_BAD)/read_notch_obs.txt --log $(VIEW_BAD)/read_notch_obs.txt.log --def $(FLOW_DIR)/final.def \
+	  --power $(POWER_SOURCES) --tech-lef $(VIEW_TECH_LEF) --kit-tech-lef $(KIT_TECH_LEF) --kit-dir $(KIT_DIR),FAIL nothing of the abstract lies in the notch)
+	$(call view_bad,lef_no_overlap,$(PYTHON) scripts/check_views.py lef --lef $(VIEW_BAD)/mdp_no_overlap.lef \
+	  --dump $(VIEW_BAD)/read_no_overlap.txt --log $(VIEW_BAD)/read_no_overlap.txt.log --def $(FLOW_DIR)/final.def \
+	  --power $(POWER_SOURCES) --tech-lef $(VIEW_TECH_LEF) --kit-tech-lef $(KIT_TECH_LEF) --kit-dir $(KIT_DIR),it has no OVERLAP outline)
+	$(call view_notch,$(VIEW_BAD)/mdp_notch_obs.lef,$(VIEW_BAD)/notch_obs.txt)
+	$(call view_bad,notch_obs,$(call view_notch_check,$(VIEW_BAD)/mdp_notch_obs.lef,$(VIEW_BAD)/notch_obs.txt),FAIL the small top was placed and routed without an error)
+	$(call view_notch,$(VIEW_BAD)/mdp_no_overlap.lef,$(VIEW_BAD)/no_overlap.txt)
+	$(call view_bad,notch_no_overlap,$(call view_notch_check,$(VIEW_BAD)/mdp_no_overlap.lef,$(VIEW_BAD)/no_overlap.txt),moved by the legalizer)
+	$(call view_notch,$(VIEW_BAD)/mdp_corner_obs.lef,$(VIEW_BAD)/corner_obs.txt)
+	$(call view_bad,notch_corner_obs,$(call view_notch_check,$(VIEW_BAD)/mdp_corner_obs.lef,$(VIEW_BAD)/corner_obs.txt),FAIL the detailed router left no DRC marker)
 	$(call view_flat,ss,$(VIEW_BAD)/flat_ss.txt)
 	$(call view_bad,lib_setup,$(PYTHON) scripts/check_views.py liberty --lib ss=$(VIEW_BAD)/mdp_ss_setup.lib \
 	  --flat ss=$(VIEW_BAD)/flat_ss.txt --def $(FLOW_DIR)/final.def --sdc $(VIEW_DIR)/raw/mdp_func_model.sdc \
@@ -177,6 +219,8 @@ check-views-bad-case: views | $(VIEW_BAD) $(VIEW_CHECK_DIR)
 	$(call view_bad,lib_arcless,$(PYTHON) scripts/check_views.py wrapper --report ss=$(VIEW_BAD)/read_arcless.txt,no path through $(VIEW_BAD_OUTPUT) max)
 	$(call view_bad,gds_m8,$(VIEW_PYTHON) scripts/check_views.py gds --gds $(VIEW_BAD)/mdp_m8.gds \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-lyt $(KIT_LYT),M8 (80/0))
+	$(foreach case,gds_notch def_notch,$(call view_bad,$(case),$(VIEW_PYTHON) scripts/check_views.py gds --gds $(VIEW_BAD)/mdp_m8.gds \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --kit-lyt $(KIT_LYT) --def $(VIEW_BAD)/mdp_notch.def --lef $(CELL_LEFS) $(MACRO_LEFS),$(VIEW_NOTCH_FAIL_$(case)))$(newline))
 	@echo "$(PNR) flow/views_sdc_check.tcl: $(VIEW_BAD)/mdp_func_budget.sdc"
 	@VIEW_SDC=$(VIEW_BAD)/mdp_func_budget.sdc VIEW_FIGURES=$(VIEW_BAD)/sdc_func_budget.txt VIEW_LIBS="$$VIEW_LIBS_ss" \
 	  $(PNR) flow/views_sdc_check.tcl > $(VIEW_BAD)/sdc_func_budget.log 2>&1 || { tail -20 $(VIEW_BAD)/sdc_func_budget.log; exit 1; }

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Abstract
-# Every layer that the layout uses is blocked over the whole outline, which
-# leaves the chip no track inside the block, the notch included.
+# Every layer that the layout uses is blocked over the whole bounding box.
+# scripts/views_lef.py cuts the shapes back to the L, which frees the notch.
 write_abstract_lef -bloat_occupied_layers $out/raw/mdp.lef
 
 # Supply wires, of which scripts/views_lef.py keeps those under the chip's

@@ -2,6 +2,7 @@
 """Checks of mdp's hand-off views against the final layout and its flat timing."""
 
 import argparse
+import json
 import re
 import shutil
 import sys
@@ -112,6 +113,98 @@ def check_gds(args, verdicts):
     if ok and args.out and not verdicts.failed:
         shutil.copyfile(args.gds, args.out)
         print(f"copied {args.gds} to {args.out}")
+    if args.def_path:
+        check_layout_notch(args, layout, top, stack, verdicts)
+
+
+def check_layout_notch(args, layout, top, stack, verdicts):
+    """Nothing of the final layout in the notch: no drawn shape in the GDS and no component in the DEF."""
+    import klayout.db as db
+
+    _, outline = def_pins(args.def_path)
+    notch = notch_of(outline)
+    names = {value: name for name, value in stack.items()}
+    area = db.Region(db.Box(*(round(value / layout.dbu) for value in notch)))
+
+    # The search goes by bounding box, so each shape it finds is cut against
+    # the notch itself: the L of the die boundary has the whole box as its own.
+    found = []
+    layers = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layers += 1
+        shapes = top.begin_shapes_rec_overlapping(index, area.bbox())
+        count = 0
+        while not shapes.at_end():
+            shape = shapes.shape()
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                if not (db.Region(shape.polygon.transformed(shapes.trans())) & area).is_empty():
+                    count += 1
+            shapes.next()
+        if count:
+            found.append(f"{names.get((info.layer, info.datatype), 'unnamed')} {info.layer}/{info.datatype} ({count})")
+    verdicts.check(not found, f"GDS has no shape in the notch {box_text(notch)}, on any of its {layers} layers" +
+                   (f": found {', '.join(found[:6])}" if found else ""))
+
+    sizes = macro_sizes(args.lef)
+    components = def_components(args.def_path, sizes)
+    inside = [name for name, box in components if overlaps(box, notch)]
+    verdicts.check(not inside, f"no component of the final DEF lies in the notch ({len(components)} placed)" +
+                   (f": {len(inside)} do, such as {', '.join(inside[:4])}" if inside else ""))
+
+
+def macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths or []:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"MACRO\s+(\S+)", line)
+            if found:
+                macro = found[1]
+                continue
+            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", line)
+            if found and macro and macro not in sizes:
+                sizes[macro] = (float(found[1]), float(found[2]))
+    if not sizes:
+        sys.exit("check_views: no macro sizes in the LEF files given with --lef")
+    return sizes
+
+
+def def_components(def_path, sizes):
+    """Placed components of a DEF as (name, box in um)."""
+    units = None
+    components = []
+    unread = []
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if units is None:
+                found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+                if found:
+                    units = int(found[1])
+            if line.startswith("COMPONENTS "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not line.lstrip().startswith("- "):
+                continue
+            found = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+) ;", line)
+            if not found or found[2] not in sizes:
+                unread.append(line.strip())
+                continue
+            name, master, x, y, orient = found.groups()
+            width, height = sizes[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(x) / units, int(y) / units
+            components.append((name, (x, y, x + width, y + height)))
+    if unread or not components:
+        sys.exit(f"check_views: {len(unread)} components of {def_path} not read, such as {unread[:2]}" if unread
+                 else f"check_views: {def_path} has no placed component")
+    return components
 
 
 # LEF abstract
@@ -181,6 +274,30 @@ def covered(boxes, region):
             if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
                 return False
     return True
+
+
+def overlaps(box, other):
+    """Whether two boxes share an area, not only an edge."""
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def clearance(box, other):
+    """Distance between two boxes, 0 where they touch or overlap."""
+    dx = max(other[0] - box[2], box[0] - other[2], 0)
+    dy = max(other[1] - box[3], box[1] - other[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def box_text(box):
+    return f"({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g})"
+
+
+def notch_of(outline):
+    """The one rectangle of the bounding box outside the outline."""
+    _, parts = outline_parts(outline)
+    if len(parts["out"]) != 1:
+        sys.exit(f"check_views: the outline {outline} has {len(parts['out'])} parts outside it, not one notch")
+    return parts["out"][0]
 
 
 def outline_parts(outline):
@@ -309,15 +426,38 @@ def check_lef(args, verdicts):
                        f"{net} is a {read['use']} pin on {', '.join(sorted(layers))}, {len(read['shapes'])} straps under "
                        f"{len(points)} feed points" + (f": no strap under {', '.join(uncovered[:4])}" if uncovered else ""))
 
-    # Obstructions: the whole die on every routing layer, the notch on every layer
+    # Obstructions over the L on every routing layer
     routing = [layer for layer in ordered if kinds[layer] == "ROUTING" and layer in below]
-    cuts = [layer for layer in ordered if kinds[layer] == "CUT" and layer in below]
     open_layers = [layer for layer in routing if not all(covered(obstructions.get(layer, []), part) for part in parts["in"])]
-    verdicts.check(not open_layers, f"obstructions cover the die on {routing[0]} to {routing[-1]}, so no track inside is free" +
+    verdicts.check(not open_layers, f"obstructions cover the L on {routing[0]} to {routing[-1]}, so no track inside the block is free" +
                    (f": open on {', '.join(open_layers)}" if open_layers else ""))
-    open_notch = [layer for layer in routing + cuts if not all(covered(obstructions.get(layer, []), part) for part in parts["out"])]
-    verdicts.check(not open_notch, f"the notch ({', '.join(str(part) for part in parts['out'])}) is blocked on every layer" +
-                   (f": open on {', '.join(open_notch)}" if open_notch else ""))
+
+    # Nothing in the notch
+    notch = notch_of(outline)
+    inside = [f"{layer} obstruction {box_text(shape)}" for layer, shapes in obstructions.items() for shape in shapes
+              if overlaps(shape, notch)]
+    inside += [f"pin {name} on {layer} {box_text(shape)}" for name, pin in lef_pins.items() for layer, shape in pin["shapes"]
+               if overlaps(shape, notch)]
+    verdicts.check(not inside, f"nothing of the abstract lies in the notch {box_text(notch)}" +
+                   (f": {len(inside)} shapes do, such as {'; '.join(inside[:4])}" if inside else ""))
+
+    # The L on OVERLAP
+    outline_shapes = obstructions.get("OVERLAP", [])
+    if not outline_shapes:
+        verdicts.check(False, "the abstract draws the L on OVERLAP: it has no OVERLAP outline")
+    else:
+        uncovered = [box_text(part) for part in parts["in"] if not covered(outline_shapes, part)]
+        beyond = [box_text(shape) for shape in outline_shapes
+                  if any(overlaps(shape, part) for part in parts["out"]) or not covered([box], shape)]
+        verdicts.check(not uncovered and not beyond, f"the abstract draws the L on OVERLAP ({len(outline_shapes)} rectangles)" +
+                       (f": leaves out {', '.join(uncovered)}" if uncovered else "") + (f": reaches beyond the L with {', '.join(beyond)}" if beyond else ""))
+
+    # A reader whose technology has no OVERLAP layer drops the rest of the OBS
+    # section from that layer on, so it must come last.
+    section = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    order = re.findall(r"^\s*LAYER\s+(\S+)\s*;", section[1], re.M) if section else []
+    verdicts.check(bool(order) and order[-1] == "OVERLAP" and order.count("OVERLAP") == 1,
+                   f"OVERLAP is the last layer of the OBS section ({', '.join(order[-2:]) or 'no OBS section'})")
 
 
 # Liberty
@@ -612,6 +752,207 @@ def check_wrapper(args, verdicts):
         print(f"note: {corner}: {len(listed) - len(ours)} open inputs of mdp in the small top are endpoints without an arrival")
 
 
+# Notch of the small top
+
+NOTCH_NETS = {"across_east": 0, "across_south": 1}
+# Within this of each edge of the notch a net counts as reaching it (um)
+NOTCH_REACH = 1.0
+
+
+def write_tech(args):
+    """A copy of the technology LEF with an OVERLAP layer, and the notch of the final layout."""
+    text = Path(args.tech_lef).read_text()
+    if re.search(r"^LAYER\s+\S+\s*\n\s*TYPE\s+OVERLAP\b", text, re.M):
+        print(f"note: {args.tech_lef} has an OVERLAP layer already")
+    else:
+        first = re.search(r"^LAYER\s+\S+\s*$", text, re.M)
+        if not first:
+            sys.exit(f"check_views: no LAYER in {args.tech_lef}")
+        text = text[:first.start()] + "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\n" + text[first.start():]
+    Path(args.out).write_text(text)
+    _, outline = def_pins(args.def_path)
+    notch = notch_of(outline)
+    Path(args.notch_out).write_text(" ".join(f"{value:g}" for value in notch) + "\n")
+    print(f"check_views: {args.out} with an OVERLAP layer; notch {box_text(notch)} in {args.notch_out}")
+
+
+def tech_rules(tech_lef):
+    """Width and least spacing of each layer, and the shapes of each fixed via."""
+    text = Path(tech_lef).read_text()
+    rules = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        rules[name] = (float(width[1]) if width else None, float(spacing[1]) if spacing else None)
+    vias = {}
+    for name, body in re.findall(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1\b", text, re.M | re.S):
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+            if found:
+                layer = found[1]
+            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if found:
+                vias.setdefault(name, []).append((layer, tuple(float(value) for value in found.groups())))
+    return rules, vias
+
+
+def lef_shapes(lef_path):
+    """Every pin and obstruction rectangle of a one-macro LEF, by layer."""
+    shapes = {}
+    layer = None
+    for line in Path(lef_path).read_text().splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if found:
+            layer = found[1]
+            continue
+        found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if found and layer:
+            shapes.setdefault(layer, []).append(tuple(float(value) for value in found.groups()))
+        elif re.match(r"\s*(POLYGON|VIA)\b", line):
+            sys.exit(f"check_views: {lef_path} has a shape this check does not read: {line.strip()}")
+    return shapes
+
+
+def def_routes(def_path, rules, vias):
+    """Wire, via and patch rectangles of every routed net of a DEF, by net, in um."""
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)[1])
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"check_views: {def_path} has no NETS section")
+    nets = {}
+    for statement in section[1].split(";"):
+        found = re.match(r"\s*- (\S+)", statement)
+        if not found:
+            continue
+        shapes = nets.setdefault(found[1], [])
+        routed = statement.split("+ ROUTED", 1)
+        if len(routed) < 2:
+            continue
+        for piece in re.split(r"\bNEW\b", routed[1]):
+            tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
+            layer = tokens[0]
+            width = rules.get(layer, (None, None))[0]
+            last = None
+            after_via = False
+            position = 1
+            while position < len(tokens):
+                token = tokens[position]
+                if token == "(":
+                    close = tokens.index(")", position)
+                    values = tokens[position + 1:close]
+                    if after_via or width is None or len(values) != 2:
+                        sys.exit(f"check_views: {def_path}: a path of {found[1]} this check does not follow: {piece.strip()[:80]}")
+                    point = (last[0] if values[0] == "*" else int(values[0]) / units,
+                             last[1] if values[1] == "*" else int(values[1]) / units)
+                    # Without an extension given, a wire ends half its width past each point.
+                    if last is not None:
+                        half = width / 2
+                        shapes.append((layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                               max(last[0], point[0]) + half, max(last[1], point[1]) + half)))
+                    last = point
+                    position = close + 1
+                elif token == "RECT" and last is not None:
+                    close = tokens.index(")", position)
+                    dx0, dy0, dx1, dy1 = (int(value) / units for value in tokens[position + 2:close])
+                    shapes.append((layer, (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1)))
+                    position = close + 1
+                elif token in vias and last is not None:
+                    shapes.extend((via_layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]))
+                                  for via_layer, box in vias[token])
+                    after_via = True
+                    position += 1
+                else:
+                    sys.exit(f"check_views: {def_path}: {token} in the route of {found[1]} is not read by this check")
+    return nets
+
+
+def check_notch_top(args, verdicts):
+    lines = Path(args.report).read_text().splitlines()
+    words = [line.split() for line in lines if line.strip()]
+    notch = next((tuple(float(value) for value in line[1:5]) for line in words if line[0] == "notch"), None)
+    block = next((tuple(float(value) for value in line[2:6]) for line in words if line[0] == "block"), None)
+    if notch is None or block is None:
+        verdicts.check(False, f"{args.report} gives the block and its notch")
+        return
+    xs = sorted({block[0], block[2], notch[0], notch[2]})
+    ys = sorted({block[1], block[3], notch[1], notch[3]})
+    legs = [(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])
+            if not (notch[0] <= x0 and x1 <= notch[2] and notch[1] <= y0 and y1 <= notch[3])]
+
+    # The run itself
+    failures = [line for line in lines if " failed" in line and not line.startswith("check_placement")]
+    verdicts.check(not failures, "the small top was placed and routed without an error" + (": " + " | ".join(failures) if failures else ""))
+
+    # Cells: kept by the legalizer, inside the notch, clear of the L
+    cells = {line[1]: (line[2], tuple(float(value) for value in line[3:7])) for line in words if line[0] == "cell"}
+    wrong = []
+    for name, (kept, box) in sorted(cells.items()):
+        if kept != "kept":
+            wrong.append(f"{name} moved by the legalizer to {box_text(box)}")
+        elif not covered([notch], box) or any(overlaps(box, leg) for leg in legs):
+            wrong.append(f"{name} at {box_text(box)} is not inside the notch")
+    verdicts.check(len(cells) == 3 and not wrong,
+                   f"{len(cells)} cells stay where they were put in the notch {box_text(notch)}, clear of the L" +
+                   (": " + "; ".join(wrong) if wrong else ""))
+    corner = cells.get("notch_corner", ("", (0, 0, 0, 0)))[1]
+    verdicts.check(abs(corner[0] - notch[0]) < 1e-3 and abs(corner[1] - notch[1]) < 1e-3,
+                   f"notch_corner stands in the inner corner of the L, against both legs ({box_text(corner)})")
+
+    # The placement check reads mdp's bounding box for padding, not its
+    # OVERLAP shapes, so it always names mdp once a cell is in the notch.
+    placement = next((line for line in lines if line.startswith("check_placement")), None)
+    if placement == "check_placement passed":
+        verdicts.check(True, "check_placement passed")
+    elif placement is None or not Path(args.placement).is_file():
+        verdicts.check(False, f"check_placement ran and wrote its report ({placement})")
+    else:
+        categories = json.loads(Path(args.placement).read_text())["DPL"]["category"]
+        found = {name: sorted({source["name"] for violation in category["violations"] for source in violation["sources"]})
+                 for name, category in categories.items()}
+        other = {name: sources for name, sources in found.items() if (name, sources) != ("Padding_failures", ["u_mdp"])}
+        verdicts.check(not other, "check_placement finds no overlap, site or row fault" +
+                       (": " + "; ".join(f"{name} {', '.join(sources[:4])}" for name, sources in other.items()) if other else ""))
+        if "Padding_failures" in found and not other:
+            print("note: check_placement's padding check names u_mdp by its bounding box, as it does for any cell in the notch")
+
+    # Routes: across the notch, inside it, clear of every shape of the abstract
+    markers = next((int(line[1]) for line in words if line[0] == "drc_markers"), None)
+    verdicts.check(markers == 0, f"the detailed router left no DRC marker ({'no count' if markers is None else markers})")
+    rules, vias = tech_rules(args.tech_lef)
+    nets = def_routes(args.def_path, rules, vias)
+    abstract = {layer: [(box[0] + block[0], box[1] + block[1], box[2] + block[0], box[3] + block[1]) for box in boxes]
+                for layer, boxes in lef_shapes(args.lef).items() if layer != "OVERLAP"}
+    for name, axis in NOTCH_NETS.items():
+        shapes = nets.get(name, [])
+        if not shapes:
+            verdicts.check(False, f"{name} is routed")
+            continue
+        outside = [f"{layer} {box_text(box)}" for layer, box in shapes if not covered([notch], box)]
+        low = min(box[axis] for _, box in shapes)
+        high = max(box[axis + 2] for _, box in shapes)
+        reach = low - notch[axis] <= NOTCH_REACH and notch[axis + 2] - high <= NOTCH_REACH
+        verdicts.check(not outside and reach,
+                       f"{name} runs inside the notch from {low:.3f} to {high:.3f} um in {'xy'[axis]}, across it" +
+                       (f": {len(outside)} shapes outside, such as {outside[0]}" if outside else "") +
+                       ("" if reach else f": short of the edges at {notch[axis]:g} and {notch[axis + 2]:g}"))
+        nearest = {}
+        close = []
+        for layer, box in shapes:
+            others = abstract.get(layer, [])
+            if not others:
+                continue
+            gap = min(clearance(box, other) for other in others)
+            spacing = rules.get(layer, (None, None))[1]
+            if spacing is None or gap < spacing - 1e-6:
+                close.append(f"{layer} {box_text(box)} {gap * 1000:.0f} nm from the block (spacing {spacing})")
+            nearest[layer] = min(gap, nearest.get(layer, gap))
+        verdicts.check(not close, f"{name} keeps the layer spacing to every pin and obstruction of the abstract (nearest: " +
+                       ", ".join(f"{layer} {gap * 1000:.0f} nm" for layer, gap in sorted(nearest.items())) + ")" +
+                       (": " + "; ".join(close[:3]) if close else ""))
+
+
 # Constraints
 
 def read_figures(path):
@@ -642,12 +983,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    gds = commands.add_parser("gds", help="no shape above M7; copies the file once it passes")
+    gds = commands.add_parser("gds", help="no shape above M7, and with --def nothing in the notch; copies the file once it passes")
     gds.add_argument("--gds", required=True)
     gds.add_argument("--lyt", required=True, help="KLayout technology of the seven-layer stack")
     gds.add_argument("--kit-lyt", required=True, help="the kit's own KLayout technology")
     gds.add_argument("--top", default="mdp")
     gds.add_argument("--out")
+    gds.add_argument("--def", dest="def_path", help="final DEF: its outline, and components that the GDS leaves empty")
+    gds.add_argument("--lef", nargs="*", help="cell and SRAM LEFs, for the DEF's component sizes")
 
     lef = commands.add_parser("lef", help="the abstract against the layout, the feed points and the stack")
     lef.add_argument("--lef", required=True)
@@ -675,9 +1018,25 @@ def main():
     sdc.add_argument("--standalone", required=True)
     sdc.add_argument("--log", required=True, help="log of the stand-alone session")
 
+    tech = commands.add_parser("tech", help="the test's copy of the technology LEF with OVERLAP, and the notch")
+    tech.add_argument("--tech-lef", required=True)
+    tech.add_argument("--def", dest="def_path", required=True, help="final DEF, for the outline")
+    tech.add_argument("--out", required=True)
+    tech.add_argument("--notch-out", required=True, help="file for the notch, 'x0 y0 x1 y1' in um from mdp's origin")
+
+    notch = commands.add_parser("notch", help="cells and wires of the small top in mdp's notch")
+    notch.add_argument("--report", required=True, help="report of flow/check_views_notch.tcl")
+    notch.add_argument("--placement", required=True, help="check_placement's report of that session")
+    notch.add_argument("--def", dest="def_path", required=True, help="DEF of the small top")
+    notch.add_argument("--lef", required=True, help="the abstract")
+    notch.add_argument("--tech-lef", required=True, help="the technology LEF that the session read")
+
     args = parser.parse_args()
+    if args.command == "tech":
+        write_tech(args)
+        return 0
     verdicts = Verdicts()
-    {"gds": check_gds, "lef": check_lef, "liberty": check_liberty, "wrapper": check_wrapper, "sdc": check_sdc}[args.command](args, verdicts)
+    {"notch": check_notch_top, "gds": check_gds, "lef": check_lef, "liberty": check_liberty, "wrapper": check_wrapper, "sdc": check_sdc}[args.command](args, verdicts)
     return verdicts.finish()
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Finish the LEF abstract of mdp: supply pins under the feed points, notch blocked on the cut layers."""
+"""Finish the LEF abstract of mdp: supply pins under the feed points, obstructions cut back to the L."""
 
 import argparse
 import re
@@ -39,27 +39,33 @@ def inside(polygon, x, y):
     return crossings % 2 == 1
 
 
-def cut_outs(polygon):
-    """Rectangles of the bounding box that lie outside a rectilinear outline."""
+def outline_rectangles(polygon):
+    """A rectilinear outline as rectangles, one for each run of inside cells in a horizontal band."""
     xs = sorted({x for x, _ in polygon})
     ys = sorted({y for _, y in polygon})
     boxes = []
-    for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            if not inside(polygon, (x0 + x1) / 2, (y0 + y1) / 2):
-                boxes.append((x0, y0, x1, y1))
+    for y0, y1 in zip(ys, ys[1:]):
+        start = None
+        for x0, x1 in zip(xs, xs[1:]):
+            if inside(polygon, (x0 + x1) / 2, (y0 + y1) / 2):
+                start = x0 if start is None else start
+                end = x1
+            elif start is not None:
+                boxes.append((start, y0, end, y1))
+                start = None
+        if start is not None:
+            boxes.append((start, y0, end, y1))
     return boxes
 
 
-def cut_layers(tech_lef):
-    """CUT layers of the technology LEF up to the one below TOP_LAYER."""
-    text = Path(tech_lef).read_text()
-    layers = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(\w+)", text, re.M)
-    names = [name for name, kind in layers if kind in ("ROUTING", "CUT")]
-    if TOP_LAYER not in names:
-        sys.exit(f"views_lef: {tech_lef} has no layer {TOP_LAYER}")
-    below = names[:names.index(TOP_LAYER)]
-    return [name for name, kind in layers if kind == "CUT" and name in below]
+def clip(box, outline):
+    """Parts of a box that lie inside the outline's rectangles."""
+    parts = []
+    for left, bottom, right, top in outline:
+        part = (max(box[0], left), max(box[1], bottom), min(box[2], right), min(box[3], top))
+        if part[0] < part[2] and part[1] < part[3]:
+            parts.append(part)
+    return parts
 
 
 def supply_pins(wires_path, power_toml):
@@ -93,13 +99,38 @@ def rect(box, indent=8):
     return " " * indent + "RECT  " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in box) + " ;"
 
 
+def obstructions(text, outline):
+    """The OBS section with every shape clipped to the outline, and an OVERLAP layer that draws it."""
+    found = re.search(r"  OBS\n(.*?)  END\nEND mdp", text, re.S)
+    if not found:
+        sys.exit("views_lef: the abstract has no OBS section")
+    blocks = []
+    layers = 0
+    for line in found[1].splitlines():
+        layer = re.fullmatch(r"\s*LAYER\s+(\S+)\s*;", line)
+        box = re.fullmatch(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if layer:
+            blocks.append(f"    LAYER {layer[1]} ;")
+            layers += 1
+        elif box:
+            blocks.extend(rect(part, indent=5) for part in clip(tuple(float(value) for value in box.groups()), outline))
+        else:
+            sys.exit(f"views_lef: unexpected obstruction line {line.strip()!r}")
+
+    # OVERLAP goes last. A reader whose technology has no such layer drops
+    # the rest of the OBS section from there on, and the metal must survive.
+    blocks.append("    LAYER OVERLAP ;")
+    blocks.extend(rect(box, indent=5) for box in outline)
+    body = "\n".join(blocks) + "\n"
+    return text[:found.start(1)] + body + text[found.end(1):], layers
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", required=True, help="LEF abstract written by the layout tool")
     parser.add_argument("--supply-wires", required=True, help="supply wires, one 'NET LAYER x0 y0 x1 y1' a line")
     parser.add_argument("--power", required=True, help="sign-off power file with [power.sources]")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the outline")
-    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -114,26 +145,22 @@ def main():
         if count != 1:
             sys.exit(f"views_lef: the abstract has no single PIN {net} to replace")
 
-    # Notch on the cut layers
-    # The writer blocks the metal layers over the whole bounding box. The cut
-    # layers get the parts of the box outside the outline too, so that the
-    # notch is blocked on every layer.
-    notch = cut_outs(die_outline(args.def_path))
-    if not notch:
-        sys.exit("views_lef: the outline has no notch")
-    blocks = []
-    for layer in cut_layers(args.tech_lef):
-        blocks.append(f"    LAYER {layer} ;")
-        blocks.extend(rect(box, indent=5) for box in notch)
-    text, count = re.subn(r"(  OBS\n.*?)(  END\nEND mdp)", lambda match: match[1] + "\n".join(blocks) + "\n" + match[2], text, flags=re.S)
-    if count != 1:
-        sys.exit("views_lef: the abstract has no OBS section")
+    # Obstructions inside the L
+    # The writer blocks every layer it finds over the whole bounding box. The
+    # shapes are cut back to the outline, and OVERLAP tells a placer that the
+    # rest of the box is free.
+    polygon = die_outline(args.def_path)
+    outline = outline_rectangles(polygon)
+    text, layers = obstructions(text, outline)
 
-    notch_text = ", ".join(f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g})" for x0, y0, x1, y1 in notch)
+    corners = ", ".join(f"({x:g}, {y:g})" for x, y in polygon)
     header = [
         "# Abstract of mdp from the final layout, written by make views (flow/views_layout.tcl,",
         "# scripts/views_lef.py); do not edit.",
-        "# The outline is the bounding box. The notch, " + notch_text + " um, is blocked on every layer.",
+        "# SIZE is the bounding box. The block is the die outline, drawn on OVERLAP,",
+        f"# {corners} um,",
+        "# and every pin and obstruction lies inside it. A reader needs the line",
+        "# LAYER OVERLAP TYPE OVERLAP ; END OVERLAP in its technology LEF.",
         f"# VDD and VSS are the {TOP_LAYER} straps under the chip's feed points of signoff/mdp.power.toml.",
     ]
     # The writer's own stamp line names the tool, which the header replaces.
@@ -141,7 +168,7 @@ def main():
     lines = header + lines
     Path(args.out).write_text("\n".join(lines) + "\n")
     counts = ", ".join(f"{net} {len(boxes)}" for net, boxes in pins.items())
-    print(f"views_lef: {args.out}, supply straps {counts}, notch blocked on {len(blocks) // (len(notch) + 1)} cut layers")
+    print(f"views_lef: {args.out}, supply straps {counts}, {layers} layers obstructed over an outline of {len(outline)} rectangles")
 
 
 if __name__ == "__main__":
