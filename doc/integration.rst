@@ -7,7 +7,8 @@ reset and test the block. The behaviour behind the ports is in the interface
 document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
-Every figure here comes from the layout of commit ``5cafb52`` and the checks
+Every figure here comes from the layout of commit ``82186a1`` (the same
+layout as that of ``5cafb52``, whose flow inputs it keeps) and the checks
 run on it. ``make integration-figures`` prints them all, each with the
 file it was read from. It runs ``flow/integration_figures.tcl`` once per
 corner on the final database and its extracted parasitics, brings the own IR
@@ -358,31 +359,40 @@ square as wide as the strap it lands on (0.544 um), and no bump size or
 package. The chip must therefore hold its own drop to the feed points
 within its own budget, at the currents given above.
 
-The own check (``make check-ir``) solves both rails of the final layout on
-the workload's activity at the typical corner, once with the SRAMs at the
-specification's estimate and once at the power of their views.
+Two checks solve both rails of the final layout on the workload's activity
+at the typical corner. The sign-off command's ir check loads each SRAM with
+its view's own power, 5.87 mW for each regfile and 3.00 mW for each RAM,
+which is about three times the specification's estimate for a regfile. It
+can only add to a view's power, so it cannot run at the specified load. The
+own check (``make check-ir``) runs at both loads, and at the views' load it
+agrees with the command within 0.2 points (runs/grid-01-ir-drop.rst).
 
-.. list-table:: Static IR drop of the block, own check on the layout of commit 5cafb52
+.. list-table:: Static IR drop of the block on the layout of commit 82186a1 (grid H)
    :header-rows: 1
 
-   * - SRAM load
+   * - SRAM load and check
      - VDD
      - VSS
      - against 3%
-   * - specified (26.8 mW for 14 SRAMs, total 48.6 mW)
+   * - specified (26.8 mW for 14 SRAMs, total 48.6 mW), own check
      - 16.8 mV, 2.40%
      - 17.7 mV, 2.53%
      - both rails within the limit
-   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate)
+   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate), own check
      - 25.1 mV, 3.58%
      - 27.2 mV, 3.89%
-     - not judged
+     - both rails over
+   * - the SRAM views' own (70.66 mW, total 92.44 mW, estimate), sign-off
+       command
+     - 25.0 mV, 3.565%
+     - 26.0 mV, 3.716%
+     - both rails over
 
 At the specified load both worst points lie at the east end of the bottom
 rows beside the load-queue regfiles, near (183.0, 1.4) um. At the views'
-own load the worst VSS point is the centre of the west store-set regfile
-(7.4, 18.7) um. The chip's own drop to the feed points comes on top of
-these figures.
+own load the worst VDD point is in the same place, and the worst VSS point
+is the centre of the west store-set regfile (7.4, 18.7) um. The chip's own
+drop to the feed points comes on top of these figures.
 
 Power on the workload
 ---------------------
@@ -432,6 +442,15 @@ views' 70.7 mW.
      - 13.28
      - 1.95
      - 92.57
+
+The sign-off command's power check runs the same workload and reads 92.44 mW
+in all: 70.66 mW in the SRAMs (estimate), 3.73 mW sequential, 14.71 mW
+combinational and 3.34 mW in the clock tree, 21.78 mW of logic. It takes
+its activity from its own simulation of the whole workload (2,986 ns)
+without cell delays, while the own check reads the dump of the netlist run
+over the measured window (292 to 2,655 ns). The logic totals differ by
+0.3%, and the groups by up to 6% (sequential 3.73 against 3.94 mW). We did
+not trace the group differences further.
 
 Scan
 ----
@@ -495,7 +514,7 @@ the SRAM power, the IR drop and feed currents at the views' own load, and
 the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
 empty cells in the GDS, so the chip must merge the real macro layouts before
 its own DRC and LVS. The committed views are those of the layout of commit
-``5cafb52``, and no figure here is read from them.
+``82186a1``, and no figure here is read from them.
 
 Abstract
 ~~~~~~~~

@@ -99,3 +99,35 @@ run on the locked configuration at all.
 The grid takes 17.7% of the M6 and 23.1% of the M7 tracks (``make
 check-layout``).
 
+
+The command's check against ours
+--------------------------------
+
+Once the locked configuration loaded each SRAM with its view's own power
+and nothing more, the command's ir check ran. We ran it alone
+(``signoff run signoff/mdp.toml --only power,ir``) on grid H, the layout
+that ``make signoff`` builds from commit ``7c2e826``, and ran ``make
+check-ir`` on the same layout.
+
+====  =====================================  =====================================  ==========
+rail  command (views' load)                  ``make check-ir`` (views' load)        difference
+====  =====================================  =====================================  ==========
+VDD   3.565% (25.0 mV) at ``input13027``     3.58% (25.08 mV) at (182.95, 1.35),    0.02 points
+      (182.79, 2.43)                         an end cap beside ``input13039``
+VSS   3.716% (26.0 mV) at the centre of      3.89% (27.21 mV) at the same point     0.17 points
+      ``u_ssit.bank[0]`` (7.37, 18.72)
+====  =====================================  =====================================  ==========
+
+Both find the same places, and both differences are within the 0.3 points
+that we allow the stand-in. The two runs use the same solver (OpenROAD's
+PDNSim), the same layer and via resistances and the same feed points, and
+the command's power check gives 92.44 mW on the workload against our
+92.57 mW (SRAMs 70.66 against 70.73 mW). To see whether the activity makes
+the VSS difference, we loaded our run with the command's own power of every
+instance (its power report, ``power/instances.tsv``). Our VSS figure moved
+by 0.1 mV, so the activity is not the cause. What remains lies in how each
+run ties a feed point to its strap: we give the solver a source square as
+wide as the strap, and the command turns each point into a pin shape. The
+west store-set regfile takes its VSS from (22.5, 15) um, a point that lies
+1.7 and 5.8 um from the nearest M6 straps of its rail, so there the model of
+the tie matters most. We did not isolate it further.
