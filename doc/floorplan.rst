@@ -107,14 +107,19 @@ of each rail every 7.5 um and M7 one every 6 um. The grid takes 17.7% of the
 M6 and 23.1% of the M7 tracks (``make check-layout``), against the
 specification's quarter.
 
-The chip feeds both rails on M7 at the points of a 30 um lattice: rows at
-y = 15 + 30j um, VDD columns at x = 7.5 + 30i um and VSS columns at
-x = 22.5 + 30i um from the die origin, with no point within 3 um of an edge
-or in the notch. The M7 strap pitch puts a strap of the right rail under
-every point. ``scripts/power_sources.py`` writes these points into the
-sign-off configuration from ``flow/settings.tcl``. Vias between M6 and M7
-use a cut pitch of 0.34 x 0.08 um, because the default arrays break the V6
-spacing rule.
+The chip feeds each rail on M7 at the points of a 30 um lattice: VDD at
+(7.5 + 30i, 9.585 + 30j) um and VSS at (10.5 + 30i, 5.835 + 30j) um from the
+die origin, with no point within 3 um of an edge or in the notch. The M7
+strap pitch puts a strap of the right rail under every point, and the rows
+put an M6 strap of the same rail there too, so each point stands on a
+crossing of its own rail with its V6 array. A point's current then leaves
+four ways at once. On a row between two M6 straps, as in the earlier
+lattice, it first ran along one M7 strap for up to 5.8 um, which cost 7 to
+12 mV at the SRAM views' load. ``scripts/power_sources.py`` writes these
+points into the sign-off configuration from ``flow/settings.tcl``, and the
+grid script stops if a row misses its rail's M6 strap. Vias between M6 and
+M7 use a cut pitch of 0.34 x 0.08 um, because the default arrays break the
+V6 spacing rule.
 
 Most of the current is drawn by the ten regfiles of the south band, and the
 IR check takes each macro's current at its centre. The M6 straps of the two
@@ -135,7 +140,8 @@ adds to the block's. The sign-off configuration loads each SRAM with its
 Liberty view's own power on the workload instead (about 5.9 mW for each
 1R1W and 3.0 mW for each single-port macro, 70.7 mW in all), a load well
 above the specification's, and the grid was sized against both. The grids
-tried and their figures are in the run record grid-01.
+and lattices tried and their figures are in the run records grid-01 and
+grid-02.
 
 Clocks
 ------

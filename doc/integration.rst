@@ -303,16 +303,20 @@ Supply
 ------
 
 The block is fed on M7 at the points of the chip's feed lattice. The lattice
-has a pitch of 30 um in both directions for each rail. Both rails use the
-same rows, and their columns are 15 um apart: VDD at (7.5 + 30i, 15 + 30j) um
-and VSS at (22.5 + 30i, 15 + 30j) um from the die origin. Points outside the
-L or within 3 um of its edges are dropped, which leaves 26 VDD and 24 VSS
-feed points. The block's M7 straps are 0.544 um wide, one of each rail every
-6 um, VDD at x = 7.5 + 6k um and VSS 3 um on. The layout has 41 VDD and 42
-VSS straps, and every feed point lands on a strap of its own rail. The abstract
+has a pitch of 30 um in both directions for each rail. VDD is fed at
+(7.5 + 30i, 9.585 + 30j) um and VSS at (10.5 + 30i, 5.835 + 30j) um from the
+die origin, so each VSS point stands 3 um east and 3.75 um south of a VDD
+point. Points outside the L or within 3 um of its edges are dropped, which
+leaves 26 VDD and 24 VSS feed points. The block's M7 straps are 0.544 um
+wide, one of each rail every 6 um, VDD at x = 7.5 + 6k um and VSS 3 um on.
+The layout has 41 VDD and 42 VSS straps. Every feed point lands on an M7
+strap of its own rail where an M6 strap of that rail crosses it, so the
+chip's via stack at a point meets the block's V6 array there. The abstract
 keeps the straps under the feed points as its VDD and VSS pins, and the
 lattice is written into the sign-off configuration from the die width
-(Floorplan and clocking, "Power grid").
+(Floorplan and clocking, "Power grid"). The phase of the lattice was chosen
+for the block: a chip whose lattice lands elsewhere moves the block by whole
+lattice pitches, or must repeat the IR check with its own points.
 
 The current through the feed points was taken from the own IR check on the
 workload at the typical corner (0.7 V). The solver reports the current in
@@ -335,18 +339,18 @@ to within 1%, and they agree to 0.1 mA. Both rails carry the same total.
      - 48.6
      - 69.4
      - 2.67 (VDD), 2.90 (VSS)
-     - 4.13 at (157.5, 15)
-     - 4.03 at (112.5, 15)
+     - 3.88 at (67.5, 99.585)
+     - 4.01 at (160.5, 35.835)
    * - the SRAM views' own (estimate)
      - 92.6
      - 132.3
      - 5.09 (VDD), 5.51 (VSS)
-     - 10.22 at (127.5, 15)
-     - 10.22 at (112.5, 15)
+     - 9.73 at (127.5, 9.585)
+     - 8.34 at (160.5, 35.835)
 
-The largest points stand on the row over the south band of regfiles. The
-smallest carry 1.08 mA (VDD) and 1.82 mA (VSS) at the specified load, at
-the east end of the lower leg.
+At the views' load the largest points stand on the rows over the south band
+of regfiles. The smallest carry 1.13 mA (VDD) and 1.92 mA (VSS) at the
+specified load.
 
 IR budget
 ---------
@@ -365,9 +369,9 @@ its view's own power, 5.87 mW for each regfile and 3.00 mW for each RAM,
 which is about three times the specification's estimate for a regfile. It
 can only add to a view's power, so it cannot run at the specified load. The
 own check (``make check-ir``) runs at both loads, and at the views' load it
-agrees with the command within 0.2 points (runs/grid-01-ir-drop.rst).
+reads up to 0.3 points above the command (runs/grid-02-feed-lattice.rst).
 
-.. list-table:: Static IR drop of the block on the layout of commit 82186a1 (grid H)
+.. list-table:: Static IR drop of the block (release 1.1 layout)
    :header-rows: 1
 
    * - SRAM load and check
@@ -375,24 +379,26 @@ agrees with the command within 0.2 points (runs/grid-01-ir-drop.rst).
      - VSS
      - against 3%
    * - specified (26.8 mW for 14 SRAMs, total 48.6 mW), own check
-     - 16.8 mV, 2.40%
-     - 17.7 mV, 2.53%
+     - 14.7 mV, 2.10%
+     - 15.9 mV, 2.27%
      - both rails within the limit
    * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate), own check
-     - 25.1 mV, 3.58%
-     - 27.2 mV, 3.89%
-     - both rails over
+     - 20.4 mV, 2.92%
+     - 20.2 mV, 2.88%
+     - both rails within the limit
    * - the SRAM views' own (70.66 mW, total 92.44 mW, estimate), sign-off
        command
-     - 25.0 mV, 3.565%
-     - 26.0 mV, 3.716%
-     - both rails over
+     - 19.6 mV, 2.798%
+     - 18.1 mV, 2.592%
+     - both rails within the limit
 
-At the specified load both worst points lie at the east end of the bottom
-rows beside the load-queue regfiles, near (183.0, 1.4) um. At the views'
-own load the worst VDD point is in the same place, and the worst VSS point
-is the centre of the west store-set regfile (7.4, 18.7) um. The chip's own
-drop to the feed points comes on top of these figures.
+Every worst point lies in the bottom rows of the channel between the two
+load-queue regfiles, near (183, 1.4) um for VDD and (183, 3.2) um for VSS,
+where the rows in front of the regfile pins have no M5 strap of their own.
+The command names the cells with power nearest those points (``input13027``
+for VDD and ``clkbuf_leaf_144_clk_core`` for VSS). The chip's own drop to
+the feed points comes on top of these figures, and at the views' load the
+block leaves it only 0.2 points of the 3%.
 
 Power on the workload
 ---------------------

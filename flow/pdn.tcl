@@ -10,9 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap offsets from the core origin, measured to the centre of the first
-# (VSS) strap. The chip feeds both rails on rows of its 30 um lattice, VDD
-# and VSS columns 15 um apart, so each M7 strap pitch puts a strap of the
-# right rail under every feed point.
+# (VSS) strap. The chip feeds each rail on a 30 um lattice, with the VSS
+# columns half an M7 strap pitch beside the VDD columns, so each M7 strap
+# pitch puts a strap of the right rail under every feed point.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
 }
 set band_centre [expr {([tcl::mathfunc::min {*}$band_low] + [tcl::mathfunc::max {*}$band_high]) / 2.0}]
 set m6_phase [expr {fmod($band_centre + $strap_m6_pitch / 4.0, $strap_m6_pitch)}]
+foreach {net row offset} [list VSS $feed_vss_row 0.0 VDD $feed_vdd_row [expr {$strap_m6_pitch / 2.0}]] {
+  set off_strap [expr {fmod($row - $m6_phase - $offset + 10 * $strap_m6_pitch, $strap_m6_pitch)}]
+  if {min($off_strap, $strap_m6_pitch - $off_strap) > 0.001} {
+    error "$net feed row $row lands on no $net M6 strap (first strap at [expr {$m6_phase + $offset}], pitch $strap_m6_pitch)"
+  }
+}
 
 # Pin escape beside the macros
 # The core M5 straps join every row's M2 rail through a stack of vias, which

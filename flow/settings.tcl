@@ -46,10 +46,14 @@ set macro_strap_pitch 2.0
 set macro_strap_offset 0.5
 
 # Supply feed lattice of the chip on M7, from the die origin
+# Each point stands where an M7 and an M6 strap of its own rail cross, so its
+# current leaves through the first V6 array four ways. The rows follow the M6
+# straps, which sit symmetric about the south band of SRAMs (flow/pdn.tcl).
 set feed_pitch 30.0
-set feed_row 15.0
 set feed_vdd_column 7.5
-set feed_vss_column 22.5
+set feed_vdd_row 9.585
+set feed_vss_column 10.5
+set feed_vss_row 5.835
 set pin_escape 5.0
 set pin_escape_margin 1.0
 
