@@ -342,7 +342,9 @@ committed or generated bad input, which CI runs beside it.
    * - ``make check-ir``
      - static IR drop of the final layout at the specified SRAM load, at
        most 3% per rail
-     - a copy of the database with every second M6 strap removed
+     - copies of the database with every second M6 strap removed, counted
+       from the first strap (VDD fails) and from the second (VSS fails),
+       and with every M6 strap removed
    * - ``make check-views``
      - the hand-off views read by a fresh session, timed in a small top, and
        held to the flat timing of the same layout; the notch free in the

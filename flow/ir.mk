@@ -67,12 +67,15 @@ ir-report: $(IR_STAMP)
 	$(PYTHON) scripts/ir_buildup.py --results $(IR_DIR) --sources $(IR_DIR)/sources.txt | tee $(IR_DIR)/buildup.txt
 
 # Bad cases: the final layout with every second M6 strap of each rail and its
-# vias taken out must fail on its drop figures, and with every M6 strap taken
-# out it falls apart and must fail on the rails that were not solved.
+# vias taken out must fail on its drop figures. Counted from the first strap
+# this takes the M6 straps under the VDD feed points and VDD fails; counted
+# from the second it takes the VSS straps beside them and VSS fails. With
+# every M6 strap taken out the grid falls apart and the check must fail on
+# the rails that were not solved.
 IR_BAD_DIR := $(IR_DIR)/bad
 define ir_bad_case
 	@rm -rf $(IR_BAD_DIR)/$(1) && mkdir -p $(IR_BAD_DIR)/$(1)
-	IR_STRIP_LAYER=M6 IR_STRIP_EVERY=$(2) IR_STRIP_DB_IN=$(IR_DB) IR_STRIP_DB_OUT=$(IR_BAD_DIR)/$(1)/final.odb \
+	IR_STRIP_LAYER=M6 IR_STRIP_EVERY=$(2) IR_STRIP_FIRST=$(3) IR_STRIP_DB_IN=$(IR_DB) IR_STRIP_DB_OUT=$(IR_BAD_DIR)/$(1)/final.odb \
 	  $(PNR) scripts/ir_strip_straps.tcl > $(IR_BAD_DIR)/$(1)/strip.log 2>&1 || (tail -5 $(IR_BAD_DIR)/$(1)/strip.log; false)
 	@grep "removed" $(IR_BAD_DIR)/$(1)/strip.log
 	$(IR_ENV) IR_DB=$(IR_BAD_DIR)/$(1)/final.odb IR_OUT=$(IR_BAD_DIR)/$(1) $(PNR) flow/ir_check.tcl \
@@ -82,11 +85,12 @@ define ir_bad_case
 endef
 
 check-ir-bad-case: $(IR_SIM_STAMP) $(IR_DIR)/sources.txt $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp
-	$(call ir_bad_case,half_m6,2)
+	$(call ir_bad_case,half_m6,2,0)
 	@grep "^FAIL VDD drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6/check.out
-	@grep "^FAIL VSS drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6/check.out
-	$(call ir_bad_case,no_m6,1)
+	$(call ir_bad_case,half_m6_second,2,1)
+	@grep "^FAIL VSS drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6_second/check.out
+	$(call ir_bad_case,no_m6,1,0)
 	@grep "^FAIL tool run: IR RUN FAILED spec V[DS][DS]" $(IR_BAD_DIR)/no_m6/check.out
-	@echo "check_ir failed both layouts with M6 straps removed, as it must"
+	@echo "check_ir failed the three layouts with M6 straps removed, as it must"
 
 .PHONY: ir-sim check-ir ir-report check-ir-bad-case

@@ -1,9 +1,11 @@
 # Copy of a database without supply straps of one layer, for the IR check's bad cases
 
 # At an IR_STRIP_EVERY of 1 every strap of the layer goes, at 2 every second
-# strap of each rail, counted by centre line. The vias on a strap go with it.
+# strap of each rail, counted by centre line from the strap IR_STRIP_FIRST
+# (0 by default). The vias on a strap go with it.
 set layer $::env(IR_STRIP_LAYER)
 set every $::env(IR_STRIP_EVERY)
+set first [expr {[info exists ::env(IR_STRIP_FIRST)] ? $::env(IR_STRIP_FIRST) : 0}]
 read_db $::env(IR_STRIP_DB_IN)
 set block [ord::get_db_block]
 
@@ -25,7 +27,7 @@ foreach net {VDD VSS} {
     error "$net has no strap on $layer"
   }
   set removed_centres {}
-  for {set index 0} {$index < [llength $centres]} {incr index $every} {
+  for {set index $first} {$index < [llength $centres]} {incr index $every} {
     lappend removed_centres [lindex $centres $index]
   }
 
