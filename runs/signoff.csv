@@ -10,6 +10,7 @@ mdp,exceptions,16
 mdp,hold_slack_ns,0.010233
 mdp,max_delays_ns,0.937
 mdp,period_ns,0.9372
+mdp,power_mw,92.4386
 mdp,setup_slack_ns,0.066157
 mdp,synth_cells,62566
 mdp,timed_endpoints,58185
