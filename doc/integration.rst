@@ -7,11 +7,12 @@ reset and test the block. The behaviour behind the ports is in the interface
 document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
-Every figure here comes from the layout of commit ``82186a1`` (the same
-layout as that of ``5cafb52``, whose flow inputs it keeps) and the checks
-run on it. ``make integration-figures`` prints them all, each with the
-file it was read from. It runs ``flow/integration_figures.tcl`` once per
-corner on the final database and its extracted parasitics, brings the own IR
+Every figure here comes from the layout of commit ``115bae3`` (release 1.1)
+and the checks run on it. Its layout is the same as that of release 1.0
+(``82186a1``), and only the feed lattice differs. ``make
+integration-figures`` prints them all, each with the file it was read from.
+It runs ``flow/integration_figures.tcl`` once per corner on the final
+database and its extracted parasitics, brings the own IR
 check up to date, and hands the results to
 ``scripts/integration_figures.py``. A new layout needs a new run, and the
 tables below are then updated from its output. On an up-to-date build the
@@ -520,7 +521,7 @@ the SRAM power, the IR drop and feed currents at the views' own load, and
 the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
 empty cells in the GDS, so the chip must merge the real macro layouts before
 its own DRC and LVS. The committed views are those of the layout of commit
-``82186a1``, and no figure here is read from them.
+``115bae3``, and no figure here is read from them.
 
 Abstract
 ~~~~~~~~

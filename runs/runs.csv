@@ -25,3 +25,4 @@ signoff-03,signoff-03-whole,62566,sign-off of the clean build of 5cafb52,66.2,0.
 grid-J,grid-02-feed-lattice,62566,global route of grid J (detailed route stopped at 412 markers),-0.5,not measured,10.0,11437,412,not measured
 grid-F1,grid-02-feed-lattice,62566,final layout of grid H with the feed lattice F1 (byte-equal DEF; flow extraction),65.4,0.0,10.2,not measured,0,14716
 signoff-04,signoff-04-whole,62566,sign-off of the clean build of 82186a1,66.2,0.0,10.2,not measured,0,14716
+signoff-05,signoff-05-whole,62566,sign-off of the clean build of 115bae3,66.2,0.0,10.2,not measured,0,14716

@@ -12,53 +12,69 @@ flat block on ASAP7 with M1 to M7 only, at 1.067 GHz, with 14 SRAMs.
 
 ![layout of mdp: cells coloured by unit, SRAMs dark, M6 and M7 straps as thin lines](runs/layout.png)
 
-The picture shows the final layout: the load queue (orange) over the lower
-leg between the address pins in the south and the rollback pins in the east,
-the last-store table (green) and the issue and prediction stages in the
-west, the region table (blue) and the uncore link (purple) in the west leg,
-the eight store-set and two load-queue regfiles in the south band and the
-four region RAMs in the north (dark). Cells that synthesis named without
-their unit are grey. `make runs/layout.png` draws it.
+The picture shows the final layout, drawn by `make runs/layout.png`. Each
+placed cell has the colour of its unit. A cell that the flow added (a
+repair, hold or port buffer, a tie cell) takes the unit of the logic it
+drives, and the clock tree is black. No placed cell is left grey
+(`runs/layout-legend.rst` gives the rule and the counts).
 
-**Status: not signed off.** `make signoff` from a clean checkout of commit
-`5cafb52` ends in SIGNOFF OPEN: 27 checks pass, power and IR are open (`runs/signoff-03-whole.rst`). Every check
-that the sign-off command can run passes. Its power and IR checks stop on
-the locked configuration (an SRAM power of 0.0 mW, which the command
-refuses), so they stand open in `signoff/pending` with reasons that start
-with 'tool:'. Our own IR check stands in and passes at the specification's
-SRAM load; at the heavier load of the SRAM views it reads 3.6 and 3.9%.
-The figures below come from that run and its own checks unless the table
-names another run.
+| colour | RGB | unit |
+|---|---|---|
+| vermilion | 213,94,0 | `u_lq`, the load queue (55.8% of the cell area), over the lower leg between the address pins in the south and the rollback pins in the east |
+| bluish green | 0,158,115 | `u_lfst`, the last-store table in flops (21.2%), in the west |
+| reddish purple | 204,121,167 | `u_violation` (7.2%), at the east end of the lower leg |
+| sky blue | 86,180,233 | `u_predict` (5.1%) |
+| purple | 120,60,160 | `u_uncore`, the uncore link and its FIFOs (3.7%), in the west leg |
+| orange | 230,159,0 | `u_issue` (1.7%) |
+| blue | 0,114,178 | `u_region`, the region table (1.1%) |
+| yellow | 240,228,66 | `u_train` (1.0%) |
+| olive | 153,153,51 | `u_ssit`, the logic around the store-set regfiles (0.9%) |
+| wine | 136,34,85 | `u_lq_ram`, the logic around the load-queue regfiles (0.6%) |
+| teal, indigo | 68,170,153 and 51,34,136 | `u_core_reset_sync`, `u_uncore_reset_sync` |
+| black | 0,0,0 | clock tree (1.8%) |
+| sand | 221,204,119 | top level: 15 port buffers and a tie cell |
+| dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
+| light blue, light red lines | | M6 and M7 supply straps |
+
+**Status: signed off (release 1.1).** `make signoff` from a clean checkout
+of commit `115bae3` ends in SIGNOFF PASS: 29 checks pass and none is open
+(`runs/signoff-05-whole.rst`). The command's ir check, at the SRAM views'
+own load, reads VDD 2.798% and VSS 2.592%, under the 3% limit, after the
+feed lattice was moved so that every feed point stands on a crossing of its
+own rail's M6 and M7 straps (`runs/grid-02-feed-lattice.rst`). The grid's
+metal and the whole layout are those of release 1.0. The figures below come
+from that run and its own checks unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
-| `clk_core` 937.2 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +66.2 ps (TT +206, FF +250) | signoff-03 |
-| hold at FF with 8 ps uncertainty, every mode | +10.2 ps (SS +29.2, TT +17.2) | signoff-03 |
-| `clk_uncore` 533 MHz, asynchronous; crossings within 0.937 ns | all crossings bounded; crossing check passes | signoff-03 |
-| scan shift at 100 MHz, full scan, clock gating | 17 chains (16 on `clk_core`), 8,876 scan flops; a pattern shifted through every chain; shift and capture met at every corner | signoff-03, `make netlist-scan` |
-| port budgets 375 / 470 / 515 / 845 ps | sdc, constrained and exceptions pass in every mode | signoff-03 |
+| `clk_core` 937.2 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +66.2 ps (TT +206, FF +250) | signoff-05 |
+| hold at FF with 8 ps uncertainty, every mode | +10.2 ps (SS +29.2, TT +17.2) | signoff-05 |
+| `clk_uncore` 533 MHz, asynchronous; crossings within 0.937 ns | all crossings bounded; crossing check passes | signoff-05 |
+| scan shift at 100 MHz, full scan, clock gating | 17 chains (16 on `clk_core`), 8,876 scan flops; a pattern shifted through every chain; shift and capture met at every corner | signoff-05, `make netlist-scan` |
+| port budgets 375 / 470 / 515 / 845 ps | sdc, constrained and exceptions pass in every mode | signoff-05 |
 | SLVT at most 28% of cells | 18.6% | `make check-layout` |
-| 2:1 outline with the northeast quarter notched, 58% starting utilization | core 250.56 x 125.28 um, die bounding box 32,207 um2 (the locked goal) | `make check-floorplan`, signoff-03 |
-| pins on their planned edges, none in the notch | all 869 pins on their edges | `make check-floorplan` |
-| nothing above M7; grid at most 25% of M6 and of M7 tracks | no wire above M7; grid 17.7% of M6, 23.1% of M7 | signoff-03, `make check-layout` |
-| static IR drop within 3% per rail, SRAMs at 1.8 and 2.2 mW (estimates) | VDD 2.40%, VSS 2.53%; at the SRAM views' own load VDD 3.58%, VSS 3.89% (estimates); the command's check cannot run (`tool:` row) | `make check-ir` |
+| 2:1 outline with the northeast quarter notched, 58% starting utilization | core 250.56 x 125.28 um, die bounding box 32,207 um2 (the locked goal) | `make check-floorplan`, signoff-05 |
+| pins on their planned edges, none in the notch; the notch left to the chip | all 869 pins on their edges; the abstract draws the L on OVERLAP and has nothing in the notch | `make check-floorplan`, `make check-views` |
+| nothing above M7; grid at most 25% of M6 and of M7 tracks | no wire above M7; grid 17.7% of M6, 23.1% of M7 (densest 30 um window 19.1% and 24.0%) | signoff-05, `make check-layout` |
+| static IR drop within 3% per rail, SRAMs at 1.8 and 2.2 mW (estimates) | VDD 2.10%, VSS 2.27% (own check; the command cannot run at this load) | `make check-ir` |
+| the same at the SRAM views' own load (the sign-off configuration's; estimate) | VDD 2.798%, VSS 2.592% (own check 2.92%, 2.88%) | signoff-05, `make check-ir` |
 | at most 5 cycles from PC to prediction | 5 | bench `case=workload` |
 | at most 5 cycles from store address to rollback | 5 | bench `case=workload` |
 | one bundle per cycle sustained | 1.000 | bench `case=workload` |
-| about 80,000 placed cells | 77,304 (synthesized 62,566) | signoff-03 |
-| 14 SRAMs at full size | 14, 5,618 um2 | signoff-03 |
-| DRC and LVS | no marker beyond a stock block's; LVS passes | signoff-03 |
-| power on the workload (no target) | logic 21.8 mW, SRAMs 70.7 mW (estimate), 92.6 mW at TT | `make check-ir` |
+| about 80,000 placed cells | 77,304 (synthesized 62,566) | signoff-05 |
+| 14 SRAMs at full size | 14, 5,618 um2 | signoff-05 |
+| DRC and LVS | no marker beyond a stock block's; LVS passes | signoff-05 |
+| power on the workload (no target) | 92.44 mW at TT, 70.66 mW of it in the SRAMs (estimate); the own check reads 92.57 and 70.73 mW | signoff-05, `make check-ir` |
 
 Closed: RTL at full size with its bench (13 runs, 100% line and branch
 coverage, 30 of 30 mutants caught in both draws), directed runs at depths
 32, 76 and 96, the Murphi models, the flow to a routed, filled GDS with no
 router marker, the flow's own extraction within 1.4 ps of sign-off's
-(`runs/extract-01-flow-against-signoff.rst`), the hand-off views and every
-check that the sign-off command can run. Open: the command's power and IR
-checks (`tool:` rows), the IR drop at the SRAM views' own load
-(`runs/grid-01-ir-drop.rst`), and the gaps listed under "Not covered" in
-`doc/verification.rst`.
+(`runs/extract-01-flow-against-signoff.rst`), the hand-off views with an
+abstract that leaves the notch to the chip, and every check of the
+sign-off command. Open: the gaps listed under "Not covered" in
+`doc/verification.rst`, and a margin of 0.2 points on the IR drop at the
+SRAM views' load, which the chip's own drop to the feed points must fit in.
 
 **RTL freeze.** The RTL is frozen as of commit `2a6931e`, its last change:
 from now on a change to `rtl/` needs a reason from a report, a review or a
@@ -67,19 +83,32 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 252.72 x 127.44 um (bounding box 32,207 um2), an L-shaped core of
 23,543 um2 and an L-shaped die of 24,359 um2.
 
+## Release 1.1
+
+Release 1.1 is commit `115bae3`: `make signoff` from a clean checkout of it
+gave the figures above, and `signoff run signoff/mdp.toml --release` on the
+same build ends in SIGNOFF PASS, 30 checks passed with the record among
+them. Later commits change only documents and run
+records. It differs from release 1.0 only in the chip's feed lattice: VDD
+at (7.5 + 30i, 9.585 + 30j) um and VSS at (10.5 + 30i, 5.835 + 30j) um, in
+`signoff/mdp.power.toml`. The layout is the same byte for byte, and of the
+views only the abstract's supply pins moved. It contains the RTL, bench,
+models, constraints, flow, the sign-off configuration and the hand-off
+views in `views/` (LEF abstract, timing models at SS, FF and TT,
+stand-alone constraints of each mode; `make views` also writes the GDS,
+netlists and SPEF). The integration notes (`doc/integration.rst`) give the
+chip team the outline, abstract, pins, feed lattice and currents, IR
+budget, clocks, resets, scan and power.
+
 ## Release 1.0
 
-Release 1.0 is commit `5cafb52`: `make signoff` from a clean checkout of it
-gave the figures above. Later commits change only documents and run records.
-It contains the RTL, bench, models, constraints, flow, the sign-off
-configuration and the hand-off views in `views/` (LEF abstract, timing models
-at SS, FF and TT, stand-alone constraints of each mode; `make views` also
-writes the GDS, netlists and SPEF). `signoff run signoff/mdp.toml --release`
-on that layout ends in SIGNOFF FAIL: 28 checks pass (the record among them),
-and power and IR fail, because a release allows nothing open. It is not signed off: the power and IR rows
-stay open as above. The integration notes (`doc/integration.rst`) give the
-chip team the outline, pins, feed lattice and currents, clocks, resets, scan
-and power.
+Release 1.0 is commit `82186a1`: `make signoff` from a clean checkout of it
+ended in SIGNOFF OPEN, 28 checks passed and ir open, with the command's
+drop at the SRAM views' load at VDD 3.565% and VSS 3.716% on the feed
+lattice of that time (`runs/signoff-04-whole.rst`). The release run on the
+same build ended in SIGNOFF FAIL, because a release allows nothing open.
+Release 1.0 had first named commit `5cafb52`, whose whole run could not run
+the command's power and IR checks on the configuration of that time.
 
 ## Using the repository
 
@@ -92,7 +121,7 @@ and power.
 | `make model` | the Murphi models (needs Debian's `rumur`; not in CI) |
 | `make place`, `make route`, `make final` | the flow to placement, to detailed routing and fill, and to the final netlist, DEF and GDS |
 | `make route-report`, `make flow-timing` | the final layout's checks and timing on the flow's own extraction |
-| `make check-ir` | static IR drop at the specified SRAM load |
+| `make check-ir` | static IR drop at the specified SRAM load, and its figures at the SRAM views' load |
 | `make views`, `make check-views` | the hand-off views in `build/views/`, and their checks; `make views-copy` refreshes `views/` |
 | `make integration-figures` | every figure of the integration notes, from the build |
 | `make signoff` | rebuilds to GDS, runs the project's layout, flow, IR and view checks, then the sign-off command |
