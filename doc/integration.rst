@@ -323,8 +323,8 @@ The current through the feed points was taken from the own IR check on the
 workload at the typical corner (0.7 V). The solver reports the current in
 every resistor of each rail. A feed point is tied to its source over a square
 as wide as the strap, so the current that it delivers is the sum of the
-currents in the resistors that leave its square. The script checks that the
-24 squares of a rail together carry the rail's power divided by the supply
+currents in the resistors that leave its square. The script checks that all
+squares of a rail together carry the rail's power divided by the supply
 to within 1%, and they agree to 0.1 mA. Both rails carry the same total.
 
 .. list-table:: Current at the feed points on the workload, per rail
