@@ -62,3 +62,6 @@ no antenna rules), ``levels`` (one level), ``faults`` (no project fault is
 listed), and ``record``, which wrote its figures instead of comparing them.
 The drop at the SRAM views' load leaves 0.2 points of the 3% to the chip's
 own drop to the feed points.
+
+A CI run (``.ci/run`` on a clean clone of commit ``6e9d8dd``, empty HOME)
+passed its 26 checks in 21 minutes, the picture's bad case among them.
