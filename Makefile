@@ -14,6 +14,7 @@ include flow/views.mk
 include tb/tb.mk
 include flow/ir.mk
 include flow/integration.mk
+include flow/eco_ir.mk
 include model/model.mk
 
 .PHONY: help test ci clean

@@ -354,6 +354,30 @@ committed or generated bad input, which CI runs beside it.
        shifted input budget, the notch obstructed, no OVERLAP outline, an
        obstruction over the inner corner, a GDS shape and a DEF cell in the
        notch
+   * - ``make check-eco-config``
+     - the IR ECO's sign-off configuration (``signoff/mdp_eco.toml``) equals
+       release 1.1's (``signoff/mdp.toml``) but for its layout files, its
+       ``[frozen]`` table, its goals and its committed views, and its
+       ``[frozen]`` table starts at release 1.1's DEF and keeps the netlist,
+       base layers, pins and outline
+     - a copy with one crossing's reason changed and ``base_layers`` dropped
+       from ``[frozen]``, made at test time
+   * - ``make eco-check-timing``
+     - the ECO layout's worst setup slack at the slow corner and hold slack
+       at every corner, in every mode, on the flow's extraction, against the
+       ECO's goals of 60 and 8 ps
+     - timing files with setup at 59.4 ps and hold at 7.9 ps
+       (``tests/cases/timing_goals/``)
+   * - ``make eco-check-ir``
+     - static IR drop of the ECO layout at most 2.5% per rail, at the
+       specified SRAM load and at the views' own load
+     - none of its own: the judge is ``scripts/check_ir.py``, whose bad
+       cases run in ``make check-ir-bad-case`` on the release 1.1 layout
+
+The ECO layout also runs ``make eco-check-route``, ``make eco-check-layout``
+and ``make eco-check-views``: the same scripts as the release 1.1 targets,
+with the flow's folder set to ``build/eco``. Their bad cases run on release
+1.1's build only.
 
 Known weaknesses of ``scripts/check_floorplan.py``, found by probe inputs
 and not fixed: it reads the layer of a routed wire only after ``LAYER`` or

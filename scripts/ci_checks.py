@@ -34,6 +34,15 @@ CHECKS = [
     ("views-check-bad-case", "make check-views-bad-case"),
     ("ir-check", "make check-ir", "check-ir"),
     ("ir-check-bad-case", "make check-ir-bad-case"),
+    ("eco-config", "make check-eco-config"),
+    ("eco-config-bad-case", "make check-eco-config-bad-case"),
+    ("eco-timing-goals-bad-case", "make check-timing-goals-bad-case"),
+    ("eco-route", "make eco-check-route"),
+    ("eco-layout-check", "make eco-check-layout"),
+    ("eco-timing", "make eco-check-timing"),
+    ("eco-ir-check", "make eco-check-ir"),
+    ("eco-views", "make eco-views"),
+    ("eco-views-check", "make eco-check-views"),
 ]
 
 

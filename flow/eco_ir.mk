@@ -1,0 +1,112 @@
+# Metal-only ECO on the final layout of release 1.1 (release 1.2): supply
+# metal for the static drop at the SRAM views' load, and the blocked signal
+# wires routed again. The ECO has its own build folder; the release 1.1
+# layout in $(FLOW_DIR) is its start and is not changed.
+
+ECO_DIR := $(BUILD)/eco
+ECO_VIEWS := views/eco
+ECO_MAKEFILES := $(FLOW_MAKEFILES) flow/eco_ir.mk
+
+# The rules that make the ECO layout are left out of the calls below, which
+# set FLOW_DIR to the ECO folder.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+$(ECO_DIR):
+	mkdir -p $@
+
+# The ECO stage: metal, routing around it, final netlist, DEF and database.
+# Its stamp takes the name of the flow's last stage, so that the project's
+# checks run on the ECO layout with FLOW_DIR set to the ECO folder (below).
+# The placement-stage files that those checks also read are copied over; the
+# ECO does not change them.
+ECO_PLACED_FILES := 3_pdn.def size.json nonscan.txt
+$(ECO_DIR)/9_final.stamp: $(FLOW_DIR)/9_final.stamp flow/eco_ir.tcl flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl \
+  $(SDC_FILE) $(ECO_MAKEFILES) | $(ECO_DIR)
+	STAGE=eco_ir ECO_DIR=$(ECO_DIR) $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(PLATFORM_FILES) flow/eco_ir.tcl \
+	  flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_DIR \
+	  --out $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco_ir/summary.rpt \
+	  $(ECO_DIR)/eco_ir/metal.rpt --log $(ECO_DIR)/eco_ir.log -- $(PNR) flow/eco_ir.tcl
+	cp $(addprefix $(FLOW_DIR)/,$(ECO_PLACED_FILES)) $(ECO_DIR)/
+	rm -rf $(ECO_DIR)/scan && cp -r $(FLOW_DIR)/scan $(ECO_DIR)/scan
+	@cat $(ECO_DIR)/eco_ir/summary.rpt
+
+$(ECO_DIR)/final.spef.stamp: $(ECO_DIR)/9_final.stamp flow/extract.tcl $(ECO_MAKEFILES)
+	STAGE=eco_extract EXTRACT_STAGE=final FLOW_DIR=$(ECO_DIR) $(STAMP) $@ --in $(ECO_DIR)/final.def $(RCX_RULES) \
+	  $(PLATFORM_FILES) flow/extract.tcl --env THREADS SLOW_LIBS CELL_LEFS MACRO_LEFS --out $(ECO_DIR)/final.spef \
+	  --log $(ECO_DIR)/final_extract.log -- $(EXTRACT) flow/extract.tcl
+endif
+
+# The project's own targets, run on the ECO layout: the flow's stamps of the
+# ECO folder count as made (-o), so nothing before them is run again there.
+ECO_SUBMAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR)/views IR_DIR=$(ECO_DIR)/ir \
+  INTEGRATION_DIR=$(ECO_DIR)/integration -o $(ECO_DIR)/4_place.stamp -o $(ECO_DIR)/9_final.stamp -o $(ECO_DIR)/final.spef.stamp
+
+eco-ir: $(ECO_DIR)/9_final.stamp $(ECO_DIR)/final.spef.stamp
+	$(ECO_SUBMAKE) gds
+
+eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views eco-check-views \
+  eco-check-views-bad-case eco-picture eco-integration-figures: eco-ir
+	$(ECO_SUBMAKE) $(patsubst eco-%,%,$@)
+
+# The own IR check on the ECO layout holds both loads to the ECO's goal of
+# 2.5%: the specified SRAM load and the views' own load.
+ECO_IR_GOAL_PCT := 2.5
+eco-check-ir: eco-ir
+	$(ECO_SUBMAKE) $(ECO_DIR)/ir/ir_check.stamp
+	$(PYTHON) scripts/check_ir.py --results $(ECO_DIR)/ir --sources $(ECO_DIR)/ir/sources.txt --macro-mw $(IR_MACRO_MW) \
+	  --limit $(ECO_IR_GOAL_PCT) --limit-views
+
+# The text views of the ECO layout are committed in their own folder.
+eco-views-copy: eco-views
+	mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_DIR)/views/,$(VIEW_TEXT)) $(ECO_VIEWS)/
+
+# Sign-off of the ECO layout: its own checks, then the command on its own
+# configuration, whose [frozen] table starts at release 1.1's final layout.
+SIGNOFF_ECO_FLAGS ?=
+signoff-eco: eco-ir
+	@failed=""; \
+	$(MAKE) --no-print-directory eco-check-layout || failed="$$failed eco-check-layout"; \
+	$(MAKE) --no-print-directory eco-check-route || failed="$$failed eco-check-route"; \
+	$(MAKE) --no-print-directory eco-check-timing || failed="$$failed eco-check-timing"; \
+	$(MAKE) --no-print-directory eco-check-ir || failed="$$failed eco-check-ir"; \
+	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-views"; \
+	$(MAKE) --no-print-directory eco-check-views || failed="$$failed eco-check-views"; \
+	$(SIGNOFF) run signoff/mdp_eco.toml $(SIGNOFF_ECO_FLAGS) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
+
+# The ECO's timing goals on the flow's own extraction: setup at the slow
+# corner and hold at every corner, in every mode. The bad case misses both
+# goals by under a picosecond.
+ECO_SETUP_GOAL_PS := 60
+ECO_HOLD_GOAL_PS := 8
+eco-check-timing: eco-flow-timing
+	$(PYTHON) scripts/check_timing_goals.py --timing $(ECO_DIR)/timing/*_slow.txt $(ECO_DIR)/timing/*_fast.txt \
+	  --setup-min-ps $(ECO_SETUP_GOAL_PS) --hold-min-ps $(ECO_HOLD_GOAL_PS)
+
+check-timing-goals-bad-case: | $(ECO_DIR)
+	@if $(PYTHON) scripts/check_timing_goals.py --timing tests/cases/timing_goals/func_slow.txt tests/cases/timing_goals/func_fast.txt \
+	  --setup-min-ps $(ECO_SETUP_GOAL_PS) --hold-min-ps $(ECO_HOLD_GOAL_PS) > $(ECO_DIR)/timing_goals_bad.out 2>&1; then \
+	  cat $(ECO_DIR)/timing_goals_bad.out; echo "check_timing_goals passed slacks under the goals"; exit 1; fi
+	@grep -q "FAIL worst setup slack 59.4 ps" $(ECO_DIR)/timing_goals_bad.out
+	@grep -q "FAIL worst hold slack 7.9 ps" $(ECO_DIR)/timing_goals_bad.out
+	@echo "check_timing_goals failed the slacks under the goals, as it must"
+
+# The ECO's configuration must be release 1.1's but for its own parts; a
+# copy with one crossing's reason changed and base_layers dropped from
+# [frozen] must fail on both.
+check-eco-config:
+	$(PYTHON) scripts/check_eco_config.py --base signoff/mdp.toml --eco signoff/mdp_eco.toml
+
+check-eco-config-bad-case: | $(ECO_DIR)
+	sed -e 's/reason = "FIFO words, read only once the synchronized write pointer shows them"/reason = "FIFO words"/' \
+	  -e 's/keep = \["netlist", "base_layers", "pins", "outline"\]/keep = ["netlist", "pins", "outline"]/' \
+	  signoff/mdp_eco.toml > $(ECO_DIR)/mdp_eco_drifted.toml
+	@if $(PYTHON) scripts/check_eco_config.py --base signoff/mdp.toml --eco $(ECO_DIR)/mdp_eco_drifted.toml \
+	  > $(ECO_DIR)/mdp_eco_drifted.out 2>&1; then cat $(ECO_DIR)/mdp_eco_drifted.out; \
+	  echo "check_eco_config passed a drifted configuration"; exit 1; fi
+	@grep -q "FAIL \[crossing\] is not the same in both" $(ECO_DIR)/mdp_eco_drifted.out
+	@grep -q "FAIL the ECO's \[frozen\] table does not keep base_layers" $(ECO_DIR)/mdp_eco_drifted.out
+	@echo "check_eco_config failed the drifted configuration, as it must"
+
+.PHONY: eco-check-timing check-timing-goals-bad-case check-eco-config check-eco-config-bad-case eco-ir eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views \
+  eco-check-views eco-check-views-bad-case eco-picture eco-integration-figures eco-views-copy signoff-eco
