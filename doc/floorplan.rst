@@ -129,6 +129,26 @@ core M5 straps of the two rails are placed so that a VDD strap stands
 nearer the load-queue channel's pin edges, where the rows in front of the
 pins have no strap of their own (see "Pin escape" in the grid script).
 
+IR ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps this grid and adds supply metal to release 1.1's routed
+layout (``flow/eco_ir_metal.tcl``, ``runs/eco-ir-01-metal.rst``):
+
+* an M5 strap of the core grid's width just outside each regfile pin escape
+  of the south band's channels where the channel had only one strap of a
+  rail (VDD at x = 55.608, 63.192, 95.592 and 102.12 um, VSS at 133.32,
+  141.0, 172.2 and 179.928 um), with a via stack to every rail of its net;
+* a VDD M6 strap at y = 2.085 um across the load-queue channel, the grid's
+  next VDD position below the feed row;
+* a second VDD M6 strap at y = 10.201 um, 0.072 um above the VDD feed row,
+  from x = 62 to 133 um, which doubles the feed row's path to
+  ``u_ssit.bank[3]`` to ``bank[6]`` and the V6 arrays under the feed points
+  there.
+
+The escapes keep their 5 um and their M4 tracks. The grid then takes 18.0%
+of the M6 tracks (densest 30 um window 19.3%) and 23.1% of the M7 tracks.
+
 IR budget
 ~~~~~~~~~
 

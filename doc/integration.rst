@@ -7,9 +7,11 @@ reset and test the block. The behaviour behind the ports is in the interface
 document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
-Every figure here comes from the layout of commit ``115bae3`` (release 1.1)
-and the checks run on it. Its layout is the same as that of release 1.0
-(``82186a1``), and only the feed lattice differs. ``make
+Every figure up to "Release 1.2" comes from the layout of release 1.1 and
+the checks run on it. Release 1.1 is commit ``c830ed1``, whose layout is
+that of commit ``115bae3`` byte for byte and the same as that of release 1.0
+(``82186a1``); only the feed lattice differs from release 1.0. The section
+"Release 1.2: the IR ECO layout" gives the figures that the ECO changes. ``make
 integration-figures`` prints them all, each with the file it was read from.
 It runs ``flow/integration_figures.tcl`` once per corner on the final
 database and its extracted parasitics, brings the own IR
@@ -399,7 +401,8 @@ where the rows in front of the regfile pins have no M5 strap of their own.
 The command names the cells with power nearest those points (``input13027``
 for VDD and ``clkbuf_leaf_144_clk_core`` for VSS). The chip's own drop to
 the feed points comes on top of these figures, and at the views' load the
-block leaves it only 0.2 points of the 3%.
+release 1.1 layout leaves it only 0.2 points of the 3%. Release 1.2 leaves
+it more than half a point (below).
 
 Power on the workload
 ---------------------
@@ -563,6 +566,86 @@ the row beside the lower leg (0.27 um) free.
 ``make check-views`` places three cells in the notch of a small top, one of
 them in the inner corner against both legs, routes two nets across it and
 checks the result (Hand-off views, "Test").
+
+Release 1.2: the IR ECO layout
+------------------------------
+
+Release 1.2 is release 1.1's layout with supply metal added below M7 and
+some signal wires routed again around it (``make eco-ir``, build folder
+``build/eco``, ``runs/eco-ir-01-metal.rst``). The cells, fill, netlist,
+pins, outline, M7 straps and feed lattice are those of release 1.1, and the
+sign-off command's frozen check holds the ECO to that. For the chip:
+
+* The abstract ``views/eco/mdp.lef`` is release 1.1's ``views/mdp.lef``
+  byte for byte: the same size, L outline, pins, supply pins and
+  obstructions. The feed lattice and its phase are unchanged.
+* The timing models and stand-alone constraints in ``views/eco/`` are
+  written from the ECO layout's own parasitics. Setup slack at SS is
+  within 1 ps of release 1.1's and hold slack at FF is the same (flow's
+  extraction: +65.4 and +10.2 ps). The clock figures of "Clocks" move by at
+  most 0.9 ps (``make eco-integration-figures``): the latest SRAM clock pin
+  at SS arrives at 320.2 ps against 319.3 ps, and the port registers at SS
+  span 228.5 to 245.8 ps against 228.3 to 245.5 ps.
+* Power on the workload is 92.59 mW in the own check (92.57 mW for release
+  1.1); the tables above stand.
+
+The IR drop of the ECO layout, from ``make eco-check-ir`` (own check) and
+the sign-off command's ir check on the same layout:
+
+.. list-table:: Static IR drop of the block (release 1.2 layout)
+   :header-rows: 1
+
+   * - SRAM load and check
+     - VDD
+     - VSS
+     - against the ECO's goal of 2.5%
+   * - specified (26.8 mW for 14 SRAMs, total 48.7 mW), own check
+     - 12.7 mV, 1.81%
+     - 10.6 mV, 1.52%
+     - both rails within the goal
+   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate), own check
+     - 17.0 mV, 2.42%
+     - 16.6 mV, 2.37%
+     - both rails within the goal
+   * - the SRAM views' own (estimate), sign-off command
+     - 15.9 mV, 2.278%
+     - 15.6 mV, 2.236%
+     - both rails within the goal
+
+At the views' load the worst VDD point is now ``clkbuf_leaf_144_clk_core``
+at (182.6, 3.5) um in the bottom rows of the load-queue channel, and the
+worst VSS point is the centre of ``u_ssit.bank[5]`` (111.5, 18.7) um. The
+block thus leaves the chip 0.7 points (VDD) and 0.76 points (VSS) of the
+3% at the views' load, about 5 mV per rail, for its own drop to the feed
+points at the currents below.
+
+.. list-table:: Current at the feed points on the workload, per rail (release 1.2 layout, own check)
+   :header-rows: 1
+
+   * - SRAM load
+     - power (mW)
+     - per rail (mA)
+     - mean per point (mA)
+     - largest VDD point (mA)
+     - largest VSS point (mA)
+   * - specified, 1.8 and 2.2 mW per SRAM
+     - 48.7
+     - 69.6
+     - 2.67 (VDD), 2.90 (VSS)
+     - 4.13 at (127.5, 9.585)
+     - 3.98 at (70.5, 95.835)
+   * - the SRAM views' own (estimate)
+     - 92.6
+     - 132.3
+     - 5.09 (VDD), 5.51 (VSS)
+     - 10.46 at (127.5, 9.585)
+     - 8.26 at (160.5, 35.835)
+
+The smallest points carry 1.13 mA (VDD) and 1.92 mA (VSS) at the specified
+load, and 1.29 and 2.74 mA at the views' load. The second VDD strap of the
+feed row takes part of the south band's current to the points at
+x = 67.5 to 127.5 um, so the largest VDD point carries 0.73 mA more than on
+release 1.1's layout.
 
 Seven-layer stack
 -----------------

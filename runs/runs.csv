@@ -26,3 +26,5 @@ grid-J,grid-02-feed-lattice,62566,global route of grid J (detailed route stopped
 grid-F1,grid-02-feed-lattice,62566,final layout of grid H with the feed lattice F1 (byte-equal DEF; flow extraction),65.4,0.0,10.2,not measured,0,14716
 signoff-04,signoff-04-whole,62566,sign-off of the clean build of 82186a1,66.2,0.0,10.2,not measured,0,14716
 signoff-05,signoff-05-whole,62566,sign-off of the clean build of 115bae3,66.2,0.0,10.2,not measured,0,14716
+eco-ir-01,eco-ir-01-metal,62566,IR ECO metal on the final layout of release 1.1 (flow extraction),65.4,0.0,10.2,not measured,0,14716
+signoff-06,signoff-06-whole,62566,plain sign-off of the clean build of c830ed1,66.2,0.0,10.2,not measured,0,14716

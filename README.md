@@ -36,14 +36,16 @@ drives, and the clock tree is black. No placed cell is left grey
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
 
-**Status: signed off (release 1.1).** `make signoff` from a clean checkout
-of commit `115bae3` ends in SIGNOFF PASS: 29 checks pass and none is open
-(`runs/signoff-05-whole.rst`). The command's ir check, at the SRAM views'
-own load, reads VDD 2.798% and VSS 2.592%, under the 3% limit, after the
-feed lattice was moved so that every feed point stands on a crossing of its
-own rail's M6 and M7 straps (`runs/grid-02-feed-lattice.rst`). The grid's
-metal and the whole layout are those of release 1.0. The figures below come
-from that run and its own checks unless the table names another run.
+**Status: signed off (release 1.1).** A plain `make signoff` from a clean
+checkout of commit `c830ed1` ends in SIGNOFF PASS: 30 checks pass, the
+record among them, and none is open (`runs/signoff-06-whole.rst`). The
+command's ir check, at the SRAM views' own load, reads VDD 2.798% and VSS
+2.592%, under the 3% limit, after the feed lattice was moved so that every
+feed point stands on a crossing of its own rail's M6 and M7 straps
+(`runs/grid-02-feed-lattice.rst`). The grid's metal and the whole layout
+are those of release 1.0. The figures below come from signoff-05 on the
+same layout, which signoff-06 repeated, and its own checks unless the table
+names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -85,11 +87,16 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 
 ## Release 1.1
 
-Release 1.1 is commit `115bae3`: `make signoff` from a clean checkout of it
-gave the figures above, and `signoff run signoff/mdp.toml --release` on the
-same build ends in SIGNOFF PASS, 30 checks passed with the record among
-them. Later commits change only documents and run
-records. It differs from release 1.0 only in the chip's feed lattice: VDD
+Release 1.1 is commit `c830ed1`: a plain `make signoff` from a clean
+checkout of it ends in SIGNOFF PASS, 30 checks passed with the record among
+them (`runs/signoff-06-whole.rst`). Release 1.1 had first named commit
+`115bae3`, whose layout is the same byte for byte. Its whole run used
+`--record`, which skips the record check, and ended in SIGNOFF PASS with 29
+checks; but that commit's `runs/signoff.csv` predates the power figure, so a
+plain `make signoff` on it ends in SIGNOFF FAIL on the record check alone
+("1 figures are not in runs/signoff.csv: power_mw"). `c830ed1` is the first
+commit whose records hold that figure. It differs from release 1.0 only in
+the chip's feed lattice: VDD
 at (7.5 + 30i, 9.585 + 30j) um and VSS at (10.5 + 30i, 5.835 + 30j) um, in
 `signoff/mdp.power.toml`. The layout is the same byte for byte, and of the
 views only the abstract's supply pins moved. It contains the RTL, bench,
@@ -114,7 +121,7 @@ the command's power and IR checks on the configuration of that time.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, and the IR check |
+| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, and the IR ECO with its checks and views |
 | `make bench` / `make bench-verilator` | the thirteen bench runs in the simulator or in Verilator |
 | `make bench-depth` | the directed cases at LQ_DEPTH 32, 76 and 96 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -125,6 +132,10 @@ the command's power and IR checks on the configuration of that time.
 | `make views`, `make check-views` | the hand-off views in `build/views/`, and their checks; `make views-copy` refreshes `views/` |
 | `make integration-figures` | every figure of the integration notes, from the build |
 | `make signoff` | rebuilds to GDS, runs the project's layout, flow, IR and view checks, then the sign-off command |
+| `make eco-ir` | the IR ECO of release 1.2 on release 1.1's final layout, in `build/eco`: supply metal, the blocked wires routed again, extraction and GDS |
+| `make eco-check-route`, `eco-check-layout`, `eco-check-timing`, `eco-check-ir`, `eco-views`, `eco-check-views` | the project's checks on the ECO layout; `eco-check-timing` and `eco-check-ir` hold it to the ECO's goals |
+| `make eco-views-copy`, `make eco-integration-figures` | the ECO layout's views into `views/eco/`, and its figures for the integration notes |
+| `make signoff-eco` | rebuilds the ECO layout, runs its own checks, then the sign-off command on `signoff/mdp_eco.toml` |
 
 The build needs the installed ASAP7 kit and its flow platform
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and Python 3, and the tools that
