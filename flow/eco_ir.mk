@@ -55,6 +55,10 @@ eco-check-ir: eco-ir
 	$(PYTHON) scripts/check_ir.py --results $(ECO_DIR)/ir --sources $(ECO_DIR)/ir/sources.txt --macro-mw $(IR_MACRO_MW) \
 	  --limit $(ECO_IR_GOAL_PCT) --limit-views
 
+# The small picture of the ECO layout, as runs/layout.png is of release 1.1's
+runs/layout-eco.png: eco-ir scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py --def $(ECO_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) -o $@
+
 # The text views of the ECO layout are committed in their own folder.
 eco-views-copy: eco-views
 	mkdir -p $(ECO_VIEWS)
