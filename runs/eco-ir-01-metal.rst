@@ -115,7 +115,9 @@ Drawn into the routed layout, the new metal left 3,065 router violations
 against signal wires (mostly M3 and M4 shorts and spacing at the via
 stacks). One call of the detailed router, which keeps every sound wire and
 moves others only to make way, cleared them all: no router marker, no
-antenna violation, and 1,186 nets with changed wires. No cell was added,
+antenna violation, and 1,186 nets with changed wires by the stage's count
+(1,343 by the sign-off command's frozen check, which also counts wires that
+changed shape at the same length). No cell was added,
 removed, resized or moved; the stage stops if one was. The final netlist is
 byte-equal to release 1.1's.
 
@@ -148,5 +150,12 @@ views' load, at the same two places. The next VDD points of the command
 are the centres of ``bank[7]`` (2.23%), ``bank[2]`` (2.14%) and
 ``bank[4]`` (2.11%).
 
+The kept change was judged by the command's ir check on the routed ECO
+database, not on the metal-only copy before routing: routing took one
+detailed-router call of 20 s, and the signal wires do not enter the IR
+solution. The other variants were judged by the own check alone.
+
 The whole sign-off of the ECO, with the frozen check's figures, is in
-``runs/signoff-07-whole.rst``.
+``runs/signoff-07-whole.rst``: SIGNOFF PASS, cells_added, cells_removed,
+cells_resized and cells_moved 0, nets_rerouted 1,343, and the same IR
+figures.

@@ -15,3 +15,19 @@ mdp,setup_slack_ns,0.066157
 mdp,synth_cells,62566
 mdp,timed_endpoints,58185
 mdp,wire_length_um,678873
+mdp_eco,bench_bundles_per_cycle,1
+mdp_eco,bench_predict_latency_cycles,5
+mdp_eco,bench_rollback_latency_cycles,5
+mdp_eco,cell_area_um2,9097.82
+mdp_eco,core_area_um2,31390.2
+mdp_eco,die_area_um2,32206.6
+mdp_eco,excepted_endpoints,554
+mdp_eco,exceptions,16
+mdp_eco,hold_slack_ns,0.010233
+mdp_eco,max_delays_ns,0.937
+mdp_eco,period_ns,0.9372
+mdp_eco,power_mw,92.4651
+mdp_eco,setup_slack_ns,0.066088
+mdp_eco,synth_cells,62566
+mdp_eco,timed_endpoints,58185
+mdp_eco,wire_length_um,679025

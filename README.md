@@ -85,6 +85,55 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 252.72 x 127.44 um (bounding box 32,207 um2), an L-shaped core of
 23,543 um2 and an L-shaped die of 24,359 um2.
 
+## Release 1.2: the IR ECO
+
+Release 1.2 is a metal-only ECO on release 1.1's final, routed and filled
+layout, for a static drop of at most 2.5% per rail at the SRAM views' load
+with release 1.1's feed lattice. Release 1.1 stays as it is: `make signoff`
+still rebuilds and signs it off, and the ECO starts from its final database
+in its own folder, `build/eco` (`make eco-ir`, `flow/eco_ir.tcl`, metal list
+`flow/eco_ir_metal.tcl`). It adds eight M5 straps beside the regfile pin
+escapes of the south band's channels, a VDD M6 strap across the bottom of
+the load-queue channel and a second VDD M6 strap beside the feed row over
+the store-set regfiles, and the router moves the signal wires that the new
+metal blocks (`runs/eco-ir-01-metal.rst`). No cell, pin or outline changes;
+the netlist is release 1.1's byte for byte.
+
+![ECO layout: as above, with the second VDD M6 strap of the feed row over x = 62 to 133 um](runs/layout-eco.png)
+
+Its own sign-off configuration, `signoff/mdp_eco.toml` (name `mdp_eco`),
+includes the locked limits and release 1.1's feed points, has a `[frozen]`
+table that starts at release 1.1's final DEF and keeps the netlist, base
+layers, pins and outline, and sets the ECO's goals: `ir_drop_pct` at most
+2.5, `setup_slack_ns` at least 0.060 and `hold_slack_ns` at least 0.008.
+`make check-eco-config` holds the rest of it equal to `signoff/mdp.toml`.
+Its views are in `views/eco/`; the abstract is release 1.1's byte for byte.
+
+`make signoff-eco SIGNOFF_ECO_FLAGS=--record` on a clean checkout of
+`386ac0d` ended in SIGNOFF PASS, 30 checks passed, the frozen check and all
+eight goals among them (`runs/signoff-07-whole.rst`):
+
+| figure | release 1.1 (signoff-06) | release 1.2 (signoff-07) |
+|---|---|---|
+| static drop at the SRAM views' load, command (estimate) | VDD 2.798%, VSS 2.592% | VDD 2.278%, VSS 2.236% |
+| the same, own check (`make eco-check-ir`) | VDD 2.92%, VSS 2.88% | VDD 2.42%, VSS 2.37% |
+| static drop at the specified SRAM load, own check | VDD 2.10%, VSS 2.27% | VDD 1.81%, VSS 1.52% |
+| setup slack, func, SS / hold slack, FF | +66.2 / +10.2 ps | +66.1 / +10.2 ps |
+| frozen: cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 1,343 |
+| grid share of M6 / M7 (densest 30 um window) | 17.7% / 23.1% (19.1% / 24.0%) | 18.0% / 23.1% (19.3% / 24.0%) |
+| router markers, DRC, LVS | none; no marker beyond a stock block's; pass | the same; 1,218 more markers in the unjudged stock rules |
+| power on the workload (command) | 92.44 mW | 92.47 mW |
+
+The block now leaves the chip 0.72 points (VDD) and 0.76 points (VSS) of
+the 3% at the views' load for its own drop to the feed points; the
+integration notes give the ECO layout's IR table and feed currents.
+
+CI runs the ECO stage with its route report, layout, timing-goal, IR and
+view checks, and the bad cases of the ECO's configuration and timing-goal
+checks. It leaves out the sign-off command on the ECO (a whole run), `make
+eco-integration-figures`, the ECO picture and the views' bad cases on the
+ECO layout, which run on release 1.1's build only.
+
 ## Release 1.1
 
 Release 1.1 is commit `c830ed1`: a plain `make signoff` from a clean
