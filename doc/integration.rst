@@ -570,7 +570,8 @@ checks the result (Hand-off views, "Test").
 Release 1.2: the IR ECO layout
 ------------------------------
 
-Release 1.2 is release 1.1's layout with supply metal added below M7 and
+Release 1.2 (commit ``ebfe985``, ``runs/signoff-08-whole.rst``) is
+release 1.1's layout with supply metal added below M7 and
 some signal wires routed again around it (``make eco-ir``, build folder
 ``build/eco``, ``runs/eco-ir-01-metal.rst``). The cells, fill, netlist,
 pins, outline, M7 straps and feed lattice are those of release 1.1, and the

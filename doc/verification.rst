@@ -479,3 +479,16 @@ Not covered
 * The store-set sweep drops a training write only well inside its 128 edges.
 * The commit and flush checks see region boundaries only where the region
   ID changes or a flush starts a region.
+* The IR ECO's layout runs the views' checks but not their bad cases, which
+  run on release 1.1's build only; ``make eco-check-ir`` has no bad case of
+  its own beyond those of ``scripts/check_ir.py`` on release 1.1's layout.
+* The ECO stage counts the nets it routed again by each net's wire length
+  and shape count, so a wire that changed shape at the same length and
+  count escapes it: the stage counted 1,186 nets where the sign-off
+  command's frozen check counted 1,343 (signoff-07).
+* The ECO's new via stacks add 1,218 markers in the stock rules that the
+  sign-off command does not judge (signoff-07); they were counted by rule
+  but not read one by one.
+* ``scripts/check_eco_config.py`` compares the two configurations as parsed
+  TOML, so entries of a list in another order read as a difference, and a
+  comment is never compared.

@@ -29,3 +29,4 @@ signoff-05,signoff-05-whole,62566,sign-off of the clean build of 115bae3,66.2,0.
 eco-ir-01,eco-ir-01-metal,62566,IR ECO metal on the final layout of release 1.1 (flow extraction),65.4,0.0,10.2,not measured,0,14716
 signoff-06,signoff-06-whole,62566,plain sign-off of the clean build of c830ed1,66.2,0.0,10.2,not measured,0,14716
 signoff-07,signoff-07-whole,62566,sign-off of the IR ECO on the clean build of 386ac0d (--record),66.1,0.0,10.2,not measured,0,14716
+signoff-08,signoff-08-whole,62566,plain sign-off of releases 1.1 and 1.2 (make signoff, make signoff-eco, --release) on the clean build of ebfe985,66.1,0.0,10.2,not measured,0,14716

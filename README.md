@@ -36,16 +36,20 @@ drives, and the clock tree is black. No placed cell is left grey
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
 
-**Status: signed off (release 1.1).** A plain `make signoff` from a clean
-checkout of commit `c830ed1` ends in SIGNOFF PASS: 30 checks pass, the
-record among them, and none is open (`runs/signoff-06-whole.rst`). The
-command's ir check, at the SRAM views' own load, reads VDD 2.798% and VSS
-2.592%, under the 3% limit, after the feed lattice was moved so that every
-feed point stands on a crossing of its own rail's M6 and M7 straps
-(`runs/grid-02-feed-lattice.rst`). The grid's metal and the whole layout
-are those of release 1.0. The figures below come from signoff-05 on the
-same layout, which signoff-06 repeated, and its own checks unless the table
-names another run.
+**Status: signed off (releases 1.1 and 1.2).** On a clean checkout of
+commit `ebfe985`, a plain `make signoff` ends in SIGNOFF PASS for release
+1.1 (30 checks, the record among them), `make signoff-eco` in SIGNOFF PASS
+for release 1.2, the IR ECO (31 checks, the frozen check and every goal
+among them), and `signoff run signoff/mdp_eco.toml --release` in SIGNOFF
+PASS (`runs/signoff-08-whole.rst`). Release 1.2 is that commit; see
+"Release 1.2" below. The table below is release 1.1's. The command's ir
+check, at the SRAM views' own load, reads VDD 2.798% and VSS 2.592% there,
+under the 3% limit, after the feed lattice was moved so that every feed
+point stands on a crossing of its own rail's M6 and M7 straps
+(`runs/grid-02-feed-lattice.rst`); the grid's metal and the whole layout of
+release 1.1 are those of release 1.0. Its figures come from signoff-05 on
+the same layout, which signoff-06 and signoff-08 repeated, and its own
+checks unless the table names another run.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -87,7 +91,14 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 
 ## Release 1.2: the IR ECO
 
-Release 1.2 is a metal-only ECO on release 1.1's final, routed and filled
+Release 1.2 is commit `ebfe985`: on a clean checkout of it, `make
+signoff-eco` ends in SIGNOFF PASS with 31 checks, the frozen check, every
+goal and the record among them, and `signoff run signoff/mdp_eco.toml
+--release` on the same build also ends in SIGNOFF PASS; a plain `make
+signoff` there signs off release 1.1 (`runs/signoff-08-whole.rst`). Later
+commits change only documents and run records.
+
+It is a metal-only ECO on release 1.1's final, routed and filled
 layout, for a static drop of at most 2.5% per rail at the SRAM views' load
 with release 1.1's feed lattice. Release 1.1 stays as it is: `make signoff`
 still rebuilds and signs it off, and the ECO starts from its final database
@@ -110,10 +121,10 @@ layers, pins and outline, and sets the ECO's goals: `ir_drop_pct` at most
 Its views are in `views/eco/`; the abstract is release 1.1's byte for byte.
 
 `make signoff-eco SIGNOFF_ECO_FLAGS=--record` on a clean checkout of
-`386ac0d` ended in SIGNOFF PASS, 30 checks passed, the frozen check and all
-eight goals among them (`runs/signoff-07-whole.rst`):
+`386ac0d` first recorded its figures (SIGNOFF PASS, 30 checks,
+`runs/signoff-07-whole.rst`); signoff-08 gave the same figures:
 
-| figure | release 1.1 (signoff-06) | release 1.2 (signoff-07) |
+| figure | release 1.1 (signoff-06, signoff-08) | release 1.2 (signoff-07, signoff-08) |
 |---|---|---|
 | static drop at the SRAM views' load, command (estimate) | VDD 2.798%, VSS 2.592% | VDD 2.278%, VSS 2.236% |
 | the same, own check (`make eco-check-ir`) | VDD 2.92%, VSS 2.88% | VDD 2.42%, VSS 2.37% |
@@ -127,6 +138,18 @@ eight goals among them (`runs/signoff-07-whole.rst`):
 The block now leaves the chip 0.72 points (VDD) and 0.76 points (VSS) of
 the 3% at the views' load for its own drop to the feed points; the
 integration notes give the ECO layout's IR table and feed currents.
+
+Closed for release 1.2: the drop at the views' load at 2.5% or less on
+both rails in the command's check and in the own check (which also holds the
+specified load to 2.5%), with the frozen check and the slack goals, and
+nothing in `signoff/pending`. Open: the IR and power figures at the views'
+load rest on the SRAMs' typical-only views and stay estimates; the lattice
+phase stays a condition on the chip; the ECO added 1,218 markers in the
+stock rules that the command does not judge, counted by rule but not read
+one by one; and the gaps that `doc/verification.rst` lists under "Not
+covered", the ECO's among them (its views' bad cases run only on release
+1.1's build, and the stage's own count of rerouted nets misses wires that
+changed shape at the same length).
 
 CI runs the ECO stage with its route report, layout, timing-goal, IR and
 view checks, and the bad cases of the ECO's configuration and timing-goal
