@@ -486,9 +486,10 @@ Not covered
   and shape count, so a wire that changed shape at the same length and
   count escapes it: the stage counted 1,186 nets where the sign-off
   command's frozen check counted 1,343 (signoff-07).
-* The ECO's new via stacks add 1,218 markers in the stock rules that the
-  sign-off command does not judge (signoff-07); they were counted by rule
-  but not read one by one.
+* The ECO adds 1,218 markers net in stock rules that the sign-off command
+  does not judge (signoff-07), most of them on the new straps' via stacks
+  and arrays; they were counted by rule and placed by coordinate, but not
+  read one by one.
 * ``scripts/check_eco_config.py`` compares the two configurations as parsed
   TOML, so entries of a list in another order read as a difference, and a
   comment is never compared.

@@ -58,9 +58,15 @@ the command also counts nets whose wires changed shape at the same length.
 The goals ``ir_drop_pct`` (at most 2.5), ``setup_slack_ns`` (at least
 0.060) and ``hold_slack_ns`` (at least 0.008) passed.
 
-The 1,218 further stock-rule markers lie in rules that release 1.1's own
-grid already breaks, and come from the same via definitions that the ECO
-copies: V2.M3.AUX.2 (+656), V5.M6.AUX.2 (+468), V6.M7.AUX.2 (+42), M5.S.5
-(+30), M4.S.5 (+22), M4.S.3 (+1) and M4.S.4 (-1), in the same 68 windows.
-The command does not judge those rules, and we did not read the markers one
-by one.
+The stock-rule markers grew by 1,218 in the same 68 windows, all in rules
+that release 1.1's layout already breaks: V2.M3.AUX.2 (+656), V5.M6.AUX.2
+(+468), V6.M7.AUX.2 (+42), M5.S.5 (+30), M4.S.5 (+22), M4.S.3 (+1) and
+M4.S.4 (-1). Placed against the new metal by their coordinates (within
+0.35 um of an M5 strap's axis, or on an M6 strap's rows), every new
+V2.M3.AUX.2 marker lies on the new M5 straps' via stacks, every new
+V6.M7.AUX.2 marker on the new M6 straps' V6 arrays, and 426 of the 697 new
+V5.M6.AUX.2 markers on the new straps; the other 271, and 38 of M4.S.5 and
+41 of M5.S.5, lie nearby, where the router moved signal wires, while 229
+V5.M6.AUX.2 markers of release 1.1 went away. The new stacks and arrays are
+the grid's own via definitions. The command does not judge these rules, and
+the markers were placed by coordinate, not read one by one.

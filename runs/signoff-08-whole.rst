@@ -63,3 +63,7 @@ frozen: nets rerouted               not applicable      1,343
 Every figure equals that of signoff-06 (release 1.1) and signoff-07 (the
 ECO, ``--record``). ``signoff/pending`` is empty. Release 1.2 is therefore
 commit ``ebfe985``, and the same commit signs off release 1.1.
+
+CI dry run: ``.ci/run`` on a fresh clone of ``d63c061`` (documents and run
+records on top of ``ebfe985``) with an empty home folder passed 35 of 35
+checks in 32 minutes, the ECO stage and its checks among them.

@@ -144,9 +144,10 @@ both rails in the command's check and in the own check (which also holds the
 specified load to 2.5%), with the frozen check and the slack goals, and
 nothing in `signoff/pending`. Open: the IR and power figures at the views'
 load rest on the SRAMs' typical-only views and stay estimates; the lattice
-phase stays a condition on the chip; the ECO added 1,218 markers in the
-stock rules that the command does not judge, counted by rule but not read
-one by one; and the gaps that `doc/verification.rst` lists under "Not
+phase stays a condition on the chip; the ECO added 1,218 markers net in
+stock rules that the command does not judge and that release 1.1 already
+breaks, most on the new straps' own via stacks and arrays (placed by
+coordinate, not read one by one); and the gaps that `doc/verification.rst` lists under "Not
 covered", the ECO's among them (its views' bad cases run only on release
 1.1's build, and the stage's own count of rerouted nets misses wires that
 changed shape at the same length).
