@@ -15,6 +15,7 @@ include tb/tb.mk
 include flow/ir.mk
 include flow/integration.mk
 include flow/eco_ir.mk
+include flow/grade.mk
 include model/model.mk
 
 .PHONY: help test ci clean

@@ -20,7 +20,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 endif
 SDC_FILE ?= constraints/mdp_func.sdc
 # The mode file sources these
-SDC_SOURCED := constraints/mdp_common.sdc constraints/mdp_crossings.sdc
+SDC_SOURCED := constraints/mdp_grade.sdc constraints/mdp_common.sdc constraints/mdp_crossings.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 # Kit views: slow corner, LVT and SLVT
@@ -53,7 +53,11 @@ TECH_LEF := $(PLATFORM_DIR)/asap7_tech_7m.lef
 DONT_USE := *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN* \
   DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
-export DONT_USE TOP KIT_DIR PLATFORM_DIR SYNTH_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SDC_HELPER_DIR
+# Speed grade of the constraints (constraints/mdp_grade.sdc): empty for the
+# 1.067 GHz grade, 1200 for the 1.2 GHz grade
+MDP_GRADE ?=
+GRADE_SETTINGS := $(if $(MDP_GRADE),flow/settings_$(MDP_GRADE).tcl)
+export MDP_GRADE DONT_USE TOP KIT_DIR PLATFORM_DIR SYNTH_DIR FLOW_DIR TECH_LEF CELL_LEFS MACRO_LEFS SDC_FILE SDC_HELPER_DIR
 export SLOW_LIBS := $(CELL_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
 # The SRAM views are typical only and serve both corners.
 export FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_DRIVER_LIB) $(MACRO_LIBS)
@@ -80,18 +84,20 @@ $(SYNTH_STAMP): $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) $(FLOW_M
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) LQ_DEPTH=$(LQ_DEPTH) \
 	$(STAMP) $@ --in $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCED) $(SYNTH_SCRIPT) \
-	  --env SYNTH_LIBS SYNTH_DONT_USE LQ_DEPTH \
+	  --env SYNTH_LIBS SYNTH_DONT_USE LQ_DEPTH MDP_GRADE \
 	  --out $(NETLIST) --log $(SYNTH_DIR)/synth.log -- $(SYNTH)
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_STAMP)
 
-# Core size from the netlist
+# Core size from the netlist. A speed grade takes the outline of the
+# 1.067 GHz grade and names that grade's netlist here.
+SIZE_NETLIST ?= $(NETLIST)
 SIZE_STAMP := $(FLOW_DIR)/size.stamp
-$(SIZE_STAMP): $(SYNTH_STAMP) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	$(STAMP) $@ --in $(NETLIST) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(CELL_LEFS) $(MACRO_LEFS) \
+$(SIZE_STAMP): $(SYNTH_STAMP) $(SIZE_NETLIST) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	$(STAMP) $@ --in $(SIZE_NETLIST) scripts/floorplan_size.py scripts/settings.py flow/settings.tcl $(CELL_LEFS) $(MACRO_LEFS) \
 	  --out $(FLOW_DIR)/size.tcl $(FLOW_DIR)/size.json \
-	  -- $(PYTHON) scripts/floorplan_size.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  -- $(PYTHON) scripts/floorplan_size.py --netlist $(SIZE_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings flow/settings.tcl --out-tcl $(FLOW_DIR)/size.tcl --out-json $(FLOW_DIR)/size.json
 	@cat $(FLOW_DIR)/size.json
 
@@ -101,9 +107,9 @@ size: $(SIZE_STAMP)
 # inputs, further outputs
 PLATFORM_FILES := $(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl
 define layout_stage
-$(FLOW_DIR)/$(1).stamp: $(3) flow/$(2) flow/settings.tcl flow/open.tcl $(4) $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=$(1) $(STAMP) $$@ --in $(filter-out %.stamp,$(3) $(4)) $(5) $(PLATFORM_FILES) flow/$(2) flow/settings.tcl flow/open.tcl \
-	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
+$(FLOW_DIR)/$(1).stamp: $(3) flow/$(2) flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(4) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1) $(STAMP) $$@ --in $(filter-out %.stamp,$(3) $(4)) $(5) $(SDC_SOURCED) $(PLATFORM_FILES) flow/$(2) flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) \
+	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE MDP_GRADE --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def $(6) \
 	  --log $(FLOW_DIR)/$(1).log -- $(PNR) flow/$(2)
 endef
 
@@ -132,18 +138,18 @@ $(eval $(call extract_stage,final,9_final.stamp))
 # The ECO repairs where the routed layout's own parasitics show a violation,
 # then once more on the parasitics of the wires that it routed again.
 define eco_stage
-$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(FLOW_DIR)/$(2).spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=$(1) ECO_FROM=$(2) $$(STAMP) $$@ --in $(SDC_FILE) $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).spef $(PLATFORM_FILES) flow/eco.tcl \
-	  flow/settings.tcl flow/open.tcl --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_FROM \
+$(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(FLOW_DIR)/$(2).spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=$(1) ECO_FROM=$(2) $$(STAMP) $$@ --in $(SDC_FILE) $(SDC_SOURCED) $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).spef $(PLATFORM_FILES) flow/eco.tcl \
+	  flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE MDP_GRADE ECO_FROM \
 	  --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def --log $(FLOW_DIR)/$(1).log -- $$(PNR) flow/eco.tcl
 endef
 $(eval $(call eco_stage,8_eco,7_route))
 $(eval $(call extract_stage,8_eco,8_eco.stamp))
 $(eval $(call eco_stage,8_eco2,8_eco))
 
-$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco2.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco2.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl \
-	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco2.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco2.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) \
+	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE MDP_GRADE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
 	  --log $(FLOW_DIR)/9_final.log -- $(PNR) flow/final.tcl
 
 # GDS of the final layout, with the kit's cell layouts; the SRAM views have
@@ -170,9 +176,9 @@ final: $(FLOW_DIR)/9_final.stamp $(GDS_STAMP) $(FINAL_PICTURE_STAMP)
 # Reports and pictures of the placed design
 REPORT_STAMP := $(FLOW_DIR)/5_report.stamp
 PICTURE_STAMP := $(FLOW_DIR)/5_picture.stamp
-$(REPORT_STAMP): $(FLOW_DIR)/4_place.stamp flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
-	STAGE=5_report $(STAMP) $@ --in $(FLOW_DIR)/4_place.odb flow/report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
-	  --env THREADS SLOW_LIBS DONT_USE --out $(FLOW_DIR)/5_report/timing.rpt $(FLOW_DIR)/5_report/summary.rpt \
+$(REPORT_STAMP): $(FLOW_DIR)/4_place.stamp flow/report.tcl flow/open.tcl $(GRADE_SETTINGS) flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
+	STAGE=5_report $(STAMP) $@ --in $(FLOW_DIR)/4_place.odb flow/report.tcl flow/open.tcl $(GRADE_SETTINGS) flow/settings.tcl $(SDC_FILE) $(SDC_SOURCED) \
+	  --env THREADS SLOW_LIBS DONT_USE MDP_GRADE --out $(FLOW_DIR)/5_report/timing.rpt $(FLOW_DIR)/5_report/summary.rpt \
 	  --log $(FLOW_DIR)/5_report.log -- $(PNR) flow/report.tcl
 
 $(PICTURE_STAMP): $(FLOW_DIR)/4_place.stamp flow/picture.tcl $(FLOW_MAKEFILES)
@@ -211,9 +217,9 @@ check-picture-bad-case: $(FLOW_DIR)/9_final.stamp
 
 # Checks and timing of the routed design
 ROUTE_REPORT_STAMP := $(FLOW_DIR)/route_report.stamp
-$(ROUTE_REPORT_STAMP): $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
-	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/route_report.tcl flow/open.tcl flow/settings.tcl $(SDC_FILE) \
-	  $(PLATFORM_FILES) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE --out $(FLOW_DIR)/route_report/checks.rpt \
+$(ROUTE_REPORT_STAMP): $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/route_report.tcl flow/open.tcl $(GRADE_SETTINGS) flow/settings.tcl $(SDC_FILE) $(FLOW_MAKEFILES)
+	STAGE=route_report $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/route_report.tcl flow/open.tcl $(GRADE_SETTINGS) flow/settings.tcl $(SDC_FILE) $(SDC_SOURCED) \
+	  $(PLATFORM_FILES) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE MDP_GRADE --out $(FLOW_DIR)/route_report/checks.rpt \
 	  --log $(FLOW_DIR)/route_report.log -- $(PNR) flow/route_report.tcl
 
 route-report: $(ROUTE_REPORT_STAMP)
@@ -320,7 +326,7 @@ $(FLOW_DIR)/timing/%.stamp: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.sta
 	@mkdir -p $(FLOW_DIR)/timing
 	STAGE=timing TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/timing.tcl constraints/*.sdc \
-	  --env SLOW_LIBS FAST_LIBS TIMING_MODE TIMING_CORNER --out $(FLOW_DIR)/timing/$*.txt --log $(FLOW_DIR)/timing/$*.log -- $(PNR) flow/timing.tcl
+	  --env SLOW_LIBS FAST_LIBS TIMING_MODE TIMING_CORNER MDP_GRADE --out $(FLOW_DIR)/timing/$*.txt --log $(FLOW_DIR)/timing/$*.log -- $(PNR) flow/timing.tcl
 
 flow-timing: $(TIMING_STAMPS)
 	@for stamp in $(TIMING_STAMPS); do echo "$$(basename $$stamp .stamp) $$(tr '\n' ' ' < $${stamp%.stamp}.txt)"; done

@@ -1,6 +1,9 @@
 # Libraries, design and constraints for a layout stage
 
 source flow/settings.tcl
+if {[info exists ::env(MDP_GRADE)] && $::env(MDP_GRADE) ne ""} {
+  source flow/settings_$::env(MDP_GRADE).tcl
+}
 set flow_dir $::env(FLOW_DIR)
 set stage $::env(STAGE)
 

@@ -1,0 +1,1 @@
+# Layout settings of the 1.2 GHz grade, read after flow/settings.tcl
