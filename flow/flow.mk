@@ -266,12 +266,13 @@ check-layout-bad-cases: $(PLATFORM_STAMP) | $(FLOW_DIR)
 	@echo "check_grid_share and check_vt_share failed their bad cases, as they must"
 
 SIGNOFF ?= signoff
+SIGNOFF_CONFIG ?= signoff/mdp.toml
 # --record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 # Constraints and taps of the placed design, as sign-off reads them
 signoff-early: $(FLOW_DIR)/4_place.stamp
-	$(SIGNOFF) run signoff/mdp.toml --early $(FLOW_DIR)/4_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def
 
 # Sign-off from a clean checkout: the flow to GDS, the project's own layout
 # and flow checks, then the sign-off command on the final files
@@ -287,7 +288,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-ir || failed="$$failed check-ir"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
-	$(SIGNOFF) run signoff/mdp.toml $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
@@ -330,3 +331,19 @@ $(FLOW_DIR)/timing/%.stamp: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.sta
 
 flow-timing: $(TIMING_STAMPS)
 	@for stamp in $(TIMING_STAMPS); do echo "$$(basename $$stamp .stamp) $$(tr '\n' ' ' < $${stamp%.stamp}.txt)"; done
+
+# Worst setup path of each class of the core clock, placed (estimated wires)
+# and final (extracted), for the speed grade's budgets (doc/constraints.rst)
+$(FLOW_DIR)/path_classes_%.rpt: flow/path_classes.tcl flow/settings.tcl $(SDC_FILE) $(SDC_SOURCED)
+	CLASS_STAGE=$* $(PNR) flow/path_classes.tcl > $(FLOW_DIR)/path_classes_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/path_classes_$*.log; false)
+	@cat $@
+
+path-classes-placed: $(FLOW_DIR)/4_place.stamp
+	@rm -f $(FLOW_DIR)/path_classes_placed.rpt
+	$(MAKE) --no-print-directory $(FLOW_DIR)/path_classes_placed.rpt
+
+path-classes-final: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp
+	@rm -f $(FLOW_DIR)/path_classes_final.rpt
+	$(MAKE) --no-print-directory $(FLOW_DIR)/path_classes_final.rpt
+
+.PHONY: path-classes-placed path-classes-final

@@ -20,7 +20,9 @@ IR_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS) $(DRIVER_LIB)) $(MACRO_LIBS)
 
 IR_ENV = IR_LIBS="$(IR_LIBS)" IR_SPEF=$(IR_SPEF) IR_SDC=$(IR_SDC) IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE) \
   IR_SIM_LOG=$(IR_SIM_DIR)/sim.log IR_SOURCES=$(IR_DIR)/sources.txt IR_MACRO_MW="$(IR_MACRO_MW)"
-IR_JUDGE = $(PYTHON) scripts/check_ir.py --sources $(IR_DIR)/sources.txt --macro-mw $(IR_MACRO_MW) --limit $(IR_LIMIT_PCT)
+# A grade that holds the views' load to the limit too adds --limit-views.
+IR_JUDGE_FLAGS ?=
+IR_JUDGE = $(PYTHON) scripts/check_ir.py --sources $(IR_DIR)/sources.txt --macro-mw $(IR_MACRO_MW) --limit $(IR_LIMIT_PCT) $(IR_JUDGE_FLAGS)
 
 $(IR_DIR) $(IR_SIM_DIR):
 	mkdir -p $@
@@ -55,7 +57,7 @@ $(IR_STAMP): $(IR_SIM_STAMP) $(IR_DIR)/sources.txt $(FLOW_DIR)/9_final.stamp $(F
   $(IR_SDC) $(SDC_SOURCED) flow/ir.mk $(FLOW_MAKEFILES)
 	$(IR_ENV) IR_DB=$(IR_DB) IR_OUT=$(IR_DIR) IR_LAYERS=1 \
 	$(STAMP) $@ --in $(IR_DB) $(IR_SPEF) $(IR_VCD) $(IR_SIM_DIR)/sim.log $(IR_DIR)/sources.txt $(IR_LIBS) flow/ir_check.tcl \
-	  $(IR_SDC) $(SDC_SOURCED) $(PLATFORM_DIR)/setRC.tcl --env IR_LIBS IR_MACRO_MW IR_VCD_SCOPE IR_LAYERS THREADS \
+	  $(IR_SDC) $(SDC_SOURCED) $(PLATFORM_DIR)/setRC.tcl --env IR_LIBS IR_MACRO_MW IR_VCD_SCOPE IR_LAYERS THREADS MDP_GRADE \
 	  --out $(IR_DIR)/power.rpt $(IR_DIR)/macros.rpt $(IR_DIR)/macros.txt $(IR_DIR)/physical.txt $(IR_DIR)/annotation.rpt \
 	  $(IR_DIR)/VDD.vsrc $(IR_DIR)/VSS.vsrc $(IR_LOADS_OUT) --log $(IR_DIR)/ir_check.log -- $(PNR) flow/ir_check.tcl
 

@@ -106,9 +106,10 @@ views: $(VIEW_STAMPS) $(VIEW_SDC_CHECKS)
 	done; exit $$failed
 
 # The small text views are committed; the copies must equal what make views writes.
+VIEWS_COPY_DIR ?= views
 views-copy: views
-	mkdir -p views
-	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) views/
+	mkdir -p $(VIEWS_COPY_DIR)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_TEXT)) $(VIEWS_COPY_DIR)/
 
 # The test: the LEF and the models read afresh by OpenROAD itself and placed in
 # a small top, cells placed and routed in the notch, the GDS's layers and
