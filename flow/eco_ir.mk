@@ -95,6 +95,24 @@ check-timing-goals-bad-case: | $(ECO_DIR)
 	@grep -q "FAIL worst hold slack 7.9 ps" $(ECO_DIR)/timing_goals_bad.out
 	@echo "check_timing_goals failed the slacks under the goals, as it must"
 
+# The stage's count of nets with changed wires must equal a count made from
+# the two DEFs. The bad case's summary gives 1, the count by wire length and
+# shape count, which misses a jog moved at the same length and count and the
+# new supply strap. A wire written out again in another order and direction
+# must not count, and neither may the supply rails written in another order.
+eco-check-count: $(ECO_DIR)/9_final.stamp
+	$(PYTHON) scripts/check_eco_count.py --start $(FLOW_DIR)/final.def --end $(ECO_DIR)/final.def \
+	  --summary $(ECO_DIR)/eco_ir/summary.rpt --list $(ECO_DIR)/eco_ir/changed_nets.txt
+
+check-eco-count-bad-case: | $(ECO_DIR)
+	@if $(PYTHON) scripts/check_eco_count.py --start tests/cases/eco_count/start.def --end tests/cases/eco_count/end.def \
+	  --summary tests/cases/eco_count/summary.rpt --list $(ECO_DIR)/eco_count_bad.txt > $(ECO_DIR)/eco_count_bad.out 2>&1; then \
+	  cat $(ECO_DIR)/eco_count_bad.out; echo "check_eco_count passed a summary that misses changed wires"; exit 1; fi
+	@grep -q "FAIL nets_rerouted 1 in the summary, 3 nets with changed wires in the DEFs, 1 of them supply nets" \
+	  $(ECO_DIR)/eco_count_bad.out
+	@diff tests/cases/eco_count/changed.txt $(ECO_DIR)/eco_count_bad.txt
+	@echo "check_eco_count failed the bad case, as it must"
+
 # The ECO's configuration must be release 1.1's but for its own parts; a
 # copy with one crossing's reason changed and base_layers dropped from
 # [frozen] must fail on both.
@@ -112,5 +130,5 @@ check-eco-config-bad-case: | $(ECO_DIR)
 	@grep -q "FAIL the ECO's \[frozen\] table does not keep base_layers" $(ECO_DIR)/mdp_eco_drifted.out
 	@echo "check_eco_config failed the drifted configuration, as it must"
 
-.PHONY: eco-check-timing check-timing-goals-bad-case check-eco-config check-eco-config-bad-case eco-ir eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views \
+.PHONY: eco-check-count check-eco-count-bad-case eco-check-timing check-timing-goals-bad-case check-eco-config check-eco-config-bad-case eco-ir eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views \
   eco-check-views eco-check-views-bad-case eco-picture eco-integration-figures eco-views-copy signoff-eco

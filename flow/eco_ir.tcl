@@ -27,8 +27,8 @@ proc to_dbu {value} {
   return [expr {round($value * $::dbu)}]
 }
 
-# Cells and signal wires of the start, to show at the end that the cells are
-# the same and to count the nets that were routed again
+# Cells and wires of the start, to show at the end that the cells are the
+# same and to count the nets whose wires changed
 proc cell_places {} {
   set places {}
   foreach inst [$::block getInsts] {
@@ -36,22 +36,50 @@ proc cell_places {} {
   }
   return $places
 }
-proc wire_signatures {} {
-  set signatures {}
+
+# Name and box of a supply box or a decoded wire shape; their accessors for
+# a via of the block differ, so the caller names it.
+proc shape_text {shape block_via} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape $block_via]
+    }
+    set name [$via getName]
+  } else {
+    set name [[$shape getTechLayer] getName]
+  }
+  return [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+}
+
+# Each net's wire as the sorted text of its decoded segments, patches and
+# vias, so that a wire rewritten in another order or direction reads the same.
+# The supply nets' shapes are taken too, because the new straps change them.
+proc wire_shapes {} {
+  set wires {}
+  set shape [odb::dbShape]
+  set decoded [odb::dbWireShapeItr]
   foreach net [$::block getNets] {
-    if {[$net isSpecial]} {
-      continue
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend boxes [shape_text $box getBlockVia]
+      }
     }
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
+    if {$wire ne "NULL"} {
+      $decoded begin $wire
+      while {[$decoded next $shape]} {
+        lappend boxes [shape_text $shape getVia]
+      }
     }
-    dict set signatures [$net getName] [list [$wire getLength] [$wire count]]
+    dict set wires [$net getName] [join [lsort $boxes]]
   }
-  return $signatures
+  return $wires
 }
+
 set start_cells [cell_places]
-set start_wires [wire_signatures]
+set start_wires [wire_shapes]
 
 # Supply shapes
 # Each strap is drawn as a plain rectangle on a new wire of its net, and is
@@ -246,10 +274,15 @@ if {$end_cells ne $start_cells} {
   }
   error "the ECO changed $changed cells, and [expr {[dict size $start_cells] - [dict size $end_cells]}] fewer cells remain"
 }
-set end_wires [wire_signatures]
+set end_wires [wire_shapes]
 set rerouted 0
-dict for {name signature} $end_wires {
-  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $signature} {
+dict for {name shapes} $end_wires {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $shapes} {
+    incr rerouted
+  }
+}
+dict for {name shapes} $start_wires {
+  if {![dict exists $end_wires $name]} {
     incr rerouted
   }
 }
@@ -260,7 +293,7 @@ puts $summary "antenna_violations $antennas"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "cells [dict size $end_cells]"
 close $summary
-puts "ECO: $count router violations, $antennas antenna violations, $rerouted nets routed again"
+puts "ECO: $count router violations, $antennas antenna violations, $rerouted nets with changed wires"
 
 write_verilog -remove_cells {FILLER* TAPCELL*} $eco_dir/final.v
 write_db $eco_dir/final.odb

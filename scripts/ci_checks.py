@@ -7,7 +7,20 @@ import subprocess
 import sys
 import time
 
+# The 1.2 GHz grade's flow runs beside the checks below, at its own pinned
+# thread count, once the 1.067 GHz grade's synthesis (which sizes its
+# outline) is made; its checks follow the others.
+GRADE_FLOW = ("grade-flow-to-detailed-route", "make grade-final grade-route-report")
+GRADE_CHECKS = [
+    ("grade-route", "make grade-check-route"),
+    ("grade-floorplan-check", "make grade-check-floorplan"),
+    ("grade-layout-check", "make grade-check-layout"),
+    ("grade-flow-timing", "make grade-flow-timing"),
+    ("grade-signoff-early", "make grade-signoff-early"),
+]
+
 CHECKS = [
+    ("synthesis", "make synth"),
     ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants"),
     ("bench-bad-case", "make bench-bad"),
     ("floorplan-check-bad-case", "make check-floorplan-bad-case"),
@@ -37,7 +50,9 @@ CHECKS = [
     ("eco-config", "make check-eco-config"),
     ("eco-config-bad-case", "make check-eco-config-bad-case"),
     ("eco-timing-goals-bad-case", "make check-timing-goals-bad-case"),
+    ("eco-count-bad-case", "make check-eco-count-bad-case"),
     ("eco-route", "make eco-check-route"),
+    ("eco-count", "make eco-check-count"),
     ("eco-layout-check", "make eco-check-layout"),
     ("eco-timing", "make eco-check-timing"),
     ("eco-ir-check", "make eco-check-ir"),
@@ -77,6 +92,28 @@ def run(name, command, log_dir, pending_key=None):
     return result.returncode == 0
 
 
+def start(name, command, log_dir):
+    """Starts a check in the background; finish() waits for it and prints its line."""
+    log_path = os.path.join(log_dir, name + ".log")
+    log = open(log_path, "w")
+    process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
+    return name, process, log, log_path, time.time()
+
+
+def finish(started):
+    name, process, log, log_path, start_time = started
+    code = process.wait()
+    log.close()
+    minutes = (time.time() - start_time) / 60.0
+    status = "PASS" if code == 0 else "FAIL"
+    print(f"{status} {name} ({minutes:.1f} min, exit {code}, log {log_path})", flush=True)
+    if code != 0:
+        with open(log_path) as handle:
+            for line in handle.readlines()[-25:]:
+                print("    " + line.rstrip())
+    return code == 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--only", nargs="*", help="names of checks to run")
@@ -87,10 +124,26 @@ def main():
 
     passed = 0
     failed = 0
+    grade = None
     for name, command, *pending_key in CHECKS:
         if args.only and name not in args.only:
             continue
         if run(name, command, log_dir, *pending_key):
+            passed += 1
+        else:
+            failed += 1
+        if name == "synthesis" and not args.only:
+            grade = start(*GRADE_FLOW, log_dir)
+
+    if grade is not None:
+        if finish(grade):
+            passed += 1
+        else:
+            failed += 1
+    for name, command in GRADE_CHECKS:
+        if args.only and name not in args.only:
+            continue
+        if run(name, command, log_dir):
             passed += 1
         else:
             failed += 1
