@@ -140,6 +140,42 @@ dict for {macro pins} $macro_pins {
   $buffer setLocation $buffer_x $buffer_y
 }
 
+# Useful skew
+# A grade may name registers (useful_skew_registers) whose worst paths in
+# have less slack than their worst paths out. Their clock pins on each leaf
+# net get a buffer of their own (useful_skew_buffer), which takes its delay
+# from the paths out and gives it to the paths in. Hold repair below sees
+# the later clock.
+if {[info exists useful_skew_registers]} {
+  foreach pattern $useful_skew_registers {
+    set by_net [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        error "useful skew: [$inst getName] has no connected CLK pin"
+      }
+      dict lappend by_net [[$clock_pin getNet] getName] [sta::find_pin "[$inst getName]/CLK"]
+    }
+    if {[dict size $by_net] == 0} {
+      error "useful skew: $pattern matches no register"
+    }
+    set label [regsub -all {[^A-Za-z0-9]+} [string trimright $pattern *] _]
+    set count 0
+    set registers 0
+    dict for {net pins} $by_net {
+      insert_buffer -buffer_cell $useful_skew_buffer -load_pins $pins \
+        -buffer_name ${label}_skew_buffer_$count -net_name ${label}_skew_clock_$count
+      incr count
+      incr registers [llength $pins]
+    }
+    puts "useful skew: $registers registers of $pattern behind $count buffers"
+  }
+  detailed_placement
+}
+
 # Port budgets against the built tree
 # With the tree in place the constraints take the mean register arrival as
 # the reference of every port delay.

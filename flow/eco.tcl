@@ -28,8 +28,14 @@ puts "before $stage: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,
 set drc_report $flow_dir/${stage}_drc.rpt
 file delete $drc_report
 
-# Repair round, only where something fails
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+# Repair round, where something fails or a grade asks for more slack
+# A speed grade may ask for setup slack in hand (eco_setup_target, ps), so
+# that the repair also runs, with that margin, where nothing fails yet.
+set setup_target 0
+if {[info exists eco_setup_target]} {
+  set setup_target $eco_setup_target
+}
+if {$setup < $setup_target || $hold < 0 || $slews > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -42,7 +48,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   # wires stand. Cells that exist now are locked while the new and resized
   # ones are legalized.
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -sequence {size vt_swap}
+  repair_timing -setup -setup_margin [expr {max(5, $setup_target)}] -sequence {size vt_swap}
   repair_timing -hold -hold_margin 5
 
   # Hold buffers stand beside their sinks, at the end of the nets that feed

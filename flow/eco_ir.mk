@@ -19,10 +19,10 @@ $(ECO_DIR):
 # The placement-stage files that those checks also read are copied over; the
 # ECO does not change them.
 ECO_PLACED_FILES := 3_pdn.def size.json nonscan.txt
-$(ECO_DIR)/9_final.stamp: $(FLOW_DIR)/9_final.stamp flow/eco_ir.tcl flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl \
+$(ECO_DIR)/9_final.stamp: $(FLOW_DIR)/9_final.stamp flow/eco_ir.tcl flow/supply_metal.tcl flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl \
   $(SDC_FILE) $(ECO_MAKEFILES) | $(ECO_DIR)
 	STAGE=eco_ir ECO_DIR=$(ECO_DIR) $(STAMP) $@ --in $(FLOW_DIR)/final.odb $(PLATFORM_FILES) flow/eco_ir.tcl \
-	  flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_DIR \
+	  flow/supply_metal.tcl flow/eco_ir_metal.tcl flow/settings.tcl flow/open.tcl $(SDC_FILE) --env THREADS SLOW_LIBS FAST_LIBS DONT_USE ECO_DIR \
 	  --out $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/eco_ir/summary.rpt \
 	  $(ECO_DIR)/eco_ir/metal.rpt --log $(ECO_DIR)/eco_ir.log -- $(PNR) flow/eco_ir.tcl
 	cp $(addprefix $(FLOW_DIR)/,$(ECO_PLACED_FILES)) $(ECO_DIR)/

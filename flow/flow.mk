@@ -115,7 +115,7 @@ endef
 
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,$(PLATFORM_STAMP) $(SIZE_STAMP),$(SDC_FILE),$(NETLIST) $(FLOW_DIR)/size.tcl))
 $(eval $(call layout_stage,2_scan,scan_swap.tcl,$(FLOW_DIR)/1_floorplan.stamp,$(SDC_FILE),$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/nonscan.txt))
-$(eval $(call layout_stage,3_pdn,pdn.tcl,$(FLOW_DIR)/2_scan.stamp,,$(FLOW_DIR)/2_scan.odb))
+$(eval $(call layout_stage,3_pdn,pdn.tcl,$(FLOW_DIR)/2_scan.stamp,flow/supply_metal.tcl flow/eco_ir_metal.tcl,$(FLOW_DIR)/2_scan.odb))
 SCAN_CHAINS := $(foreach chain,00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15 16,$(FLOW_DIR)/scan/chain_$(chain).txt)
 $(eval $(call layout_stage,4_place,place.tcl,$(FLOW_DIR)/3_pdn.stamp,$(SDC_FILE) flow/scan_stitch.tcl,$(FLOW_DIR)/3_pdn.odb $(FLOW_DIR)/size.tcl,$(SCAN_CHAINS)))
 

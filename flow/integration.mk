@@ -15,7 +15,7 @@ $(INTEGRATION_DIR)/clocks_%.stamp: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.s
 	INTEGRATION_CORNER=$* INTEGRATION_LIBS="$$INTEGRATION_LIBS_$*" INTEGRATION_OUT=$(INTEGRATION_DIR)/clocks_$*.txt \
 	$(STAMP) $@ --in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(SCAN_CHAINS) $(SDC_FILE) $(SDC_SOURCED) \
 	  $(SDC_HELPER_DIR)/sdc.tcl $(PLATFORM_DIR)/setRC.tcl flow/integration_figures.tcl \
-	  --env INTEGRATION_CORNER INTEGRATION_LIBS THREADS --out $(INTEGRATION_DIR)/clocks_$*.txt \
+	  --env INTEGRATION_CORNER INTEGRATION_LIBS THREADS MDP_GRADE --out $(INTEGRATION_DIR)/clocks_$*.txt \
 	  --log $(INTEGRATION_DIR)/clocks_$*.log -- $(PNR) flow/integration_figures.tcl
 
 # A failing IR check still gives its figures; anything else it prints is an error.

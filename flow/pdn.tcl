@@ -127,6 +127,33 @@ foreach obstruction $escape_blocks {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Added supply metal
+# A grade whose settings ask for it gets release 1.2's ECO metal drawn here,
+# before placement, so that the router plans around it. Its stacks and M6-M7
+# arrays keep every cut as wide as the metal it lands on (flow/supply_metal.tcl).
+if {[info exists added_supply_metal] && $added_supply_metal} {
+  set tech [ord::get_db_tech]
+  set exact_width_vias 1
+  source flow/supply_metal.tcl
+  source flow/eco_ir_metal.tcl
+
+  # Further straps for the 1.2 GHz grade's power, each where its own IR
+  # check at the SRAM views' load found the drop
+  # VDD of bank[7] and the load-queue regfiles ran along the one feed-row strap east of x = 133
+  m6_strap VDD 10.201 133.0 163.0
+  # VDD of bank[0] to bank[2] ran along the one feed-row strap west of x = 62
+  m6_strap VDD 10.201 2.0 62.0
+  # VSS of bank[3] to bank[7] ran along the one VSS feed-row strap at y = 5.835
+  m6_strap VSS 6.451 62.0 163.0
+  # VDD of the bottom rows east of the load-queue channel came down 7.5 um of M5 from y = 9.585
+  m6_strap VDD 2.085 184.9 210.0
+  join_added_straps
+
+  file mkdir $flow_dir/3_pdn
+  write_supply_report $flow_dir/3_pdn/metal.rpt
+  puts "added supply metal: [join $added {; }]"
+}
+
 # Every macro must have vias onto its M4 supply pins for both nets
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

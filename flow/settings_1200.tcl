@@ -1,1 +1,18 @@
 # Layout settings of the 1.2 GHz grade, read after flow/settings.tcl
+
+# Useful skew
+# On the grade's first layout the commit age compare into removed_q had
+# +4.6 ps in and +120 ps out, the CAM compare into lq_match_q +20.9 in and
+# +72 out, and the violation select into v2_tag_q +39.7 in and +212 out
+# (runs/grade-01-released-flow.rst). Their clock comes one buffer later.
+set useful_skew_registers {u_lq.removed_q* u_lq.lq_match_q* u_violation.v2_tag_q*}
+set useful_skew_buffer BUFx4_ASAP7_75t_L
+
+# The ECO repairs setup until 15 ps are in hand, against the few ps by which
+# the layouts of a grade move when its grid changes.
+set eco_setup_target 15
+
+# Power grid
+# Release 1.2's supply metal, drawn by the grid script, with the grade's own
+# straps where its drop at 1.2 GHz built up (flow/pdn.tcl)
+set added_supply_metal 1
