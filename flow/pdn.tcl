@@ -149,6 +149,19 @@ if {[info exists added_supply_metal] && $added_supply_metal} {
   m6_strap VDD 2.085 184.9 210.0
   join_added_straps
 
+  # A clock buffer in the first row above the south band drew its VSS
+  # current 13 um along the rails, because the straps over the band start
+  # above that row (own check at the views' load: 2.94% there)
+  set band_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $ssit_master} {
+      set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  foreach net {VDD VSS} {
+    extend_straps_over_halo $net $band_top [to_dbu $macro_halo]
+  }
+
   file mkdir $flow_dir/3_pdn
   write_supply_report $flow_dir/3_pdn/metal.rpt
   puts "added supply metal: [join $added {; }]"

@@ -253,3 +253,34 @@ proc write_supply_report {path} {
   }
   close $report
 }
+
+# The core M5 straps over the south band stop at the macros' halo, a few
+# tenths of a um above the rails of the first row of cells above it, so that
+# row draws its current along M1 and M2 from the channel straps. Each such
+# strap is carried down over that row, at its own x, with a stack to each
+# rail of its net there.
+proc extend_straps_over_halo {net band_top halo} {
+  set start [expr {$band_top + $halo}]
+  set count 0
+  foreach shape [supply_shapes $net M5 STRIPE] {
+    lassign $shape a b c d
+    if {$c - $a != [to_dbu 0.216] || $b < $start - [to_dbu 0.1] || $b > $start + [to_dbu 0.6]} {
+      continue
+    }
+    set X [expr {($a + $c) / 2}]
+    set Y0 [expr {$start - [to_dbu 0.3]}]
+    add_rect $net M5 $a $Y0 $c [expr {$b + [to_dbu 0.1]}]
+    foreach rail [supply_shapes $net M2 FOLLOWPIN] {
+      lassign $rail ra rb rc rd
+      set yc [expr {($rb + $rd) / 2}]
+      if {$ra <= $a && $rc >= $c && $yc > $Y0 + [to_dbu 0.05] && $yc < $b} {
+        rail_stack $net $X $yc
+      }
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "no $net M5 strap starts at the halo above y = [expr {$band_top / double($::dbu)}] um"
+  }
+  lappend ::added "$net M5: $count straps carried down over the halo row"
+}
