@@ -88,10 +88,16 @@ if {$setup < $setup_target || $hold < 0 || $slews > 0} {
   puts "ECO: wires of $touched nets taken up"
   global_route -end_incremental
   # As in the routing stage, the router is called again while that gains.
+  # A grade may cap each call's iterations (eco_route_end_iter), so that a
+  # call that no longer converges hands its markers to the rounds below.
+  set route_limit {}
+  if {[info exists eco_route_end_iter]} {
+    set route_limit [list -droute_end_iter $eco_route_end_iter]
+  }
   set left -1
   for {set call 1} {$call <= 3} {incr call} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-      -top_routing_layer $max_routing_layer
+      -top_routing_layer $max_routing_layer {*}$route_limit
     set count 0
     set input [open $drc_report]
     while {[gets $input line] >= 0} {

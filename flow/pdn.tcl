@@ -143,8 +143,11 @@ if {[info exists added_supply_metal] && $added_supply_metal} {
   m6_strap VDD 10.201 133.0 163.0
   # VDD of bank[0] to bank[2] ran along the one feed-row strap west of x = 62
   m6_strap VDD 10.201 2.0 62.0
-  # VSS of bank[3] to bank[7] ran along the one VSS feed-row strap at y = 5.835
-  m6_strap VSS 6.451 62.0 163.0
+  # VSS of bank[3] to bank[7] ran along the one VSS feed-row strap at y = 5.835.
+  # The strap leaves out bank[7], whose west pins at x = 146.2 the router did
+  # not reach with it there.
+  m6_strap VSS 6.451 62.0 145.9
+  m6_strap VSS 6.451 154.8 163.0
   # VDD of the bottom rows east of the load-queue channel came down 7.5 um of M5 from y = 9.585
   m6_strap VDD 2.085 184.9 210.0
   join_added_straps

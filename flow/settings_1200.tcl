@@ -16,3 +16,9 @@ set eco_setup_target 15
 # Release 1.2's supply metal, drawn by the grid script, with the grade's own
 # straps where its drop at 1.2 GHz built up (flow/pdn.tcl)
 set added_supply_metal 1
+
+# Each detailed route call of the ECO stops after 10 iterations. On two
+# layouts of the grade the call stayed at 4 to 37 violations in the column
+# of u_ssit.bank[7]'s pins for 20 minutes; the marker rounds then move the
+# cells there instead.
+set eco_route_end_iter 10
