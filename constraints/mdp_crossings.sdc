@@ -20,7 +20,7 @@ foreach clock {clk_core clk_uncore} {
 }
 # The bound starts at the other domain's registers only. In the scan modes a
 # reset pin passes the bypass into the other domain's reset synchronizer as a
-# tester input with its own 3 ns budget, which no bound of one core period could hold.
+# tester input with its own 3 ns budget, which no 937 ps bound could hold.
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock clk_core] -to $sync_first(clk_uncore)
 set_max_delay $core_bound -ignore_clock_latency -from [all_registers -clock clk_uncore] -to $sync_first(clk_core)
 set_false_path -hold -from [all_registers -clock clk_core] -to $sync_first(clk_uncore)
