@@ -1,12 +1,18 @@
 Timing constraints of mdp
 =========================
 
-``mdp`` runs on two asynchronous clocks. ``clk_core`` (937.2 ps, 1.067 GHz)
-clocks everything except the link side of the uncore FIFOs, which runs on
-``clk_uncore`` (1876 ps). The constraints are in ``constraints/``, one file
-for each mode, and all three share ``mdp_common.sdc`` and
-``mdp_crossings.sdc``. Times are in ps and loads in fF, as in the ASAP7
-Liberty files.
+``mdp`` runs on two asynchronous clocks. ``clk_core`` clocks everything
+except the link side of the uncore FIFOs, which runs on ``clk_uncore``
+(1876 ps). The block has two speed grades with the same RTL, outline and
+pins: ``clk_core`` at 937.2 ps (1.067 GHz, signed off as ``mdp``) and at
+833.3 ps (1.2 GHz, ``mdp_1200``). The constraints are in ``constraints/``, one
+file for each mode, and all three share ``mdp_common.sdc`` and
+``mdp_crossings.sdc``. ``mdp_grade.sdc`` holds the figures that differ
+between the grades: the core period, the core port budgets and the bound on
+crossings and resets. A run selects the 1.2 GHz grade by setting
+``MDP_GRADE`` to 1200, as a Tcl or environment variable; without it the
+constraints are the 1.067 GHz grade's. Times are in ps and loads in fF, as in
+the ASAP7 Liberty files.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +23,7 @@ Liberty files.
      - held by case analysis
    * - func
      - ``mdp_func.sdc``
-     - ``clk_core`` 937.2 ps, ``clk_uncore`` 1876 ps
+     - ``clk_core`` 937.2 or 833.3 ps, ``clk_uncore`` 1876 ps
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - shift
      - ``mdp_shift.sdc``
@@ -49,46 +55,68 @@ again after clock tree synthesis. Every ``-min`` delay is 0.
 
    * - ports
      - clock
-     - budget (func)
+     - budget, 1.067 GHz
+     - left inside
+     - budget, 1.2 GHz
      - left inside
    * - ``iss_`` inputs, ``lda_``, ``cmt_``
      - ``clk_core``
      - 375 in
      - 509 to the first flop
+     - 333 in
+     - 447
    * - ``sta_``
      - ``clk_core``
      - 470 in
      - 414 to the first flop
+     - 418 in
+     - 362
    * - ``iss_ready``, ``iss_ld_ready``, ``prd_``
      - ``clk_core``
      - 375 out
      - 457 after the clock
+     - 333 out
+     - 395
    * - ``rbk_``
      - ``clk_core``
      - 515 out
      - 317 after the clock
+     - 458 out
+     - 270
    * - ``unc_`` inputs
      - ``clk_uncore``
      - 845 in
      - 978 to the first flop
+     - 845 in
+     - 978
    * - ``unc_`` outputs
      - ``clk_uncore``
      - 845 out
      - 926 after the clock
+     - 845 out
+     - 926
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk_core``
      - 375 in and out
      - 509 and 457
+     - 333 in and out
+     - 447 and 395
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``clk_uncore``
      - 375 in and out
      - 1448 and 1396
+     - 375 in and out
+     - 1448 and 1396
+
+The 1.2 GHz budgets are the 1.067 GHz grade's scaled with the period
+(x 0.8892), and the uncore link keeps its budgets.
 
 The inside figures are the period less the budget, the setup uncertainty and
 either a scan flop's setup time (25 ps) or its clock-to-output delay (77 ps
 with the late derate), taken from the kit's slow-corner tables at 20 ps of
 clock slew and 3 fF of load. For example a store address has
-937.2 - 470 - 28 - 25 = 414 ps from the south pins to the V0 flops. In shift
+937.2 - 470 - 28 - 25 = 414 ps from the south pins to the V0 flops at
+1.067 GHz, and 833.3 - 418 - 28 - 25 = 362 ps at 1.2 GHz. In shift
 and capture every port has 3 ns of the 10 ns test clock on the clock of its
 own side, which leaves about 7 ns inside.
 
@@ -106,27 +134,36 @@ Logic per stage
 
 The pipelines of the plan give each stage one ``clk_core`` period. At the
 slow corner a register-to-register stage keeps about 760 ps for logic and
-wire, with the 5% late derate already applied to that logic:
+wire at 1.067 GHz, and about 658 ps at 1.2 GHz, with the 5% late derate
+already applied to that logic:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - ps
+     - 1.067 GHz
+     - 1.2 GHz
    * - period
      - 937.2
+     - 833.3
    * - setup uncertainty
+     - -28
      - -28
    * - clock to output of SDFHx1, late derate
      - -77
+     - -77
    * - setup of SDFHx1
+     - -25
      - -25
    * - 5% early and late on about 150 ps of clock tree that the two flops do not share
      - -15
+     - -15
    * - skew between the two flops
+     - -30
      - -30
    * - left for logic and wire
      - 762
+     - 658
 
 The skew and the unshared tree are allowances, not measurements, until the
 clock tree is built. A stage that ends at an SRAM input loses the macro's
@@ -135,6 +172,54 @@ P2 stage starts at the regfile's clock and loses its 218 ps read, 240 ps
 derated, in place of a flop's clock to output, which leaves about 600 ps for
 the bank and byte multiplexers and the wires out of the macro channel. The
 macro figures rest on the typical-only views and are estimates.
+
+At 1.2 GHz every class of path loses the 103.9 ps by which the period
+shrinks, and the port classes lose the same less the scaled budgets. A class
+of the 1.067 GHz layout closes at 1.2 GHz unchanged only if its released
+slack is at least 103.9 ps. The budgets of the classes that the released
+layout showed closest to their limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - budget at 1.2 GHz
+     - worst released slack
+     - worst slack of the 1.2 GHz grade
+   * - register to register, such as the commit age compare into
+       ``u_lq.removed_q``, the violation select from ``u_lq.head_q`` to
+       ``u_violation.v2_tag_q`` and the CAM compare into ``u_lq.lq_match_q``
+     - 658
+     - +66.2 (``u_lq.removed_q``)
+     - +17.4 (``u_lq.removed_q``)
+   * - into an SRAM input
+     - 628
+     - +80.5
+     - +30.0
+   * - after the store-set read, with its bank and byte multiplexers
+     - 495 (482 with the measured SRAM clock)
+     - +371.1
+     - +256.4
+   * - inside from ``sta_*``
+     - 362
+     - +114.9
+     - +93.8
+   * - inside to ``rbk_*``
+     - 270
+     - +154.5
+     - +133.7
+
+The released slacks are the flow's extraction of release 1.1's final
+layout (``make path-classes-final``; sign-off read +66.2 ps where the flow
+reads +65.4 ps), and the grade's are its final layout
+(``make grade-path-classes-final``, run record grade-05). A port class
+loses less than 103.9 ps, because its budget shrinks with the period too:
+``sta_*`` 51.9 ps and ``rbk_*`` 46.9 ps. The grade closes the register
+classes with synthesis at its own period, useful skew on the flops of
+``u_lq.removed_q``, ``u_lq.lq_match_q`` and ``u_violation.v2_tag_q``,
+whose paths out had far more slack than their paths in, and an ECO that
+keeps 15 ps of setup in hand (``flow/settings_1200.tcl``; run records
+grade-01 to grade-05).
 
 Exceptions
 ----------
@@ -151,9 +236,9 @@ groups.
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - every mode
      - fixes the mode: chains idle or shifting, reset bypass off or on
-   * - ``set_max_delay 937 -ignore_clock_latency`` and ``set_false_path -hold``
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency`` and ``set_false_path -hold``
        from ``rst_core_n`` and ``rst_uncore_n``
-     - ``mdp_common.sdc``
+     - ``mdp_func.sdc``
      - the resets are asserted asynchronously, so they get a bound on wire
        and logic rather than a port budget, and no removal check at the pins
    * - the same pair from the other clock to the D pins of every
@@ -167,8 +252,8 @@ groups.
      - a word is read only after the synchronized write pointer shows it, so
        it has been still for at least two reader edges
 
-The bound of 937 ps is the specification's longest maximum delay, one core
-period. It keeps the skew between the bits of a Gray pointer below one period
+The bound is one core period, 937 ps at 1.067 GHz and 833 ps at 1.2 GHz,
+the specification's longest maximum delay. It keeps the skew between the bits of a Gray pointer below one period
 of either clock, so a synchronizer never samples two changing bits at once.
 The synchronizer exceptions are sorted by the clock that samples the first
 stage, so that only the foreign path is excepted and a first stage keeps any
@@ -179,12 +264,14 @@ from one 100 MHz source, but the clock trees of the two domains are not
 balanced against each other, so the patterns must capture one domain at a
 time. Hold across the domains is not checked in any mode.
 
-The reset bound includes the output budget where a reset reaches a ready or
-valid output through the gates that force it low. That leaves
-937 - 375 = 562 ps from ``rst_core_n`` to ``iss_ready`` and ``iss_ld_ready``,
-but only 937 - 845 = 92 ps from ``rst_uncore_n`` to ``unc_hint_valid`` and
-``unc_cfg_ready``. The reset pin and these two outputs should therefore sit
-together on the north edge.
+In mission mode a reset pin reaches its domain only through the reset
+synchronizer: the bypass gate that passes the pin on in the test modes is
+held shut by ``test_mode`` = 0, and the path ends at the synchronizer's
+asynchronous clear. The bound therefore covers the input buffers and wires
+up to the two synchronizer flops, and the ready and valid outputs that the
+synchronized reset forces low are timed from those flops on their own
+clock. ``rst_uncore_n`` still sits on the north edge beside
+``unc_hint_valid`` and ``unc_cfg_ready``.
 
 Power and IR drop
 -----------------

@@ -182,3 +182,76 @@ are the records under ``runs/``.
        horizontal route of the lower leg.
      - The unit stands on the south edge in line with the store-set table.
      - Run place-02 (overflow 22,779 against 12,078 tracks).
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade (``mdp_1200``) had one review against the
+budgets before any work on it, by a reader who had no part in the plan. The
+scaled port budgets, the port-register skew (10.4 ps against 41.7 ps), hold
+at FF, scan shift and the 28% SLVT share were recomputed and found within
+budget; those are readings, not runs. The four findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - G1
+     - serious
+     - Every class of path was budgeted against 805 ps, the period less the
+       uncertainty. With clock to output, setup, OCV and skew taken off as
+       the stage budget of the 1.067 GHz grade does, a register-to-register
+       stage at 833.3 ps has 658 ps, into an SRAM 628 ps, after the store-set
+       read with its bank and byte multiplexers 495 ps, inside from
+       ``sta_*`` 362 ps and to ``rbk_*`` 270 ps. The worst released path
+       (into ``u_lq.removed_q``, +66.2 ps at 937.2 ps) then misses by about
+       38 ps, where against 805 ps it looked 109 ps clear.
+     - Each class is budgeted as the stage budget is, at 833.3 ps, and
+       judged by its slack. A class closes unchanged only with at least
+       103.9 ps of released slack ("Timing constraints of mdp", "Logic per
+       stage").
+     - Worst path of each class, placed and routed, in the grade's run
+       records (``make grade-path-classes-placed``,
+       ``make grade-path-classes-final``); sign-off's slack check of
+       ``mdp_1200``.
+   * - G2
+     - serious
+     - The outline is sized from the synthesized netlist at 58%. If
+       synthesis at 833 ps adds 80 um2 (1.1%), W rounds up from 250.56 to
+       251.64 um, the die grows to 32,481 um2, over the 32,207 um2 limit,
+       and the pins move; pinning W instead fails the floorplan check.
+     - The grade takes the 1.067 GHz grade's core width, outline and pin
+       places, sized from that grade's netlist, and its floorplan check
+       compares against them. Its own starting utilization is recorded as a
+       figure.
+     - ``make grade-check-floorplan``; the frozen check of ``mdp_1200``
+       (pins, pin order and outline against release 1.1's final layout).
+   * - G3
+     - serious
+     - Power rises by about 1.12 at 1.2 GHz. Release 1.2's metal then reads
+       VDD about 2.56% in the sign-off command and 2.72% in the own check,
+       over the 2.5% that release 1.2 left to the block. One more 0.544 um M7
+       strap takes M7's densest window from 24.0% to about 26%.
+     - Goal ``ir_drop_pct`` at most 2.5, as release 1.2, and the own check
+       held to the same at both loads. Supply metal is added on M5 and M6
+       only.
+     - The command's ir check of ``mdp_1200``; ``make grade-check-ir``;
+       ``make grade-check-layout`` (grid share and densest windows).
+   * - G4
+     - serious
+     - The crossing bound stayed at the ceiling of 0.937 ns, written as a
+       literal in the shared constraints. A grade that reused them would
+       pass sign-off while a Gray pointer stepping every 833.3 ps, with bit
+       paths of 900 and 50 ps, is sampled as a pointer two ahead.
+     - The shared constraints take the core period, the budgets and the
+       bound from ``constraints/mdp_grade.sdc``, so the 1.067 GHz grade's
+       constraints stay as they were. Goals ``max_delays_ns`` and
+       ``period_clk_core_ns`` at most 0.8333 in the grade's configuration.
+     - The sdc check and the goals in the report of ``mdp_1200``; the
+       1.067 GHz grade's stand-alone constraints (``views/mdp_*.sdc``) are
+       rebuilt byte for byte.

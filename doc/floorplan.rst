@@ -38,6 +38,14 @@ The plan's estimate was W = 247 um from 8,600 flops at LQ_DEPTH 80. At 80
 synthesis gave about 9,470 flops and W came to 255 um; at the chosen depth of
 72 the netlist has 8,898 flops and W is 250.56 um.
 
+The 1.2 GHz grade is not sized from its own netlist. Its flow computes the
+size from the 1.067 GHz grade's netlist (``SIZE_NETLIST`` in
+``flow/grade.mk``), so it has the same W, outline, rows, macro places and
+pins, and its floorplan check compares against them. The grade's own
+netlist, synthesized at 833 ps (61,849 cells), fills that core to 57.7% at
+the start of global placement (``make grade-check-floorplan``, run record
+grade-01).
+
 Regions
 -------
 
@@ -91,8 +99,8 @@ north        M5      ``clk_uncore``, ``unc_`` and ``rst_uncore_n``    134
 ===========  ======  ===============================================  =======
 
 ``rst_uncore_n`` stands between ``unc_cfg_ready`` and ``unc_hint_valid``,
-the two outputs it gates, because its bound of 937 ps less the 845 ps output
-budget leaves 92 ps for that path. No pin stands on the two edges that face
+the two outputs that its synchronized reset gates, so that the reset's wires
+stay short in both grades. No pin stands on the two edges that face
 the notch.
 
 Power grid
@@ -148,6 +156,42 @@ layout (``flow/eco_ir_metal.tcl``, ``runs/eco-ir-01-metal.rst``):
 
 The escapes keep their 5 um and their M4 tracks. The grid then takes 18.0%
 of the M6 tracks (densest 30 um window 19.3%) and 23.1% of the M7 tracks.
+
+Grid of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade has the same outline, macros, pins, feed lattice and grid
+H. Its grid script draws release 1.2's added metal itself, before
+placement (``added_supply_metal`` in ``flow/settings_1200.tcl``,
+``flow/supply_metal.tcl``), and adds M6 straps where the grade's own drop
+at 1.2 GHz built up:
+
+* a VDD M6 strap at y = 10.201 um from x = 2 to 62 um and from 133 to
+  163 um, so that the second strap of the VDD feed row runs under the whole
+  south band;
+* a VSS M6 strap at y = 6.451 um from x = 62 to 163 um beside the VSS feed
+  row, for ``u_ssit.bank[3]`` to ``bank[7]``;
+* the VDD M6 strap at y = 2.085 um carried on from x = 184.9 to 210 um,
+  under the bottom rows east of the load-queue channel.
+
+Nothing is added on M7. The stacks from the M2 rails to the added M5 straps
+land each V2 cut on an M3 stub of its own width, and the V6 arrays of the
+added M6 straps put their cuts flush with the M7 edges, so that the added
+metal does not break the stock deck's V2.M3.AUX.2 and V6.M7.AUX.2 rules as
+release 1.2's stacks do. That deck passes a V2 cut only where an M3 edge
+runs flush with it, so the grid generator's stack of six cuts under one M3
+pad breaks the rule at its four inner cuts; the exact-width stack puts four
+cuts on M3 stubs 0.054 um apart, each 0.038 um long for the M3 minimum area.
+The V6 arrays keep the 7 x 2 cuts of the M7_M6 via rule with the columns at
+the M7 edges, which that rule's zero enclosure allows. V5.M6.AUX.2 has no
+such way out: the deck checks only the vertical edges of M6, which runs
+horizontally, so every V5 under a strap or a wire breaks it, the grid's own
+included. On the placed grid (x = 0 to 215 um, y = 0 to 45 um, the stock
+deck's M2 to M7 and V2 to V6 rules, flattened shapes), release 1.2's metal
+drawn with the grid generator's vias added 2,000 V2.M3.AUX.2, 2,120
+V5.M6.AUX.2 and 196 V6.M7.AUX.2 markers to grid H's 84,333, and the
+grade's metal with the exact-width vias adds 5,360 V5.M6.AUX.2 markers and
+none of the other two. These rules are outside what sign-off judges.
 
 IR budget
 ~~~~~~~~~

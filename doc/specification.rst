@@ -15,6 +15,19 @@ The ports and their protocol rules are in the interface document
 does with them, cycle by cycle, and is the source of the reference model in
 ``model/reference``.
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, with the same
+function, SRAMs, outline and pins. ``mdp`` runs ``clk_core`` at 937.2 ps
+(1.067 GHz, 1:1 with the LPDDR5X-8533 command clock) and ``mdp_1200`` at
+833.3 ps (1.2 GHz, 1:1 with the LPDDR5X-9600 command clock). ``clk_uncore``
+runs at 1876 ps in both. Everything below is counted in ``clk_core`` edges
+and holds for both grades: five edges from PC to prediction and from store
+address to rollback, and one bundle per edge sustained. The port budgets of
+each grade are in the constraints document ("Timing constraints of mdp",
+"Port budgets").
+
 Terms
 -----
 

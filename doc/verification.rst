@@ -482,10 +482,15 @@ Not covered
 * The IR ECO's layout runs the views' checks but not their bad cases, which
   run on release 1.1's build only; ``make eco-check-ir`` has no bad case of
   its own beyond those of ``scripts/check_ir.py`` on release 1.1's layout.
-* The ECO stage counts the nets it routed again by each net's wire length
-  and shape count, so a wire that changed shape at the same length and
-  count escapes it: the stage counted 1,186 nets where the sign-off
-  command's frozen check counted 1,343 (signoff-07).
+* The ECO stage counts the nets whose wires changed by comparing each net's
+  wire shapes, and reads 1,343 as the sign-off command's frozen check does
+  (1,341 signal nets and both supply nets). ``make eco-check-count`` holds
+  that figure to a count made from the two DEFs, and its bad case runs in
+  CI; the stage's own Tcl count is compared with it only on the real
+  layout. The DEF count reads an explicit wire extension equal to the
+  default, or a renamed non-default rule of the same widths, as a change
+  where the stage does not, and stops as unreadable on a path that goes on
+  after a via. None of these occurs in the ECO's layout.
 * The ECO adds 1,218 markers net in stock rules that the sign-off command
   does not judge (signoff-07), most of them on the new straps' via stacks
   and arrays; they were counted by rule and placed by coordinate, but not
@@ -493,3 +498,12 @@ Not covered
 * ``scripts/check_eco_config.py`` compares the two configurations as parsed
   TOML, so entries of a list in another order read as a difference, and a
   comment is never compared.
+* The 1.2 GHz grade runs the bench and the netlist runs at its own period,
+  with the same cases as the 1.067 GHz grade; it adds no case of its own.
+  Its useful skew is judged by the timing checks only: no case aims at the
+  three register groups that are clocked later.
+* The stock DRC markers on the grade's added metal were counted by rule on
+  the placed grid, in one window over the south band, with the front-end,
+  M1 and V1 rules left out; the routed grade's GDS was read in three
+  windows only. The counts are of flattened shapes and cannot be compared
+  with the sign-off command's count.
