@@ -30,3 +30,8 @@ eco-ir-01,eco-ir-01-metal,62566,IR ECO metal on the final layout of release 1.1 
 signoff-06,signoff-06-whole,62566,plain sign-off of the clean build of c830ed1,66.2,0.0,10.2,not measured,0,14716
 signoff-07,signoff-07-whole,62566,sign-off of the IR ECO on the clean build of 386ac0d (--record),66.1,0.0,10.2,not measured,0,14716
 signoff-08,signoff-08-whole,62566,plain sign-off of releases 1.1 and 1.2 (make signoff, make signoff-eco, --release) on the clean build of ebfe985,66.1,0.0,10.2,not measured,0,14716
+grade-a0,grade-01-released-flow,61849,1.2 GHz grade: released flow at 833.3 ps; final layout on the flow's extraction,4.6,0.0,9.7,not measured,0,14972
+grade-a1,grade-02-useful-skew,61849,1.2 GHz grade: useful skew; routed before the ECO (ECO stopped),19.7,0.0,6.2,not measured,not finished,not measured
+grade-a2,grade-03-supply-metal,61849,1.2 GHz grade: supply metal in the grid script; final layout on the flow's extraction,17.6,0.0,9.4,not measured,0,14879
+grade-a3,grade-04-halo-row,61849,1.2 GHz grade: straps over the halo row; routed before the ECO (ECO stopped),26.5,0.0,9.1,not measured,5,not measured
+grade-a4,grade-05-bank7-column,61849,1.2 GHz grade: final layout on the flow's extraction,17.4,0.0,8.9,not measured,0,14965

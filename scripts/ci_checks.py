@@ -20,7 +20,7 @@ GRADE_CHECKS = [
 ]
 
 CHECKS = [
-    ("synthesis", "make synth"),
+    ("synthesis", "make synth platform"),
     ("signoff-function", "signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants"),
     ("bench-bad-case", "make bench-bad"),
     ("floorplan-check-bad-case", "make check-floorplan-bad-case"),
