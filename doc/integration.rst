@@ -648,6 +648,142 @@ feed row takes part of the south band's current to the points at
 x = 67.5 to 127.5 um, so the largest VDD point carries 0.73 mA more than on
 release 1.1's layout.
 
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+The 1.2 GHz grade, ``mdp_1200``, takes the same place in the chip as the
+1.067 GHz grade: the same outline, L and notch, pins in the same places and
+on the same layers, the same feed lattice and M7 straps, and the same
+abstract. Its own layout has ``clk_core`` at 833.3 ps (``make grade-final``,
+build folder ``build/g1200``, run records grade-01 to grade-05). Its views
+are in ``views/1200/``:
+
+* ``views/1200/mdp.lef`` is ``views/mdp.lef`` byte for byte: size, L
+  outline, signal pins, supply pins and obstructions.
+* ``mdp_ss.lib``, ``mdp_ff.lib`` and ``mdp_tt.lib`` are the grade's timing
+  models, and ``mdp_func.sdc``, ``mdp_shift.sdc`` and ``mdp_capture.sdc``
+  its stand-alone constraints: ``clk_core`` at 833.3 ps, core port budgets
+  of 333 ps (issue, load address, commit, predictions), 418 ps (``sta_``)
+  and 458 ps (``rbk_``), the uncore link's 845 ps, and a bound of 833 ps on
+  the crossings and resets.
+
+Clocks of the grade's layout (``make grade-integration-figures``, timed as
+under "Clocks"):
+
+.. list-table:: Insertion delay of the 1.2 GHz grade (ps)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks
+     - count
+     - min
+     - mean
+     - max
+   * - SS
+     - ``clk_core``
+     - registers
+     - 8,672
+     - 253.4
+     - 268.7
+     - 314.4
+   * - SS
+     - ``clk_core``
+     - SRAM clock pins (estimate)
+     - 14
+     - 228.9
+     - 298.6
+     - 340.0
+   * - SS
+     - ``clk_uncore``
+     - registers
+     - 230
+     - 103.0
+     - 105.1
+     - 106.6
+   * - FF
+     - ``clk_core``
+     - registers
+     - 8,672
+     - 148.6
+     - 158.1
+     - 196.9
+   * - FF
+     - ``clk_core``
+     - SRAM clock pins (estimate)
+     - 14
+     - 130.0
+     - 175.3
+     - 201.9
+   * - FF
+     - ``clk_uncore``
+     - registers
+     - 230
+     - 59.9
+     - 61.6
+     - 62.8
+
+The registers of ``u_lq.removed_q``, ``u_lq.lq_match_q`` and
+``u_violation.v2_tag_q`` are clocked one buffer later on purpose (useful
+skew), which widens the spread of ``clk_core`` at the registers. The port
+registers of ``clk_core`` span 255.0 to 271.9 ps at SS and 149.2 to
+163.2 ps at FF, so a top that balances its tree to the grade's ports should
+take a mean of about 262 ps (SS) and 155 ps (FF) at the port registers, against 239 and 142 ps
+for the 1.067 GHz grade's layout.
+
+Power on the workload at 1.2 GHz is 105.2 mW at the typical corner in the
+own check: 25.9 mW of logic and 79.3 mW in the SRAMs' views (an estimate).
+At the specified SRAM load scaled with frequency (2.02 mW for each 1R1W and
+2.47 mW for each single-port macro, 30.1 mW in all) the total is 56.0 mW.
+
+.. list-table:: Static IR drop of the 1.2 GHz grade
+   :header-rows: 1
+
+   * - SRAM load and check
+     - VDD
+     - VSS
+     - against the grade's goal of 2.5%
+   * - specified, scaled to 1.2 GHz (total 56.0 mW), own check
+     - 10.9 mV, 1.55%
+     - 12.0 mV, 1.72%
+     - both rails within the goal
+   * - the SRAM views' own (79.3 mW, total 105.2 mW, estimate), own check
+     - 16.2 mV, 2.31%
+     - 16.2 mV, 2.31%
+     - both rails within the goal
+   * - the SRAM views' own (estimate), sign-off command
+     - 16.4 mV, 2.35%
+     - 14.7 mV, 2.11%
+     - both rails within the goal
+
+The command's figures are from signoff-09 on the grade's layout, whose
+worst points are the centres of ``u_ssit.bank[4]`` (VDD) and ``bank[5]``
+(VSS). The grade leaves the chip 0.65 points (VDD) and 0.89 points (VSS) of
+the 3% at the views' load for its own drop to the feed points, at the
+currents below.
+
+.. list-table:: Current at the feed points on the workload, per rail (1.2 GHz grade, own check)
+   :header-rows: 1
+
+   * - SRAM load
+     - power (mW)
+     - per rail (mA)
+     - mean per point (mA)
+     - largest VDD point (mA)
+     - largest VSS point (mA)
+   * - specified, scaled to 1.2 GHz
+     - 56.0
+     - 80.0
+     - 3.08 (VDD), 3.33 (VSS)
+     - 4.75 at (157.5, 9.585)
+     - 4.49 at (70.5, 95.835)
+   * - the SRAM views' own (estimate)
+     - 105.0
+     - 150.3
+     - 5.78 (VDD), 6.26 (VSS)
+     - 11.79 at (127.5, 9.585)
+     - 9.63 at (70.5, 5.835)
+
 Seven-layer stack
 -----------------
 

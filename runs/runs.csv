@@ -35,3 +35,4 @@ grade-a1,grade-02-useful-skew,61849,1.2 GHz grade: useful skew; routed before th
 grade-a2,grade-03-supply-metal,61849,1.2 GHz grade: supply metal in the grid script; final layout on the flow's extraction,17.6,0.0,9.4,not measured,0,14879
 grade-a3,grade-04-halo-row,61849,1.2 GHz grade: straps over the halo row; routed before the ECO (ECO stopped),26.5,0.0,9.1,not measured,5,not measured
 grade-a4,grade-05-bank7-column,61849,1.2 GHz grade: final layout on the flow's extraction,17.4,0.0,8.9,not measured,0,14965
+signoff-09,signoff-09-whole,61835,1.2 GHz grade: make signoff-1200 with --record on the clean build of 74a1bee (c0ebc29),17.4,0.0,8.9,not measured,0,14855

@@ -15,6 +15,22 @@ mdp,setup_slack_ns,0.066157
 mdp,synth_cells,62566
 mdp,timed_endpoints,58185
 mdp,wire_length_um,678873
+mdp_1200,bench_bundles_per_cycle,1
+mdp_1200,bench_predict_latency_cycles,5
+mdp_1200,bench_rollback_latency_cycles,5
+mdp_1200,cell_area_um2,9237.84
+mdp_1200,core_area_um2,31390.2
+mdp_1200,die_area_um2,32206.6
+mdp_1200,excepted_endpoints,552
+mdp_1200,exceptions,16
+mdp_1200,hold_slack_ns,0.008862
+mdp_1200,max_delays_ns,0.833
+mdp_1200,period_ns,0.8333
+mdp_1200,power_mw,105.09
+mdp_1200,setup_slack_ns,0.017418
+mdp_1200,synth_cells,61835
+mdp_1200,timed_endpoints,58184
+mdp_1200,wire_length_um,729651
 mdp_eco,bench_bundles_per_cycle,1
 mdp_eco,bench_predict_latency_cycles,5
 mdp_eco,bench_rollback_latency_cycles,5

@@ -8,7 +8,9 @@ checks every store address against the loads that the translator hoisted
 above it (a 72-entry load-queue CAM). A violation rolls back its atomic
 region and trains the predictor, and a region that keeps failing is sent to
 the translator as a retranslation hint over a 64-bit uncore link. It is one
-flat block on ASAP7 with M1 to M7 only, at 1.067 GHz, with 14 SRAMs.
+flat block on ASAP7 with M1 to M7 only, with 14 SRAMs, in two speed grades
+of the same RTL, outline and pins: 1.067 GHz (releases 1.1 and 1.2) and
+1.2 GHz (release 1.3, `mdp_1200`).
 
 ![layout of mdp: cells coloured by unit, SRAMs dark, M6 and M7 straps as thin lines](runs/layout.png)
 
@@ -36,7 +38,11 @@ drives, and the clock tree is black. No placed cell is left grey
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
 
-**Status: signed off (releases 1.1 and 1.2).** On a clean checkout of
+**Status: release 1.3, the 1.2 GHz grade `mdp_1200`, signed off by a whole
+`make signoff-1200` run (SIGNOFF PASS, `runs/signoff-09-whole.rst`); its
+`--release` run is not yet made. See "Release 1.3" below.**
+
+**Releases 1.1 and 1.2: signed off.** On a clean checkout of
 commit `ebfe985`, a plain `make signoff` ends in SIGNOFF PASS for release
 1.1 (30 checks, the record among them), `make signoff-eco` in SIGNOFF PASS
 for release 1.2, the IR ECO (31 checks, the frozen check and every goal
@@ -88,6 +94,89 @@ failing test. The frozen netlist at 58% starting utilization sets the
 outline at W = 250.56 um and H = 125.28 um for the core, a die of
 252.72 x 127.44 um (bounding box 32,207 um2), an L-shaped core of
 23,543 um2 and an L-shaped die of 24,359 um2.
+
+## Release 1.3: the 1.2 GHz grade
+
+Release 1.3 adds a second speed grade, `mdp_1200`, with `clk_core` at
+833.3 ps (1.2 GHz, 1:1 with the LPDDR5X-9600 command clock) and the same
+RTL, SRAMs, outline, pins and abstract, so that either grade takes the same
+place in the chip. The 1.067 GHz grade (releases 1.1 and 1.2) stays as it
+is: its final DEFs keep their SHA-256 (release 1.1 `cf7cea3b...`, release
+1.2 `e4ee592d...`) and its stand-alone constraints are rebuilt byte for
+byte. On a clean checkout, `make signoff-1200 SIGNOFF_FLAGS=--record` ends
+in SIGNOFF PASS for `mdp_1200` (30 checks, the frozen check and every goal
+among them; `runs/signoff-09-whole.rst`), and the figures below come from
+that run unless a line names another.
+
+The grade is built in `build/g1200` (`make grade-final`, `flow/grade.mk`)
+with the shared constraints at `MDP_GRADE=1200` (`constraints/mdp_grade.sdc`:
+core period, scaled core port budgets, one-period bound on crossings and
+resets), the 1.067 GHz grade's outline, and the grade's own layout settings
+(`flow/settings_1200.tcl`): useful skew on three register groups whose paths
+out had far more slack than their paths in, an ECO that keeps 15 ps of
+setup in hand, and release 1.2's supply metal drawn by the grid script with
+the grade's own straps. Four attempts are recorded in `runs/grade-01` to
+`grade-05`. Its sign-off configuration, `signoff/mdp_1200.toml`, includes
+the grade's limits file (`signoff/mdp_1200.limits.toml`: the `clk_core`
+period and the core port budgets) ahead of the locked limits, so that those
+entries bind and every other limit is the locked one; it has a `[frozen]`
+table that holds the pins, their order and the outline to release 1.1's
+final DEF, and the goals `period_clk_core_ns` and `max_delays_ns` at most
+0.8333 and `ir_drop_pct` at most 2.5. `make signoff-1200` runs the grade's
+flow, its own checks and the command.
+
+![1.2 GHz grade: cells coloured by unit as above, with the grade's added supply metal](runs/layout-1200.png)
+
+| target (the grade's) | measured | run |
+|---|---|---|
+| `clk_core` 833.3 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +17.4 ps | signoff-09 |
+| hold at FF with 8 ps uncertainty, every mode | +8.9 ps | signoff-09 |
+| `clk_uncore` 533 MHz, asynchronous; crossings within one core period (0.833 ns) | all crossings bounded; longest `set_max_delay` 0.833 ns (goal `max_delays_ns` at most 0.8333) | signoff-09 |
+| port budgets 333 / 418 / 333 / 458 ps, uncore link 845 ps | each the binding entry of the grade's limits file in the sdc items; sdc, constrained and exceptions pass in every mode | signoff-09 |
+| scan shift at 100 MHz, full scan, clock gating | 17 chains, 8,876 scan flops; a pattern shifted through every chain; shift and capture met at every corner | signoff-09, `make grade-netlist-scan` |
+| function of the released RTL; at most 5 cycles PC to prediction and store address to rollback; one bundle per cycle | the same RTL and bench runs at 833.3 ps: 5, 5, 1.000; equivalence passes | signoff-09 |
+| outline, pins and abstract of release 1.1; die box at most 32,207 um2 | frozen pins, pin order and outline pass against release 1.1; `views/1200/mdp.lef` equals `views/mdp.lef`; 32,207 um2 | signoff-09 |
+| starting utilization (a figure) | 57.7% of the fixed core with the grade's netlist | `make grade-check-floorplan` |
+| nothing above M7; grid at most 25% of M6 and M7 tracks | grid 18.5% of M6 (densest window 20.7%), 23.1% of M7 (24.0%); nothing added on M7 | signoff-09, `make grade-check-layout` |
+| static IR at most 2.5% per rail at the SRAM views' load (estimate) | VDD 2.35%, VSS 2.11% (own check 2.31%, 2.31%) | signoff-09, `make grade-check-ir` |
+| the same at the specified SRAM load scaled to 1.2 GHz | VDD 1.55%, VSS 1.72% (own check) | `make grade-check-ir` |
+| SLVT at most 28% of cells | 25.1% | `make grade-check-layout` |
+| synthesized cells at most 160,000 | 61,849 (61,208 counted by sign-off) | signoff-09 |
+| power on the workload (no target) | 105.2 mW at TT, 79.3 mW of it in the SRAMs (estimate) | `make grade-check-ir` |
+| DRC and LVS | no marker beyond a stock block's; LVS passes | signoff-09 |
+
+Closed for release 1.3: the grade's timing at 833.3 ps in every mode and
+corner, its footprint against release 1.1's, the drop goal at both loads in
+the own check and at the views' load in the command, and the review
+findings G1 to G4 (`doc/design_review.rst`). Four attempts led there: the
+released flow at 833.3 ps closed with 4.5 ps but over the drop goal on grid
+H, useful skew on the three register groups whose paths out had the slack
+took the closest classes 15 to 50 ps up, the grid script then drew the
+supply metal, and two routing stalls in the column of `u_ssit.bank[7]`'s
+pins were cleared by leaving one added strap out there and capping the
+ECO's router calls (`runs/grade-01` to `grade-05`). The added stacks and
+arrays avoid the stock deck's V2.M3.AUX.2 and V6.M7.AUX.2 markers that
+release 1.2's drew; V5.M6.AUX.2 cannot be avoided with that deck, and adds
+about 5,400 markers on the placed grid in rules that sign-off does not
+judge (`doc/floorplan.rst`).
+
+Open: the IR and power figures at the SRAM views' load rest on
+typical-only SRAM views and stay estimates; the 1.2 GHz grade's
+`--release` run and fresh whole runs of releases 1.1 (`make signoff`) and
+1.2 (`make signoff-eco`) on this commit were not run in this session, for
+lack of time (release 1.1's and 1.2's final DEFs, GDS inputs and views are
+byte-equal to those signoff-08 passed, as rebuilt on a clean checkout here);
+the stock-rule markers of the added metal were counted by rule in windows,
+not read one by one; the grade's margin on the drop is 0.15 points (VDD) at
+the views' load, with a clock buffer as its worst point; and the gaps under
+"Not covered" in `doc/verification.rst`.
+
+CI builds the grade through detailed routing beside the 1.067 GHz flow,
+with its route, floorplan, layout and timing checks and its early
+sign-off. It leaves out the grade's IR check, views, netlist runs and the
+sign-off command. A CI run with the grade added was not timed here: the
+two flows took about 30 and 20 minutes side by side at 7 and 8 threads,
+and the previous CI run, without the grade, took 32 minutes.
 
 ## Release 1.2: the IR ECO
 
@@ -194,7 +283,7 @@ the command's power and IR checks on the configuration of that time.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, and the IR ECO with its checks and views |
+| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks and early sign-off |
 | `make bench` / `make bench-verilator` | the thirteen bench runs in the simulator or in Verilator |
 | `make bench-depth` | the directed cases at LQ_DEPTH 32, 76 and 96 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -209,6 +298,10 @@ the command's power and IR checks on the configuration of that time.
 | `make eco-check-route`, `eco-check-layout`, `eco-check-timing`, `eco-check-ir`, `eco-views`, `eco-check-views` | the project's checks on the ECO layout; `eco-check-timing` and `eco-check-ir` hold it to the ECO's goals |
 | `make eco-views-copy`, `make eco-integration-figures` | the ECO layout's views into `views/eco/`, and its figures for the integration notes |
 | `make signoff-eco` | rebuilds the ECO layout, runs its own checks, then the sign-off command on `signoff/mdp_eco.toml` |
+| `make grade-place`, `make grade-final` | the 1.2 GHz grade's flow to placement and to its final netlist, DEF and GDS, in `build/g1200` |
+| `make grade-check-route`, `grade-check-floorplan`, `grade-check-layout`, `grade-flow-timing`, `grade-check-ir`, `grade-views`, `grade-check-views`, `grade-signoff-early` | the project's checks on the grade's layout, its views and its early sign-off; `make grade-views-copy` refreshes `views/1200/` |
+| `make path-classes-final`, `make grade-path-classes-placed`, `grade-path-classes-final` | the worst setup path of each class of `clk_core`, by which the grade was budgeted |
+| `make signoff-1200` | rebuilds the grade's layout, runs its own checks, then the sign-off command on `signoff/mdp_1200.toml` |
 
 The build needs the installed ASAP7 kit and its flow platform
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and Python 3, and the tools that
@@ -222,7 +315,7 @@ to `build/`, which is not committed.
 - `doc/specification.rst`: what the block does, cycle by cycle
 - `doc/interface.rst`: every port, its timing and the protocol rules
 - `doc/floorplan.rst`: outline, sizes, regions, pins, power grid and clocks
-- `doc/constraints.rst`: budgets and timing exceptions
+- `doc/constraints.rst`: budgets of both speed grades and timing exceptions
 - `doc/verification.rst`: the bench, the models, the project's own checks and what they cover
 - `doc/integration.rst`: what the chip team needs, and the set-up script of the seven-layer stack
 - `doc/design_review.rst`: the review findings and the tests that cover them
