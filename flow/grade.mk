@@ -22,7 +22,8 @@ GRADE_SUBMAKE = $(MAKE) --no-print-directory MDP_GRADE=$(GRADE) THREADS=$(GRADE_
   SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow SIZE_NETLIST=$(SYNTH_DIR)/$(TOP).v \
   VIEW_DIR=$(GRADE_DIR)/views IR_DIR=$(GRADE_DIR)/ir INTEGRATION_DIR=$(GRADE_DIR)/integration \
   TB_PERIOD=+period_ns=$(GRADE_PERIOD_NS) IR_MACRO_MW="$(GRADE_MACRO_MW)" IR_LIMIT_PCT=$(GRADE_IR_LIMIT_PCT) \
-  IR_JUDGE_FLAGS=--limit-views SIGNOFF_CONFIG=signoff/mdp_$(GRADE).toml VIEWS_COPY_DIR=$(GRADE_VIEWS)
+  IR_JUDGE_FLAGS=--limit-views SIGNOFF_CONFIG=signoff/mdp_$(GRADE).toml VIEWS_COPY_DIR=$(GRADE_VIEWS) \
+  SCAN_NETLIST=$(GRADE_DIR)/flow/final.v XCHECK_NETLIST=$(GRADE_DIR)/flow/final.v
 
 # The grade's stages, after the 1.067 GHz grade's synthesis, whose netlist
 # sizes the outline

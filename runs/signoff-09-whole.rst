@@ -17,7 +17,14 @@ Result
 ``SIGNOFF PASS mdp_1200: 30 passed; not applicable: antenna, levels,
 faults, record`` (record is not compared on the run that writes it; this
 run wrote the grade's 16 figures to ``runs/signoff.csv`` under
-``mdp_1200``). The own checks all passed.
+``mdp_1200``). The own checks all passed, but the scan shift run among
+them simulated release 1.1's final netlist: the grade's make targets did not
+pass ``SCAN_NETLIST``, whose default is ``build/flow/final.v``. With
+``flow/grade.mk`` mended to name the grade's netlist for the scan and
+four-state runs, ``make grade-netlist-scan`` on the same build shifted a
+pattern through all 17 chains of the grade's final netlist (SCAN PASS).
+The four-state run of the sign-off target already named the grade's
+netlist.
 
 ==============================  ==========================================
 figure                          value
