@@ -36,3 +36,5 @@ grade-a2,grade-03-supply-metal,61849,1.2 GHz grade: supply metal in the grid scr
 grade-a3,grade-04-halo-row,61849,1.2 GHz grade: straps over the halo row; routed before the ECO (ECO stopped),26.5,0.0,9.1,not measured,5,not measured
 grade-a4,grade-05-bank7-column,61849,1.2 GHz grade: final layout on the flow's extraction,17.4,0.0,8.9,not measured,0,14965
 signoff-09,signoff-09-whole,61835,1.2 GHz grade: make signoff-1200 with --record on the clean build of 74a1bee (c0ebc29),17.4,0.0,8.9,not measured,0,14855
+signoff-10a,signoff-10-whole,61835,1.2 GHz grade: make signoff-1200 and --release on the clean build of 34a83ff,17.4,0.0,8.9,not measured,0,14855
+signoff-10b,signoff-10-whole,62566,plain sign-off of releases 1.1 and 1.2 (make signoff; make signoff-eco) on the clean build of 34a83ff,66.1,0.0,10.2,not measured,0,14716

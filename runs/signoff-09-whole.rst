@@ -65,7 +65,8 @@ Not run
 -------
 
 The grade's ``--release`` run, and whole runs of releases 1.1 and 1.2 on
-this commit, were not run in this session. On a second clean checkout
+this commit, were not run with this record; signoff-10 ran all three, and a
+plain run of the grade, on a clean checkout of 34a83ff. On a second clean checkout
 (74a1bee) release 1.1's final DEF (``cf7cea3b...``) and release 1.2's
 (``e4ee592d...``) were rebuilt with the same SHA-256 as signoff-08's, and
 release 1.1's views (abstract, three Liberty models, three stand-alone

@@ -38,12 +38,18 @@ drives, and the clock tree is black. No placed cell is left grey
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
 
-**Status: release 1.3, the 1.2 GHz grade `mdp_1200`, signed off by a whole
-`make signoff-1200` run (SIGNOFF PASS, `runs/signoff-09-whole.rst`); its
-`--release` run is not yet made. See "Release 1.3" below.**
+**Status: release 1.3, the 1.2 GHz grade `mdp_1200`, signed off, beside
+releases 1.1 and 1.2.** On a clean checkout of commit `34a83ff`, a plain
+`make signoff-1200` ends in SIGNOFF PASS for `mdp_1200` (31 checks, the
+frozen check, every goal and the record among them), `signoff run
+signoff/mdp_1200.toml --release` in SIGNOFF PASS, and on the same build a
+plain `make signoff` in SIGNOFF PASS for release 1.1 and `make signoff-eco`
+in SIGNOFF PASS for release 1.2 (`runs/signoff-10-whole.rst`). See "Release
+1.3" below.
 
-**Releases 1.1 and 1.2: signed off.** On a clean checkout of
-commit `ebfe985`, a plain `make signoff` ends in SIGNOFF PASS for release
+**Releases 1.1 and 1.2: signed off**, first on commit `ebfe985` and
+again on commit `34a83ff` (signoff-10, with the same figures). On a clean
+checkout of commit `ebfe985`, a plain `make signoff` ends in SIGNOFF PASS for release
 1.1 (30 checks, the record among them), `make signoff-eco` in SIGNOFF PASS
 for release 1.2, the IR ECO (31 checks, the frozen check and every goal
 among them), and `signoff run signoff/mdp_eco.toml --release` in SIGNOFF
@@ -106,7 +112,12 @@ is: its final DEFs keep their SHA-256 (release 1.1 `cf7cea3b...`, release
 byte. On a clean checkout, `make signoff-1200 SIGNOFF_FLAGS=--record` ends
 in SIGNOFF PASS for `mdp_1200` (30 checks, the frozen check and every goal
 among them; `runs/signoff-09-whole.rst`), and the figures below come from
-that run unless a line names another.
+that run unless a line names another. On a clean checkout of commit
+`34a83ff`, a plain `make signoff-1200` gave the same figures and passed the
+record check against them (31 checks), and `signoff run
+signoff/mdp_1200.toml --release` passed on the same build, as did `make
+signoff` and `make signoff-eco` for releases 1.1 and 1.2
+(`runs/signoff-10-whole.rst`).
 
 The grade is built in `build/g1200` (`make grade-final`, `flow/grade.mk`)
 with the shared constraints at `MDP_GRADE=1200` (`constraints/mdp_grade.sdc`:
@@ -145,7 +156,9 @@ flow, its own checks and the command.
 | power on the workload (no target) | 105.2 mW at TT, 79.3 mW of it in the SRAMs (estimate) | `make grade-check-ir` |
 | DRC and LVS | no marker beyond a stock block's; LVS passes | signoff-09 |
 
-Closed for release 1.3: the grade's timing at 833.3 ps in every mode and
+Closed for release 1.3: the grade's whole sign-off, plain and with the
+release bars, beside fresh whole sign-offs of releases 1.1 and 1.2 on the
+same commit; the grade's timing at 833.3 ps in every mode and
 corner, its footprint against release 1.1's, the drop goal at both loads in
 the own check and at the views' load in the command, and the review
 findings G1 to G4 (`doc/design_review.rst`). Four attempts led there: the
@@ -161,11 +174,10 @@ about 5,400 markers on the placed grid in rules that sign-off does not
 judge (`doc/floorplan.rst`).
 
 Open: the IR and power figures at the SRAM views' load rest on
-typical-only SRAM views and stay estimates; the 1.2 GHz grade's
-`--release` run and fresh whole runs of releases 1.1 (`make signoff`) and
-1.2 (`make signoff-eco`) on this commit were not run in this session, for
-lack of time (release 1.1's and 1.2's final DEFs, GDS inputs and views are
-byte-equal to those signoff-08 passed, as rebuilt on a clean checkout here);
+typical-only SRAM views and stay estimates; the report's sdc items say
+that each port budget holds, not which entry bound, so that the grade's own
+entries binding is argued from the values (each is below the locked entry
+of the same name, which would have failed them; `runs/signoff-09-whole.rst`);
 the stock-rule markers of the added metal were counted by rule in windows,
 not read one by one; the grade's margin on the drop is 0.15 points (VDD) at
 the views' load, with a clock buffer as its worst point; and the gaps under
@@ -174,9 +186,13 @@ the views' load, with a clock buffer as its worst point; and the gaps under
 CI builds the grade through detailed routing beside the 1.067 GHz flow,
 with its route, floorplan, layout and timing checks and its early
 sign-off. It leaves out the grade's IR check, views, netlist runs and the
-sign-off command. A CI run with the grade added was not timed here: the
-two flows took about 30 and 20 minutes side by side at 7 and 8 threads,
-and the previous CI run, without the grade, took 32 minutes.
+sign-off command, which `make signoff-1200` runs. CI runs its checks in
+lanes (`scripts/ci_checks.py`): the grade's flow and checks, the 1.067 GHz
+flow and the checks that need no layout side by side, then three lanes on
+the 1.067 GHz layout. `.ci/run` on a clean clone of `34a83ff`, with an
+empty HOME, took 35.1 minutes and passed 44 checks, with the last part of a
+whole sign-off running beside its first 12 minutes; with the checks one
+after another it had taken 62.7 minutes (`runs/ci-01-lanes.rst`).
 
 ## Release 1.2: the IR ECO
 
@@ -283,7 +299,7 @@ the command's power and IR checks on the configuration of that time.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks and early sign-off |
+| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks and early sign-off; in lanes that run side by side (`scripts/ci_checks.py`; 35.1 minutes in `runs/ci-01-lanes.rst`) |
 | `make bench` / `make bench-verilator` | the thirteen bench runs in the simulator or in Verilator |
 | `make bench-depth` | the directed cases at LQ_DEPTH 32, 76 and 96 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
