@@ -42,8 +42,9 @@ grade-route-report grade-check-route grade-flow-timing grade-check-layout grade-
 	$(GRADE_SUBMAKE) $(patsubst grade-%,%,$@)
 
 # The grade's sign-off: its flow to GDS, the project's own checks on it, then
-# the sign-off command on signoff/mdp_1200.toml
-signoff-$(GRADE): $(SYNTH_STAMP)
+# the sign-off command on signoff/mdp_1200.toml. The configuration's frozen
+# check starts at release 1.1's final DEF, so that layout is built first.
+signoff-$(GRADE): $(SYNTH_STAMP) $(FLOW_DIR)/9_final.stamp
 	$(GRADE_SUBMAKE) signoff
 
 # The small picture of the grade's final layout, as runs/layout.png is of the
