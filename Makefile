@@ -16,6 +16,7 @@ include flow/ir.mk
 include flow/integration.mk
 include flow/eco_ir.mk
 include flow/grade.mk
+include flow/clear.mk
 include model/model.mk
 
 .PHONY: help test ci clean
