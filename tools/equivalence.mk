@@ -7,6 +7,8 @@ EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_NETLIST ?= $(BUILD)/flow/final.v
 EQCHECK_STAGES ?= $(BUILD)/synth/stages
 EQCHECK_WALL ?= 3600
+# The reference RTL: design.json, or an ECO's patched copy
+EQCHECK_DESIGN ?= design.json
 
 # Every threshold flavour that the layout may use
 EQCHECK_KIT_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)
@@ -17,7 +19,7 @@ EQCHECK_LIBS ?= $(EQCHECK_KIT_LIBS) \
 # Scan is compared in mission mode, without the chain outputs.
 eqcheck:
 	mkdir -p $(EQCHECK_DIR)
-	$(PYTHON) tools/eqcheck_job.py --netlist $(EQCHECK_NETLIST) --stages $(EQCHECK_STAGES) \
+	$(PYTHON) tools/eqcheck_job.py --design $(EQCHECK_DESIGN) --netlist $(EQCHECK_NETLIST) --stages $(EQCHECK_STAGES) \
 	  $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) --param LQ_DEPTH=$(LQ_DEPTH) \
 	  --scan-port scan_out --hold scan_en=0 --wall $(EQCHECK_WALL) --threads $(THREADS) --work $(EQCHECK_DIR)
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
