@@ -33,6 +33,27 @@ $(ECO_DIR)/final.spef.stamp: $(ECO_DIR)/9_final.stamp flow/extract.tcl $(ECO_MAK
 	STAGE=eco_extract EXTRACT_STAGE=final FLOW_DIR=$(ECO_DIR) $(STAMP) $@ --in $(ECO_DIR)/final.def $(RCX_RULES) \
 	  $(PLATFORM_FILES) flow/extract.tcl --env THREADS SLOW_LIBS CELL_LEFS MACRO_LEFS --out $(ECO_DIR)/final.spef \
 	  --log $(ECO_DIR)/final_extract.log -- $(EXTRACT) flow/extract.tcl
+
+else
+# Bad cases of the own IR check, in the ECO folder (eco-check-ir-bad-case
+# below): the ECO's own straps of one rail taken out, as layer and centre
+# line from the stage's metal report
+eco_straps = $$(awk '$$1 == "$(1)" && ($$3 == "x" || $$3 == "y") {print $$2, $$4}' $(ECO_DIR)/eco_ir/metal.rpt)
+
+define eco_ir_bad_case
+	$(call ir_bad_case,no_eco_$(1),IR_STRIP_NETS=$(1) IR_STRIP_AT="$(call eco_straps,$(1))")
+	@grep -Eq "^$(1): removed ([0-9]+) straps at the given centre lines \(\1 shapes\)" $(IR_BAD_DIR)/no_eco_$(1)/strip.log
+	@grep "^FAIL $(1) drop at the SRAM views' own load: .* 2\.[5-9][0-9]% of .*; limit $(IR_LIMIT_PCT)%$$" \
+	  $(IR_BAD_DIR)/no_eco_$(1)/check.out
+	@grep -q "^PASS $(1) drop at the specified SRAM load" $(IR_BAD_DIR)/no_eco_$(1)/check.out
+	@grep -q "^PASS $(2) drop at the SRAM views' own load" $(IR_BAD_DIR)/no_eco_$(1)/check.out
+	@test "$$(grep -c '^FAIL' $(IR_BAD_DIR)/no_eco_$(1)/check.out)" -eq 1
+endef
+
+check-ir-eco-bad-case: $(IR_SIM_STAMP) $(IR_DIR)/sources.txt $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp
+	$(call eco_ir_bad_case,VDD,VSS)
+	$(call eco_ir_bad_case,VSS,VDD)
+	@echo "check_ir failed the ECO layout without the ECO's VDD straps and without its VSS straps, as it must"
 endif
 
 # The project's own targets, run on the ECO layout: the flow's stamps of the
@@ -50,10 +71,17 @@ eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report 
 # The own IR check on the ECO layout holds both loads to the ECO's goal of
 # 2.5%: the specified SRAM load and the views' own load.
 ECO_IR_GOAL_PCT := 2.5
+ECO_IR_SUBMAKE = $(ECO_SUBMAKE) IR_LIMIT_PCT=$(ECO_IR_GOAL_PCT) IR_JUDGE_FLAGS=--limit-views
 eco-check-ir: eco-ir
-	$(ECO_SUBMAKE) $(ECO_DIR)/ir/ir_check.stamp
-	$(PYTHON) scripts/check_ir.py --results $(ECO_DIR)/ir --sources $(ECO_DIR)/ir/sources.txt --macro-mw $(IR_MACRO_MW) \
-	  --limit $(ECO_IR_GOAL_PCT) --limit-views
+	$(ECO_IR_SUBMAKE) check-ir
+
+# Its bad cases take the ECO's own straps of one rail, as the stage's metal
+# report lists them, out of the ECO layout. That takes the rail back to
+# about release 1.1's grid, so it must fail at the views' load with a drop
+# between the goal and the 3% limit, while the other rail and the specified
+# load pass.
+eco-check-ir-bad-case: eco-ir
+	$(ECO_IR_SUBMAKE) check-ir-eco-bad-case
 
 # The small picture of the ECO layout, as runs/layout.png is of release 1.1's
 runs/layout-eco.png: eco-ir scripts/unit_picture.py
@@ -113,9 +141,14 @@ check-eco-count-bad-case: | $(ECO_DIR)
 	@diff tests/cases/eco_count/changed.txt $(ECO_DIR)/eco_count_bad.txt
 	@echo "check_eco_count failed the bad case, as it must"
 
-# The ECO's configuration must be release 1.1's but for its own parts; a
-# copy with one crossing's reason changed and base_layers dropped from
-# [frozen] must fail on both.
+# The ECO's configuration must be release 1.1's but for its own parts. Three
+# copies of it must fail: one with a crossing's reason changed and
+# base_layers dropped from [frozen], made here, and the changed case, with a
+# name dropped from an [[allow]] entry, a pattern added to a crossing's to
+# list, the include files swapped and a cell LEF ahead of the technology LEF.
+# The reordered case, with every list whose order means nothing in another
+# order, must pass.
+ECO_CONFIG_CASES := tests/cases/eco_config
 check-eco-config:
 	$(PYTHON) scripts/check_eco_config.py --base signoff/mdp.toml --eco signoff/mdp_eco.toml
 
@@ -128,7 +161,21 @@ check-eco-config-bad-case: | $(ECO_DIR)
 	  echo "check_eco_config passed a drifted configuration"; exit 1; fi
 	@grep -q "FAIL \[crossing\] is not the same in both" $(ECO_DIR)/mdp_eco_drifted.out
 	@grep -q "FAIL the ECO's \[frozen\] table does not keep base_layers" $(ECO_DIR)/mdp_eco_drifted.out
-	@echo "check_eco_config failed the drifted configuration, as it must"
+	@if $(PYTHON) scripts/check_eco_config.py --base signoff/mdp.toml --eco $(ECO_CONFIG_CASES)/changed.toml \
+	  > $(ECO_DIR)/eco_config_changed.out 2>&1; then cat $(ECO_DIR)/eco_config_changed.out; \
+	  echo "check_eco_config passed a configuration with changed lists"; exit 1; fi
+	@grep -F '[[allow]] entry 3 (unread_input) names: "unc_cfg_data[55]" is in the base only' $(ECO_DIR)/eco_config_changed.out
+	@grep -F '[[crossing]] entry 3 (synchroniser) to: "*.u_peer_rst_sync.sync_stage2" is in the ECO only' \
+	  $(ECO_DIR)/eco_config_changed.out
+	@grep -F 'include: the same entries in another order, and here the order counts' $(ECO_DIR)/eco_config_changed.out
+	@grep -F '[platform] lef: first entry "build/platform/asap7_tech_7m.lef" in the base' $(ECO_DIR)/eco_config_changed.out
+	@grep -q "check_eco_config: 4 misses" $(ECO_DIR)/eco_config_changed.out
+	@$(PYTHON) scripts/check_eco_config.py --base signoff/mdp.toml --eco $(ECO_CONFIG_CASES)/reordered.toml \
+	  > $(ECO_DIR)/eco_config_reordered.out 2>&1 || { cat $(ECO_DIR)/eco_config_reordered.out; \
+	  echo "check_eco_config failed a configuration whose lists are only in another order"; exit 1; }
+	@test "$$(grep -c ': the same entries in another order$$' $(ECO_DIR)/eco_config_reordered.out)" -eq 10 || \
+	  { cat $(ECO_DIR)/eco_config_reordered.out; echo "the reordered case does not reorder the 10 lists it should"; exit 1; }
+	@echo "check_eco_config failed the drifted and changed configurations and passed the reordered one, as it must"
 
-.PHONY: eco-check-count check-eco-count-bad-case eco-check-timing check-timing-goals-bad-case check-eco-config check-eco-config-bad-case eco-ir eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views \
+.PHONY: eco-check-count check-eco-count-bad-case eco-check-ir eco-check-ir-bad-case check-ir-eco-bad-case eco-check-timing check-timing-goals-bad-case check-eco-config check-eco-config-bad-case eco-ir eco-route-report eco-check-route eco-flow-timing eco-check-layout eco-ir-report eco-views \
   eco-check-views eco-check-views-bad-case eco-picture eco-integration-figures eco-views-copy signoff-eco

@@ -77,21 +77,21 @@ ir-report: $(IR_STAMP)
 IR_BAD_DIR := $(IR_DIR)/bad
 define ir_bad_case
 	@rm -rf $(IR_BAD_DIR)/$(1) && mkdir -p $(IR_BAD_DIR)/$(1)
-	IR_STRIP_LAYER=M6 IR_STRIP_EVERY=$(2) IR_STRIP_FIRST=$(3) IR_STRIP_DB_IN=$(IR_DB) IR_STRIP_DB_OUT=$(IR_BAD_DIR)/$(1)/final.odb \
+	$(2) IR_STRIP_DB_IN=$(IR_DB) IR_STRIP_DB_OUT=$(IR_BAD_DIR)/$(1)/final.odb \
 	  $(PNR) scripts/ir_strip_straps.tcl > $(IR_BAD_DIR)/$(1)/strip.log 2>&1 || (tail -5 $(IR_BAD_DIR)/$(1)/strip.log; false)
 	@grep "removed" $(IR_BAD_DIR)/$(1)/strip.log
 	$(IR_ENV) IR_DB=$(IR_BAD_DIR)/$(1)/final.odb IR_OUT=$(IR_BAD_DIR)/$(1) $(PNR) flow/ir_check.tcl \
 	  > $(IR_BAD_DIR)/$(1)/ir_check.log 2>&1 || echo "$(1): the layout tool stopped with an error"
 	@if $(IR_JUDGE) --results $(IR_BAD_DIR)/$(1) > $(IR_BAD_DIR)/$(1)/check.out 2>&1; then \
-	  cat $(IR_BAD_DIR)/$(1)/check.out; echo "check_ir passed the layout with M6 straps removed ($(1))"; exit 1; fi
+	  cat $(IR_BAD_DIR)/$(1)/check.out; echo "check_ir passed the layout with supply straps removed ($(1))"; exit 1; fi
 endef
 
 check-ir-bad-case: $(IR_SIM_STAMP) $(IR_DIR)/sources.txt $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp
-	$(call ir_bad_case,half_m6,2,0)
+	$(call ir_bad_case,half_m6,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=2 IR_STRIP_FIRST=0)
 	@grep "^FAIL VDD drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6/check.out
-	$(call ir_bad_case,half_m6_second,2,1)
+	$(call ir_bad_case,half_m6_second,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=2 IR_STRIP_FIRST=1)
 	@grep "^FAIL VSS drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6_second/check.out
-	$(call ir_bad_case,no_m6,1,0)
+	$(call ir_bad_case,no_m6,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=1)
 	@grep "^FAIL tool run: IR RUN FAILED spec V[DS][DS]" $(IR_BAD_DIR)/no_m6/check.out
 	@echo "check_ir failed the three layouts with M6 straps removed, as it must"
 
