@@ -29,6 +29,7 @@ CLOCK_TREE = ("clock tree", (0, 0, 0))
 TOP_LEVEL = ("top level", (221, 204, 119))
 MACRO = ("SRAM macros", (60, 60, 60))
 OTHER = ("grey", (150, 150, 150))
+MARK = (255, 0, 255)
 BACKGROUND = (255, 255, 255)
 STRAPS = {"M6": (200, 200, 255), "M7": (255, 200, 200)}
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|PHY_|DECAP)")
@@ -206,6 +207,7 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--max-grey", type=float, default=5.0,
                         help="largest share of the placed standard-cell area left unattributed, in percent")
+    parser.add_argument("--mark", help="name prefix of cells to mark with a ring, such as the cells of an ECO")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -254,6 +256,23 @@ def main():
             fill((x0, (y0 + y1) / 2, x1, (y0 + y1) / 2), STRAPS[layer])
         else:
             fill(((x0 + x1) / 2, y0, (x0 + x1) / 2, y1), STRAPS[layer])
+    # Marked cells are too small to see at this scale, so each gets a ring
+    # 3 um across, drawn last.
+    marked = 0
+    if args.mark:
+        for name, master, x, y, orient in cells:
+            if not name.startswith(args.mark) or PHYSICAL.match(master):
+                continue
+            marked += 1
+            cell_w, cell_h = sizes[master]
+            centre_x, centre_y = x + cell_w / 2, y + cell_h / 2
+            x0, y0, x1, y1 = centre_x - 1.5, centre_y - 1.5, centre_x + 1.5, centre_y + 1.5
+            for edge in ((x0, y0, x1, y0), (x0, y1, x1, y1), (x0, y0, x0, y1), (x1, y0, x1, y1)):
+                fill(edge, MARK)
+        if marked == 0:
+            raise SystemExit(f"FAIL no placed cell is named {args.mark}*")
+        print(f"marked {marked} cells named {args.mark}* with rings of RGB {','.join(map(str, MARK))}")
+
     write_png(args.output, width, height, pixels)
     print(f"{args.output}: {width} x {height} pixels, {len(cells)} placed instances, {len(straps)} M6 and M7 straps")
 
