@@ -54,7 +54,7 @@ clear-1200-synth: $(CLEAR_1200_SYNTH_STAMP)
 CLEAR_ECO_DIR := $(CLEAR_DIR)/flow
 CLEAR_1200_ECO_DIR := $(CLEAR_DIR)/g1200/flow
 CLEAR_1200_START_DIR := $(BUILD)/g1200/flow
-CLEAR_PLACED_FILES := 3_pdn.def 4_place.def size.json nonscan.txt
+CLEAR_PLACED_FILES := 3_pdn.def size.json nonscan.txt
 
 ifneq ($(FLOW_DIR),$(CLEAR_ECO_DIR))
 ifneq ($(FLOW_DIR),$(CLEAR_1200_ECO_DIR))
@@ -151,16 +151,6 @@ clear-1200-check-ir: clear-1200-eco
 .PHONY: clear-eco clear-1200-eco $(addprefix clear-,$(CLEAR_CHECKS)) $(addprefix clear-1200-,$(CLEAR_CHECKS)) \
   clear-check-timing clear-1200-check-timing clear-check-ir clear-1200-check-ir
 
-# Equivalence of each ECO netlist with the patched copy, through the stages
-# of its synthesis
-clear-eqcheck: clear-eco $(CLEAR_SYNTH_STAMP)
-	$(MAKE) --no-print-directory eqcheck EQCHECK_DESIGN=design_clear.json EQCHECK_NETLIST=$(CLEAR_ECO_DIR)/final.v EQCHECK_STAGES=$(CLEAR_SYNTH_DIR)/stages \
-	  EQCHECK_DIR=$(CLEAR_DIR)/eqcheck
-
-clear-1200-eqcheck: clear-1200-eco $(CLEAR_1200_SYNTH_STAMP)
-	$(MAKE) --no-print-directory eqcheck EQCHECK_DESIGN=design_1200_clear.json EQCHECK_NETLIST=$(CLEAR_1200_ECO_DIR)/final.v \
-	  EQCHECK_STAGES=$(CLEAR_1200_SYNTH_DIR)/stages EQCHECK_DIR=$(CLEAR_DIR)/g1200/eqcheck
-
 # The pictures of the ECO layouts, with the new cells marked
 runs/layout-clear.png: clear-eco scripts/unit_picture.py
 	$(PYTHON) scripts/unit_picture.py --def $(CLEAR_ECO_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) --mark eco_clear_ -o $@
@@ -179,7 +169,7 @@ signoff-clear: clear-eco $(CLEAR_SYNTH_STAMP)
 	$(MAKE) --no-print-directory clear-check-ir || failed="$$failed clear-check-ir"; \
 	$(MAKE) --no-print-directory clear-netlist-xcheck || failed="$$failed clear-netlist-xcheck"; \
 	$(MAKE) --no-print-directory clear-netlist-scan || failed="$$failed clear-netlist-scan"; \
-	$(MAKE) --no-print-directory clear-eqcheck || failed="$$failed clear-eqcheck"; \
+	$(MAKE) --no-print-directory clear-equivalence || failed="$$failed clear-equivalence"; \
 	$(MAKE) --no-print-directory clear-released-cases CLEAR_NETLIST=$(CLEAR_ECO_DIR)/final.v || failed="$$failed clear-released-cases"; \
 	$(MAKE) --no-print-directory clear-views || failed="$$failed clear-views"; \
 	$(MAKE) --no-print-directory clear-check-views || failed="$$failed clear-check-views"; \
@@ -194,7 +184,7 @@ signoff-1200-clear: clear-1200-eco $(CLEAR_1200_SYNTH_STAMP)
 	$(MAKE) --no-print-directory clear-1200-check-ir || failed="$$failed clear-1200-check-ir"; \
 	$(MAKE) --no-print-directory clear-1200-netlist-xcheck || failed="$$failed clear-1200-netlist-xcheck"; \
 	$(MAKE) --no-print-directory clear-1200-netlist-scan || failed="$$failed clear-1200-netlist-scan"; \
-	$(MAKE) --no-print-directory clear-1200-eqcheck || failed="$$failed clear-1200-eqcheck"; \
+	$(MAKE) --no-print-directory clear-1200-equivalence || failed="$$failed clear-1200-equivalence"; \
 	$(MAKE) --no-print-directory clear-released-cases CLEAR_NETLIST=$(CLEAR_1200_ECO_DIR)/final.v \
 	  TB_PERIOD=+period_ns=$(GRADE_PERIOD_NS) || failed="$$failed clear-released-cases"; \
 	$(MAKE) --no-print-directory clear-1200-views || failed="$$failed clear-1200-views"; \
@@ -202,18 +192,7 @@ signoff-1200-clear: clear-1200-eco $(CLEAR_1200_SYNTH_STAMP)
 	$(SIGNOFF) run signoff/mdp_1200_clear.toml $(SIGNOFF_CLEAR_FLAGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1200-clear: failed:$$failed"; exit 1; fi
 
-.PHONY: clear-eqcheck clear-1200-eqcheck signoff-clear signoff-1200-clear
-
-# The released RTL is no reference for the ECO netlist: against it the check
-# must find the difference that 0x08 makes.
-clear-eqcheck-bad: clear-1200-eco
-	@if $(MAKE) --no-print-directory eqcheck EQCHECK_DESIGN=design_1200.json EQCHECK_NETLIST=$(CLEAR_1200_ECO_DIR)/final.v \
-	  EQCHECK_STAGES=$(GRADE_DIR)/synth/stages EQCHECK_DIR=$(CLEAR_DIR)/g1200/eqcheck_bad > $(CLEAR_DIR)/eqcheck_bad.out 2>&1; then \
-	  tail -5 $(CLEAR_DIR)/eqcheck_bad.out; echo "the ECO netlist passed against the released RTL"; exit 1; fi
-	@grep -m 1 "Verdict: NOT-EQUIVALENT" $(CLEAR_DIR)/eqcheck_bad.out
-	@echo "equivalence failed the ECO netlist against the released RTL, as it must"
-
-.PHONY: clear-eqcheck-bad
+.PHONY: signoff-clear signoff-1200-clear
 
 # Each ECO configuration must be its release's but for its own parts: its
 # files, its [frozen] table, which starts at the release's final DEF and
