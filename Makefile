@@ -17,6 +17,7 @@ include flow/integration.mk
 include flow/eco_ir.mk
 include flow/grade.mk
 include flow/clear.mk
+include flow/clear_bench.mk
 include model/model.mk
 
 .PHONY: help test ci clean
