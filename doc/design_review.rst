@@ -255,3 +255,93 @@ budget; those are readings, not runs. The four findings:
      - The sdc check and the goals in the report of ``mdp_1200``; the
        1.067 GHz grade's stand-alone constraints (``views/mdp_*.sdc``) are
        rebuilt byte for byte.
+
+Release 1.4: status and clear
+-----------------------------
+
+The plan of release 1.4, the status and clear packet as a functional ECO on
+the layouts of releases 1.2 and 1.3, was read in review before any work on
+it, and the review found the four cases below. The function is in the
+specification ("Status and clear" and "Status and clear against other
+events"). The released sources stay as they are, and the 0x08 checks run on
+a patched copy of the RTL, bench, model and cases. Bench runs of that copy
+are named by their plusargs, and the other tests by their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - E1
+     - serious
+     - The released cases send 14 packets with opcode 0x07 and expect them
+       to be ignored. ``config`` sends one at edge 587 and expects no word,
+       and ``uncore_reset`` sends one that must change nothing. A status and
+       clear packet on 0x07 would send a word and restart the counters
+       there, so the released cases would fail on the ECO netlists. The
+       sign-off bench is at its twelve runs, so no run can be added for the
+       new packet.
+     - The packet takes opcode 0x08, which no released case sends, and
+       0x00, 0x07 and every other unlisted opcode stay ignored. The 0x08
+       checks go into the copy's ``config``, ``core_reset`` and
+       ``uncore_reset`` runs.
+     - The locked bench's released cases on both ECO netlists
+       (``make clear-released-cases``); the bench checks of the two ECO
+       configurations on the patched copy.
+   * - E2
+     - serious
+     - The reference model opens a 48-edge window around each status packet
+       in which a rollback is a model error, so no generated case puts a
+       counted event on the packet's edge, and 65,535 events cannot be
+       reached in a sign-off run. A copy that restarts every counter at 0,
+       or a netlist that takes the event as D[0] xor Q[0], passes every run.
+     - A module bench of ``mdp_region``, outside sign-off, drives an event
+       of each counter at the packet's edge and at the edges either side,
+       each counter at 65,534 and 65,535 with and without an event, and a
+       hint push and a full hint FIFO at that edge. It must fail on a copy
+       that restarts at 0. The model checks status and clear words by
+       their sum against its totals, with events allowed inside the window,
+       and ``config`` sends a 0x08 across back-to-back rollbacks into a full
+       count queue during a store-set sweep.
+     - ``make clear-region-bench`` and its bad case
+       ``make clear-region-bench-bad``; the copy's ``case=config`` with the
+       sum check.
+   * - E3
+     - serious
+     - With the hint channel stopped and 10 violations counted, a status
+       and clear packet carried out at edge E pushes its word and restarts
+       the counters. ``rst_uncore_n`` asserts at E + 3, and the link closes
+       and drops the word. The same happens to a packet carried out at the
+       edge at which the core side closes. Those counts are in no word.
+     - None in the design, because the ECO adds no register to keep the
+       counts. The specification names a word that a reset of either domain
+       drops before it moves as an exception to the rule of one word per
+       event, with its counts lost.
+     - The copy's ``case=uncore_reset``: a 0x08 with the hint channel
+       stopped before the reset, and a 0x08 after the link reopens with a
+       known number of violations between them. The copy's
+       ``case=core_reset`` and ``case=uncore_reset``: each reset alone in
+       mid-traffic with a 0x08 pending, and a 0x08 in the first cycle after
+       each reset ends.
+   * - E4
+     - minor
+     - An ECO with only the 0x08 decode and the counter restart would take
+       the packet from the configuration FIFO at its first edge, as an
+       ignored opcode, and never push a word, because the hint FIFO takes a
+       status word only for a status packet. Both missing terms drive
+       clock-gate enables (the configuration FIFO's output register and the
+       hint FIFO's entries) and start at the region RAM read. On the 1.2 GHz
+       grade's layout hold is 0.9 ps above its 8 ps goal and setup 5 ps
+       above its 12 ps goal (+8.9 and +17.4 ps in signoff-09).
+     - The layout ECO presents 0x08 to the released decode of 0x06, so the
+       wait term of the configuration FIFO's pop and the status term of the
+       hint push are the released ones and gain no gate on their paths from
+       the region RAM read. The new cells are the 0x08 decode, from the
+       opcode bits of the configuration FIFO's output register, and the
+       restart gating of the D inputs of the 48 counter flops.
+     - Path report of the new paths at the ECO's placement; the sign-off
+       slack checks of both ECO layouts.

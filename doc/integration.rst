@@ -784,6 +784,34 @@ currents below.
      - 11.79 at (127.5, 9.585)
      - 9.63 at (70.5, 5.835)
 
+Release 1.4: status and clear
+-----------------------------
+
+Release 1.4 adds the status and clear packet (opcode 0x08) to both speed
+grades as a functional ECO on their released layouts: ``mdp_clear`` on
+release 1.2's layout at 1.067 GHz and ``mdp_1200_clear`` on release 1.3's
+layout at 1.2 GHz. The packet sends a status word as 0x06 does and restarts
+the three status counters (Interface of mdp, "Uncore link"). Nothing else
+that a port shows changes. Releases 1.1 to 1.3 accept 0x08 and send nothing
+for it, so software that waits for the word must know which release it
+talks to.
+
+The views of the two ECO layouts are in ``views/clear/`` (``mdp_clear``)
+and ``views/1200_clear/`` (``mdp_1200_clear``):
+
+* ``mdp.lef`` is release 1.1's ``views/mdp.lef`` byte for byte in both, so
+  the block takes the same place in the chip with the same pins, supply
+  pins, obstructions and feed lattice.
+* The timing models (``mdp_ss.lib``, ``mdp_ff.lib``, ``mdp_tt.lib``) and
+  the stand-alone constraints (``mdp_func.sdc``, ``mdp_shift.sdc``,
+  ``mdp_capture.sdc``) are rebuilt from each ECO layout. A chip that takes
+  release 1.4 uses them in place of those in ``views/eco/`` or
+  ``views/1200/``.
+
+The clock, power and IR figures above are those of the released layouts.
+The figures of the two ECO layouts will be given here, each with the run
+that produced it.
+
 Seven-layer stack
 -----------------
 

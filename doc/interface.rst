@@ -357,7 +357,8 @@ Hint words carry ``[63:62] = 00``, the region ID in ``[9:0]`` and its
 violation count in ``[23:16]``, with every other bit zero. Status words carry
 ``[63:62] = 01``, the count-queue drops in ``[15:0]``, the dropped training
 writes in ``[31:16]`` and the reported violations in ``[47:32]``, each
-saturating at 65,535.
+saturating at 65,535. Each count runs from the last core reset or, in
+release 1.4, from the last status and clear word pushed.
 
 Configuration packets carry an opcode in ``[63:56]``:
 
@@ -385,11 +386,24 @@ Configuration packets carry an opcode in ``[63:56]``:
    * - 0x06
      - status
      - sends one status word on the hint channel
+   * - 0x08
+     - status and clear
+     - sends one status word as 0x06 does and restarts the three counters
+       at the edge that pushes it (release 1.4 only)
 
-Other opcodes are accepted and ignored. Packets are carried out in order, in
-the core domain, after a crossing delay. The core should send a packet that
-changes prediction, training or the threshold while no bundle is in flight if
-it needs the change to apply at a known bundle.
+Other opcodes, 0x00 and 0x07 among them, are accepted and ignored. Release
+1.4, the ECO layouts ``mdp_clear`` at 1.067 GHz and ``mdp_1200_clear`` at
+1.2 GHz, is the only release that carries out 0x08. Releases 1.1 to 1.3
+accept it and ignore it, so they send no word for it. 0x06 is the same in
+every release. The specification gives the restart at the packet's edge,
+the rule by which each count reaches exactly one status and clear word, and
+the resets that drop a word with its counts (Buteo-MDP specification,
+"Status and clear" and "Status and clear against other events").
+
+Packets are carried out in order, in the core domain, after a crossing
+delay. The core should send a packet that changes prediction, training or
+the threshold while no bundle is in flight if it needs the change to apply
+at a known bundle.
 
 Resets
 ------

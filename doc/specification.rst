@@ -28,6 +28,12 @@ address to rollback, and one bundle per edge sustained. The port budgets of
 each grade are in the constraints document ("Timing constraints of mdp",
 "Port budgets").
 
+Release 1.4 adds one configuration packet, status and clear, to both grades
+as a functional ECO on their released layouts: ``mdp_clear`` on release
+1.2's layout at 1.067 GHz and ``mdp_1200_clear`` on release 1.3's layout at
+1.2 GHz. It is described under "Status and clear" below. Everything else in
+this document holds for every release.
+
 Terms
 -----
 
@@ -280,8 +286,8 @@ holds eight packets, and are carried out one at a time in the core domain,
 in order. A sweep packet waits
 for a running sweep of its table to end, the init sweep included. A status
 packet waits for room in the hint FIFO and for an edge without a hint, and
-carries the counter values held before that edge. The counters are cleared
-only by a core reset. A clear-region packet writes its row at an edge with
+carries the counter values held before that edge ("Status and clear" below).
+A clear-region packet writes its row at an edge with
 an empty count queue, no sweep and no read-modify-write. Threshold and enables
 apply as soon as the packet is carried out. The packet codes are in the
 interface document.
@@ -309,6 +315,51 @@ The hint path holds at most nine words: eight in the FIFO and the one on
 ``unc_hint_data``. The full flag that the region unit sees is a flop and may
 read full for a cycle or two after room has been made, so a test must not
 count on an exact number of hints lost to a full FIFO.
+
+Status and clear
+~~~~~~~~~~~~~~~~
+
+The region unit keeps three 16-bit status counters: count-queue drops,
+dropped training writes and reported violations. Each adds one per event
+and stops at 65,535. A rollback that the core samples at edge R is counted
+as a violation at edge R + 1, and a drop of its count request or of its
+training write is counted at R + 1 as well. A core reset clears the
+counters. A status packet (0x06) reads them and leaves them as they are, in
+every release.
+
+The status and clear packet (0x08) is carried out by release 1.4 only.
+Releases 1.1 to 1.3 accept it and ignore it, as they do every opcode that
+the interface document does not list, so they send no word for it. In
+release 1.4 it behaves as a status packet. It waits at the head of the
+configuration FIFO for room in the hint FIFO and for an edge without a
+hint, and at that edge, x, it pushes a status word with the values held
+before x.
+At x every counter also restarts, at 1 when its own event falls on x and at
+0 otherwise. The event at x thus goes into the next word and not into this
+one. The word's format, the hint path and every latency are those of a
+status packet.
+
+For example, with 10 violations counted since the last restart, a rollback
+sampled at x - 1 is counted at x. The word carries 10 violations, and the
+counter holds 1 after x. A rollback sampled at x - 2 is counted at x - 1
+and is one of the 10 in the word, and one sampled at x is counted at x + 1
+and adds to the 1. A counter that holds 65,535 with an event at x gives
+65,535 in the word and also restarts at 1.
+
+Across successive status and clear words, every counted event is in exactly
+one word, with two exceptions:
+
+* a counter that reaches 65,535 within one interval (between two restarts)
+  loses the events beyond it;
+* a word that a reset of either domain drops before it moves on the link
+  takes its counts with it, because the counters restarted when it was
+  pushed and no register keeps a copy.
+
+Because a core reset clears the counters, the events counted after the
+last word pushed before it are in no word, as in every release. A
+status packet between two status and clear words shows the count since the
+last restart. The outcome of each event that can meet the packet at x is
+given under "Status and clear against other events".
 
 Special cases
 -------------
@@ -396,6 +447,72 @@ sweep are carried out.
 So a side in reset never changes a pointer that the other side still reads,
 and each FIFO is empty when the link reopens. Pending hints and packets are
 dropped.
+
+Status and clear against other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what happens when a status and clear packet (release 1.4)
+meets another event. Each outcome follows from the rules above for status
+packets, the counters, the sweeps and the link. Here x is the edge at which
+the packet is carried out and its word is pushed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - outcome
+   * - an event of any counter at x (one, two or all three)
+     - The word carries the values held before x. Each counter with an
+       event at x restarts at 1, so the next status and clear word carries
+       that event. This holds at 65,534 and 65,535 as at any other value.
+   * - a hint pushed at an edge
+     - The packet is not carried out at that edge. No word is pushed, no
+       counter restarts and the counters count as usual. The packet goes at
+       the first later edge with room and without a hint.
+   * - a full hint FIFO
+     - The packet waits at the head of the configuration FIFO, the packets
+       behind it wait too, and the counters go on counting. The full flag
+       can read full for a cycle or two after room has been made, so x is
+       not known to the edge, but the word and the restart always fall on
+       the same edge.
+   * - a store-set sweep, a region sweep or the init sweep running
+     - The packet does not wait for a sweep. The training writes and count
+       requests that the sweep drops are counted as usual, and those at x
+       restart their counter at 1. A sweep packet ahead of it that waits
+       for a sweep holds it back, because packets are carried out in order.
+   * - the link closing with the packet still in the configuration FIFO
+     - The packet is dropped with the FIFO. No word is pushed and no counter
+       restarts, so the counts go into the first status and clear word after
+       the link reopens, unless a core reset clears them.
+   * - the link closing at or after x, the word not yet moved
+     - The word is dropped and its counts are lost, the exception named
+       under "Status and clear". This includes a packet carried out at the
+       very edge at which the core side closes.
+   * - ``rst_core_n`` asserted with the packet pending
+     - The packet is dropped and the reset clears the counters at the first
+       edge after the assertion, so the counts since the last word are in
+       no word. A packet at the head of the FIFO in the cycle of the
+       assertion sends no word either, because every hint and packet
+       pending at a core reset is dropped.
+   * - ``rst_core_n`` asserted, the word not yet moved
+     - The uncore side closes within three uncore edges of the assertion,
+       and a word that has not moved by then is dropped with its counts.
+   * - ``rst_uncore_n`` asserted with the packet pending
+     - The core side closes at the third core edge after the assertion and
+       carries out packets until then. A packet carried out by that edge
+       pushes a word that is dropped, and its counts are lost. A packet
+       still in the configuration FIFO when the core side closes is dropped,
+       and the counters keep their counts for the next word.
+   * - ``rst_uncore_n`` asserted, the word not yet moved
+     - ``unc_hint_valid`` falls at once, the word is dropped and its counts
+       are lost. The counters are not reset, and the count requests that the
+       region sweep of the link close drops are counted.
+   * - the packet offered first after either reset
+     - It is accepted once the link reopens and carried out as any other.
+       After a core reset the word carries what was counted since the
+       reset was released, and after an uncore reset what was counted since
+       the last restart.
 
 Test
 ~~~~
