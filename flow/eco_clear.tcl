@@ -69,10 +69,12 @@ proc pin_net {inst pin} {
 }
 
 # A register's value as a net of the wanted polarity (1 true, 0 complement).
-# The scan flops have QN only, so most literals of 1 take an inverter.
+# Each is tapped by a buffer or inverter of its own beside the register, so
+# that the new wires do not load the register's own paths. The opcode bits
+# feed the remap beside their registers and are taken as they are.
 set literals {}
-proc literal {pattern want} {
-  set key "$pattern $want"
+proc literal {pattern want {tap 1}} {
+  set key "$pattern $want $tap"
   if {[dict exists $::literals $key]} {
     return [dict get $::literals $key]
   }
@@ -84,8 +86,11 @@ proc literal {pattern want} {
     set net [pin_net $flop Q]
     set polarity 1
   }
+  set name [regsub -all {[^A-Za-z0-9]+} $pattern _]
   if {$polarity != $want} {
-    set net [add_cell inv_[regsub -all {[^A-Za-z0-9]+} $pattern _] INVx1 [list A $net]]
+    set net [add_cell tap_inv_$name INVx2 [list A $net]]
+  } elseif {$tap} {
+    set net [add_cell tap_$name BUFx2 [list A $net]]
   }
   dict set ::literals $key $net
   return $net
@@ -169,7 +174,7 @@ proc buffer_root {net} {
 # Opcode bits in the configuration FIFO's output register
 set opcode_flop {u_uncore.u_cfg_fifo.rd_data[%d]}
 proc opcode_bit {bit want} {
-  return [literal [format $::opcode_flop [expr {10 + $bit}]] $want]
+  return [literal [format $::opcode_flop [expr {10 + $bit}]] $want 0]
 }
 
 # Loads of the three remapped bits, taken before any new cell joins them.
@@ -203,8 +208,7 @@ set is_clear [add_cell is_clear AND3x1 [list A $zeros_high B $zeros_low C [opcod
 # FIFO has room and no hint is pushed. The hint FIFO's entries store bit 62 of
 # the hint word, which is low for a hint and high for a status word, so the
 # net behind their D input is the complement of hint_push.
-set hint_free [buffer_root [pin_net [find_one {u_uncore.u_hint_fifo.entry[0].word_q[48]}] D]]
-lappend touched_nets $hint_free
+set hint_free [add_cell tap_hint_free BUFx2 [list A [buffer_root [pin_net [find_one {u_uncore.u_hint_fifo.entry[0].word_q[48]}] D]]]]
 set packet_ready [add_cell packet_ready AND3x1 [list A [literal {u_uncore.u_cfg_fifo.rd_valid_q} 1] \
   B $is_clear C [literal {u_uncore.hint_full_q} 0]]]
 set restart [add_cell restart AND2x2 [list A $packet_ready B $hint_free]]
@@ -248,9 +252,9 @@ foreach counter {queue_drops_q train_drops_q violations_q} {
     set next [pin_net $flop D]
     [$flop findITerm D] disconnect
     if {$bit == 0} {
-      set gated [add_cell ${counter}_$bit AO22x1 [list A1 $restart A2 $event($counter) B1 $keep_counter B2 $next]]
+      set gated [add_cell ${counter}_$bit AO22x1 [list A1 $restart A2 $event($counter) B1 $keep_counter B2 $next] SL]
     } else {
-      set gated [add_cell ${counter}_$bit AND2x2 [list A $next B $keep_counter]]
+      set gated [add_cell ${counter}_$bit AND2x2 [list A $keep_counter B $next] SL]
     }
     [$flop findITerm D] connect $gated
   }
@@ -273,17 +277,22 @@ dict for {y fillers} $rows {
   dict set rows $y [lsort -integer -index 0 $fillers]
 }
 
+# A tap is placed at the driver of its input, and a counter's gate at the
+# counter's D input, where the counter's own path ends.
 proc target_of {inst} {
   set xs {}
   set ys {}
+  set tap [string match eco_clear_tap_* [$inst getName]]
+  set gate [regexp {^eco_clear_(queue_drops|train_drops|violations)_q_[0-9]+$} [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ($tap && [$iterm isOutputSignal])
+        || ($gate && ![$iterm isOutputSignal])} {
       continue
     }
     foreach other [$net getITerms] {
       set peer [$other getInst]
-      if {$peer eq $inst || ![$peer isPlaced]} {
+      if {$peer eq $inst || ![$peer isPlaced] || ($tap && ![$other isOutputSignal])} {
         continue
       }
       lassign [$other getAvgXY] ok x y
