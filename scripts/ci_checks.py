@@ -17,9 +17,13 @@ gave, and the run fails if any check failed.
      early sign-off, equivalence and netlist runs; its views and IR check;
      and the IR ECO (build/eco) with its checks and views.
 
+The status-and-clear ECO of each grade (build/clear) starts as soon as its
+start layout is built: the 1.2 GHz one once the grade's flow has ended, the
+1.067 GHz one once the IR ECO has, each in a lane of its own beside the rest.
+
 The 1.067 GHz flow builds everything that the lanes of step 3 share (final
-database, extraction, GDS) before they start, so no two lanes make the same
-file.
+database, extraction, GDS) before they start, and each ECO lane starts after
+the check that builds its start layout, so no two lanes make the same file.
 """
 
 import argparse
@@ -33,9 +37,25 @@ SYNTHESIS = [
     ("synthesis", "make synth platform"),
 ]
 
+# The status-and-clear ECO on the 1.2 GHz grade's layout, after the grade's
+# flow: its route, layout and timing checks, equivalence with the patched
+# copy and its bad case, and the grade's own equivalence with the RTL
+GRADE_CLEAR_LANE = [
+    ("clear-1200-eco", "make clear-1200-eco"),
+    ("clear-1200-route", "make clear-1200-check-route"),
+    ("clear-1200-layout-check", "make clear-1200-check-layout"),
+    ("clear-1200-timing", "make clear-1200-check-timing"),
+    ("clear-1200-equivalence", "make clear-1200-equivalence"),
+    ("clear-equivalence-bad-case", "make clear-equivalence-bad"),
+    ("grade-equivalence", "make grade-equivalence"),
+]
+
 # Step 2, in the background: the 1.2 GHz grade, at its own pinned threads
+FORK = "fork"
+
 GRADE_LANE = [
     ("grade-flow-to-detailed-route", "make grade-final grade-route-report"),
+    (FORK, GRADE_CLEAR_LANE),
     ("grade-route", "make grade-check-route"),
     ("grade-floorplan-check", "make grade-check-floorplan"),
     ("grade-layout-check", "make grade-check-layout"),
@@ -65,6 +85,21 @@ NO_LAYOUT = [
     ("eco-config-bad-case", "make check-eco-config-bad-case"),
     ("eco-timing-goals-bad-case", "make check-timing-goals-bad-case"),
     ("eco-count-bad-case", "make check-eco-count-bad-case"),
+    ("clear-function", "make clear-copy && signoff run signoff/mdp_clear.toml --only lock,design,bench,coverage,mutants"),
+    ("clear-1200-function", "signoff run signoff/mdp_1200_clear.toml --only lock,design,bench,coverage,mutants"),
+    ("clear-config", "make clear-check-config"),
+    ("clear-cases", "make clear-cases-check"),
+    ("clear-region-bench", "make clear-region-bench"),
+    ("clear-region-bench-bad-case", "make clear-region-bench-bad"),
+]
+
+# The status-and-clear ECO on release 1.2's layout, after the IR ECO
+CLEAR_LANE = [
+    ("clear-eco", "make clear-eco"),
+    ("clear-route", "make clear-check-route"),
+    ("clear-layout-check", "make clear-check-layout"),
+    ("clear-timing", "make clear-check-timing"),
+    ("clear-equivalence", "make clear-equivalence"),
 ]
 
 # Step 3: three lanes on the 1.067 GHz layout
@@ -90,16 +125,29 @@ LAYOUT_LANES = [
     ],
     [
         ("eco-route", "make eco-check-route"),
+        (FORK, CLEAR_LANE),
         ("eco-count", "make eco-check-count"),
         ("eco-layout-check", "make eco-check-layout"),
         ("eco-timing", "make eco-check-timing"),
         ("eco-ir-check", "make eco-check-ir"),
+        ("eco-ir-check-bad-case", "make eco-check-ir-bad-case"),
         ("eco-views", "make eco-views"),
         ("eco-views-check", "make eco-check-views"),
     ],
 ]
 
-ALL_CHECKS = SYNTHESIS + GRADE_LANE + FLOW_LANE + NO_LAYOUT + [c for lane in LAYOUT_LANES for c in lane]
+def flat(checks):
+    """The checks of a lane and of the lanes that it starts, in order."""
+    out = []
+    for check in checks:
+        if check[0] == FORK:
+            out += flat(check[1])
+        else:
+            out.append(check)
+    return out
+
+
+ALL_CHECKS = flat(SYNTHESIS + GRADE_LANE + FLOW_LANE + NO_LAYOUT + [c for lane in LAYOUT_LANES for c in lane])
 
 PRINT_LOCK = threading.Lock()
 
@@ -152,13 +200,25 @@ def run(name, command, log_dir, tally, start_time, pending_key=None):
 
 
 def run_lane(checks, log_dir, tally, start_time):
+    """Runs the checks in order. A fork starts its lane beside this one if
+    the check before it passed; the lane ends when its forks have ended."""
+    forks = []
+    ok = True
     for name, command, *pending_key in checks:
-        run(name, command, log_dir, tally, start_time, *pending_key)
+        if name == FORK:
+            if ok:
+                forks.append(start_lane(command, log_dir, tally, start_time))
+            else:
+                skip(flat(command), "the check that builds its start failed", tally)
+            continue
+        ok = run(name, command, log_dir, tally, start_time, *pending_key)
+    for fork in forks:
+        fork.join()
 
 
 def skip(checks, reason, tally):
     """A check that cannot run because an earlier one failed counts as failed."""
-    for name, *_ in checks:
+    for name, *_ in flat(checks):
         with PRINT_LOCK:
             print(f"FAIL {name} (not run: {reason})", flush=True)
         tally.add(False)
