@@ -359,9 +359,20 @@ committed or generated bad input, which CI runs beside it.
        release 1.1's (``signoff/mdp.toml``) but for its layout files, its
        ``[frozen]`` table, its goals and its committed views, and its
        ``[frozen]`` table starts at release 1.1's DEF and keeps the netlist,
-       base layers, pins and outline
-     - a copy with one crossing's reason changed and ``base_layers`` dropped
-       from ``[frozen]``, made at test time
+       base layers, pins and outline. Lists whose order means nothing to the
+       sign-off command (the names of an ``[[allow]]`` entry, the from, to
+       and modes lists of a crossing, the inserted ports) are compared as
+       sets. The include list, the sdc files of a mode, a macro's model files
+       and the entries of every array of tables keep their order, and the
+       first LEF of ``[platform]`` must be the same in both.
+     - ``make check-eco-config-bad-case``: a copy with one crossing's reason
+       changed and ``base_layers`` dropped from ``[frozen]``, made at test
+       time, and ``tests/cases/eco_config/changed.toml`` (a name dropped
+       from an ``[[allow]]`` entry, a pattern added to a crossing's to list,
+       the include files swapped, a cell LEF ahead of the technology LEF)
+       must fail with four misses, each named. ``reordered.toml``, which
+       gives ten of the lists that may be reordered in another order, must
+       pass.
    * - ``make eco-check-timing``
      - the ECO layout's worst setup slack at the slow corner and hold slack
        at every corner, in every mode, on the flow's extraction, against the
@@ -371,13 +382,24 @@ committed or generated bad input, which CI runs beside it.
    * - ``make eco-check-ir``
      - static IR drop of the ECO layout at most 2.5% per rail, at the
        specified SRAM load and at the views' own load
-     - none of its own: the judge is ``scripts/check_ir.py``, whose bad
-       cases run in ``make check-ir-bad-case`` on the release 1.1 layout
+     - ``make eco-check-ir-bad-case``: the ECO layout without the ECO's
+       own straps of one rail, taken by layer and centre line from the
+       stage's metal report. That rail must fail at the views' load with a
+       drop between 2.5% and 3%, while the other rail and the specified load
+       pass. It runs once for VDD and once for VSS.
 
 The ECO layout also runs ``make eco-check-route``, ``make eco-check-layout``
-and ``make eco-check-views``: the same scripts as the release 1.1 targets,
-with the flow's folder set to ``build/eco``. Their bad cases run on release
-1.1's build only.
+and ``make eco-check-views``, which are the same scripts as the release 1.1
+targets with the flow's folder set to ``build/eco``. CI runs their bad cases
+on release 1.1's build only. The views' bad cases also have a target on the
+ECO layout (``make eco-check-views-bad-case``), which CI does not run.
+
+The two status-and-clear layouts of release 1.4 run the same checks in
+their own folders, ``build/clear/flow`` and ``build/clear/g1200/flow``
+(``make clear-check-route``, ``make clear-1200-check-route`` and so on).
+``make clear-check-timing`` and ``make clear-1200-check-timing`` hold setup
+at the slow corner to 60 ps and 12 ps and hold at every corner to 8 ps. None
+of these checks has a bad case on the status-and-clear layouts.
 
 Known weaknesses of ``scripts/check_floorplan.py``, found by probe inputs
 and not fixed: it reads the layer of a routed wire only after ``LAYER`` or
@@ -450,6 +472,283 @@ through every group of eight sets and both store slots in ``hoist``), and
 an update that reaches a set of another group (``predict``). The bit-4
 mutant of the tag difference in ``at_or_younger`` is caught as well.
 
+Release 1.4: status and clear
+-----------------------------
+
+Release 1.4 carries out the status and clear packet (opcode 0x08) as a
+functional ECO on the final layouts of releases 1.2 and 1.3. Its function is
+given in the *Buteo-MDP specification* under "Status and clear" and "Status
+and clear against other events", and the *Design review* ("Release 1.4:
+status and clear") names the test for each of its findings E1 to E4. The
+released sources stay as they are. ``make clear-copy`` applies the patches
+of ``eco/status_clear`` in order to a copy of ``rtl``, ``tb``,
+``model/reference`` and the files of ``tests/cases`` under
+``build/clear/src``, and we call that the copy below. The copy is simulated
+and synthesized, and its netlists are the references of the two ECO layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file in ``eco/status_clear``
+     - contents
+   * - ``rtl.patch``
+     - the change of ``mdp_region``: 0x08 goes to the decode of the status
+       packet, and at the edge that pushes its word each status counter
+       restarts at 1 if its own event falls on that edge and at 0 otherwise
+   * - ``model.patch``
+     - the group sums of the reference model, the 0x08 packets of
+       ``config``, ``core_reset`` and ``uncore_reset``, and the corrupted
+       case ``config_bad_clear``
+   * - ``tb.patch``
+     - the ``Q`` and ``V`` records and the sum check of the bench
+   * - ``cases.patch``
+     - the event files that differ from the released ones, written by
+       ``make clear-cases`` from the copy's generator
+   * - ``mdp_region_tb.sv``
+     - the module bench of ``mdp_region``, with its own model written from
+       the specification
+   * - ``restart_zero.patch``
+     - applied after the others to a second copy, for the bad cases only,
+       so that every counter restarts at 0
+
+Sum check
+~~~~~~~~~
+
+The edge at which a 0x08 packet is carried out depends on the crossing
+delay, which the model treats as open, so the model cannot say whether an
+event near that edge goes into the packet's word or into the next one.
+Unlike a status packet, a 0x08 allows counted events inside its window,
+which runs from four edges before the packet is offered to the end of the
+time that the packet may take to be taken and to cross. The model collects
+the 0x08 words into groups. A group closes at the first word whose window
+has passed without an event, because the counters have surely restarted
+inside that window, after every event before it. The words of a group must
+then add up, field by field, to the events counted since the previous group
+closed.
+
+The event file gives each run of consecutive 0x08 words of one group as a
+``Q`` record, with the group and the least and most number of words, in its
+place among the ``H`` records. It gives the sum of each group as a ``V``
+record in the format of a status word. A run can be shorter than its most
+because the word of a packet pending at a reset may never arrive. The bench
+adds up the words as they arrive, checks the length of each run, and checks
+the sum when the group's last run ends. It fails on a record it cannot
+parse. The model refuses a case in which a counter may saturate within a
+group, a reset drops only part of a group, an event is counted while a
+pending packet may still lose it, or a status packet or a core reset comes
+while a group is open.
+
+The copy changes three cases and adds one corrupted case. The group sums
+are those that ``make clear-bench`` printed
+(``build/clear/bench/final/clear-bench.log``), as queue drops, dropped
+training writes and violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - run (``case=``)
+     - 0x08 packets
+     - group sums
+   * - ``config``
+     - One is offered among ten back-to-back rollbacks into a full count
+       queue while a store-set sweep drops their training writes and hints
+       are off, so that events of every counter fall near its edge, and one
+       more follows once all is quiet. The same is repeated with training
+       off. A last one waits behind nine status words in the stopped hint
+       channel while three violations are counted, so only the edge that
+       pushes its word may restart the counters.
+     - (2, 11, 302), (1, 0, 10), (0, 0, 3)
+   * - ``core_reset``
+     - One is pending when the mid-traffic reset asserts and one is offered
+       at the eighth edge of that reset. One comes in the first cycle after
+       each of the three resets, and one replaces the 0x06 that followed
+       each reset near the uncore edge.
+     - (0, 0, 16), (0, 0, 1), (0, 0, 1)
+   * - ``uncore_reset``
+     - One word waits behind a hint in the stopped channel and is dropped
+       by the mid-traffic reset with its four violations (E3), and one packet
+       is pending at that reset. After a further violation, the next group
+       holds the two violations and the count-queue drop since the dropped
+       word. A 0x08 replaces the 0x06 right after each reset near the core
+       edge.
+     - (1, 0, 2), (0, 0, 4), (0, 0, 0)
+   * - ``config_bad_clear``
+     - ``config`` with one group's sum a violation too high, which must fail
+     -
+
+Module bench
+~~~~~~~~~~~~
+
+``make clear-region-bench`` runs a bench of ``mdp_region`` alone, in
+Verilator and in the simulator. It drives the unit's inputs edge by edge and
+compares its pops, pushes and words with a model of its own. It checks that
+a status packet still leaves the counters as they are and that 0x00 and 0x07
+are still ignored. It puts an event of each counter on the edge before, on
+and after the 0x08 edge, in three rotations, all three on it, all three
+beside it and none near it. It loads every counter through its own events to
+65,534, and to 65,535 after 65,537 events, and carries out a 0x08 there with
+and without an event of each counter on its edge. It also carries out a 0x08
+next to a hint push, into a full hint FIFO, next to a hint that the full
+FIFO drops, and at the edge at which the link close starts the region sweep
+and at the edge after. This is the only check of the exact split between two
+words and of saturation.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - target
+     - check
+     - bad case
+   * - ``make clear-cases``, ``make clear-cases-check``
+     - ``clear-cases`` runs the copy's generator over the released cases and
+       writes ``cases.patch``. ``clear-cases-check`` runs it again and holds
+       the copy's cases to its output, and to the released cases except
+       ``config``, ``core_reset``, ``uncore_reset`` and
+       ``config_bad_clear``, each of which must differ
+     - ``make clear-cases-check-bad``: a stale last line in the copy's
+       ``config``, and ``smoke`` changed in the copy and in the generator's
+       output alike
+   * - ``make clear-bench``
+     - the copy's bench and cases in Verilator, all 13 runs; the twelve runs
+       of sign-off must take less than the sign-off bench's 40 s together
+     - ``make clear-bench-bad``: the four released corrupted cases and
+       ``config_bad_clear``, each of which must fail with a ``MISMATCH``
+   * - ``make clear-bench-sim``
+     - the same 13 runs in the simulator, from inside the copy
+     - none of its own; the corrupted cases run in Verilator only
+   * - ``make clear-bench-restart-zero``
+     - a bad case of the sum check: the copy's ``config`` on RTL whose
+       counters restart at 0 must fail on its sums
+     -
+   * - ``make clear-released-rtl``
+     - the released bench and cases, all 13 runs, on the copy's RTL: 0x08
+       changes nothing that the released cases send
+     - none of its own (``make bench-bad`` holds the released bench)
+   * - ``make clear-region-bench``
+     - the module bench above, in both simulators
+     - ``make clear-region-bench-bad``: RTL whose counters restart at 0 must
+       fail in both, and the first failing check is named
+   * - ``make clear-released-cases CLEAR_NETLIST=...``
+     - the released bench, cases and twelve sign-off runs on a netlist, in
+       the simulator with the cell models of the netlist runs (E1). The
+       sign-off targets of the ECO layouts run it on their own netlist
+     - ``make clear-released-cases-bad``: the netlist with the D input of
+       ``u_violation.rbk_valid`` tied low, on which ``smoke`` must fail
+   * - ``make clear-netlist-cases CLEAR_NETLIST=...``
+     - the copy's bench and its three changed cases on a netlist, for the
+       function of 0x08 at gate level
+     - ``make clear-netlist-cases-bad``: the same on release 1.2's final
+       netlist (``CLEAR_RELEASED_NETLIST``), which ignores 0x08, where each
+       case must fail
+   * - ``make clear-equivalence``, ``make clear-1200-equivalence``
+     - each ECO layout's final netlist is equivalent to the copy, through
+       the stages of the copy's synthesis at that grade
+     - ``make clear-equivalence-bad``: the 1.2 GHz ECO netlist against the
+       released RTL must be found not equivalent
+   * - ``make grade-equivalence``
+     - the 1.2 GHz grade's final netlist (release 1.3) is equivalent to the
+       released RTL
+     - none of its own; ``clear-equivalence-bad`` takes the same released
+       RTL and synthesis stages against the ECO netlist
+   * - ``make clear-check-config``
+     - ``signoff/mdp_clear.toml`` equals release 1.2's configuration and
+       ``signoff/mdp_1200_clear.toml`` release 1.3's but for their own
+       parts, and each ``[frozen]`` table starts at its release's final DEF
+       and keeps placement, clock tree, pins, pin order and outline
+     - none of its own; the script's bad cases run in
+       ``make check-eco-config-bad-case``
+
+Results
+~~~~~~~
+
+The results below are from the logs in ``build/clear/bench/final/``, each
+of which holds the output of one make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 30 18
+
+   * - target
+     - run on
+     - result
+     - log
+   * - ``clear-cases-check``
+     - the copy
+     - 30 files compared, the four expected ones changed by the ECO
+     - ``clear-cases-check.log``
+   * - ``clear-cases-check-bad``
+     - two corrupted copies
+     - both fail, ``config`` as differing from the generator's output and
+       ``smoke`` as changed by the ECO
+     - ``clear-cases-check-bad.log``
+   * - ``clear-bench``
+     - the copy, Verilator
+     - 13 of 13 pass, the twelve sign-off runs in 2.54 s of 40 s
+     - ``clear-bench.log``
+   * - ``clear-bench-sim``
+     - the copy, simulator
+     - 13 of 13 pass
+     - ``clear-bench-sim.log``
+   * - ``clear-bench-bad``
+     - the copy, Verilator
+     - all five fail with a ``MISMATCH``; in ``config_bad_clear`` group 0
+       adds up to 2, 11, 302 against an expected 2, 11, 303
+     - ``clear-bench-bad.log``
+   * - ``clear-bench-restart-zero``
+     - the second copy
+     - ``config`` fails on the sums of groups 0 and 1
+     - ``clear-bench-restart-zero.log``
+   * - ``clear-released-rtl``
+     - the copy's RTL
+     - 13 of 13 pass
+     - ``clear-released-rtl.log``
+   * - ``clear-region-bench``
+     - the copy's ``mdp_region``
+     - pass in both simulators, 262,288 checks over 266,789 edges
+     - ``clear-region-bench.log``
+   * - ``clear-region-bench-bad``
+     - the second copy's ``mdp_region``
+     - 28 failures in both, the first in "events near the status and clear
+       edge, queue drop before, training drop on, violation after"
+     - ``clear-region-bench-bad.log``
+   * - ``clear-released-cases``
+     - an earlier 1.2 GHz ECO netlist, at 0.8333 ns
+     - 12 of 12 pass
+     - ``clear-released-cases_87ea57.log``
+   * - ``clear-released-cases-bad``
+     - release 1.2's final netlist with the fault
+     - ``smoke`` fails, ``rbk_valid`` expected 1 and seen 0 at cycle 15
+     - ``clear-released-cases-bad_e4b570.log``
+   * - ``clear-netlist-cases``
+     - the copy's synthesized netlist at 1.067 GHz, at 0.9372 ns
+     - 3 of 3 pass, with the group sums of the RTL
+     - ``clear-netlist-cases_27a00c.log``
+   * - ``clear-netlist-cases``
+     - an earlier 1.2 GHz ECO netlist, at 0.8333 ns
+     - 3 of 3 pass, with the group sums of the RTL
+     - ``clear-netlist-cases_2a67d2.log``
+   * - ``clear-netlist-cases-bad``
+     - release 1.2's final netlist
+     - all three fail on a run or a sum of 0x08 words
+     - ``clear-netlist-cases-bad_256b47.log``
+
+The 1.2 GHz netlist runs used a copy of that ECO's netlist
+(``build/clear/bench/netlist/snapshot/g1200_eco_final.v``) which the layout
+ECO has since replaced. The current netlist adds three buffers after the
+counters' event gates and sizes those gates up, so both runs must be
+repeated on it. The 1.067 GHz ECO netlist has no run of either target in
+these logs. ``clear-released-cases_2acaf1.log`` holds the twelve released
+runs passing on release 1.2's own final netlist, which has no 0x08 logic and
+so tells nothing about the ECO. The equivalence targets, the configuration
+check and the copy's sign-off groups have no log here and no result in this
+document.
+
 Not covered
 -----------
 
@@ -479,9 +778,13 @@ Not covered
 * The store-set sweep drops a training write only well inside its 128 edges.
 * The commit and flush checks see region boundaries only where the region
   ID changes or a flush starts a region.
-* The IR ECO's layout runs the views' checks but not their bad cases, which
-  run on release 1.1's build only; ``make eco-check-ir`` has no bad case of
-  its own beyond those of ``scripts/check_ir.py`` on release 1.1's layout.
+* CI runs the views' bad cases on release 1.1's build only. Their target on
+  the IR ECO's layout, ``make eco-check-views-bad-case``, is run by hand.
+* ``make eco-check-ir-bad-case`` reads the ECO's straps from the lines of
+  the stage's metal report (net, layer, direction and centre line), so a
+  change of that format stops the case. It takes out each strap with the
+  vias on its own layer and leaves the lower via stacks under it in place,
+  so the stripped layout is close to release 1.1's grid but not equal to it.
 * The ECO stage counts the nets whose wires changed by comparing each net's
   wire shapes, and reads 1,343 as the sign-off command's frozen check does
   (1,341 signal nets and both supply nets). ``make eco-check-count`` holds
@@ -496,8 +799,9 @@ Not covered
   and arrays; they were counted by rule and placed by coordinate, but not
   read one by one.
 * ``scripts/check_eco_config.py`` compares the two configurations as parsed
-  TOML, so entries of a list in another order read as a difference, and a
-  comment is never compared.
+  TOML, so a comment is never compared. It compares an included file by its
+  path and not by its content, so a change to a limits or power file that
+  both configurations include is not seen.
 * The 1.2 GHz grade runs the bench and the netlist runs at its own period,
   with the same cases as the 1.067 GHz grade; it adds no case of its own.
   Its useful skew is judged by the timing checks only: no case aims at the
@@ -507,3 +811,37 @@ Not covered
   M1 and V1 rules left out; the routed grade's GDS was read in three
   windows only. The counts are of flattened shapes and cannot be compared
   with the sign-off command's count.
+* The sum check of the copy's bench cannot see which of two words an event
+  lands in, an event moved to the wrong side of the restart edge, errors
+  that cancel within one group, or saturation. Every count in the cases is
+  far below 65,535. Only the module bench checks the exact split and
+  saturation, and it runs on the RTL only, against its own model written
+  from the specification. Its count-queue drops at high counts come only
+  from region sweeps, never from a full count queue.
+* Whether a 0x08 in ``config`` lands on an edge with events depends on the
+  phases of the core and uncore clocks. At 0.8333 ns it is carried out one
+  edge later than at 0.9372 ns, after the count-queue drop, so only
+  violations and dropped training writes remain on its edge. Both
+  count-queue drops of group 0 are then in its first word, where at
+  0.9372 ns the two words hold one each (the ``config.log`` files of the two
+  ``clear-netlist-cases`` runs in ``build/clear/bench/netlist/``). Nothing in
+  the case checks that the coincidence happens.
+* Two outcomes of the specification's table are not reached at system
+  level: a pending 0x08 carried out before the link closes with its word
+  dropped, and a 0x08 carried out at the edge at which the core side closes
+  (the second form of E3). The module bench checks only the region unit's
+  side of a 0x08 at the link-close edge.
+* The generator holds issue for 8 edges after the mid-traffic core reset in
+  ``core_reset``, so that no hint falls inside the windows of the pending
+  packets. The model's window for a packet offered again after a core reset
+  assumes that the link reopens within 64 edges.
+* In the copy's cases the first status packet after every reset is a 0x08.
+  Each core reset has a 0x08 in its first cycle after it, the 0x06 after
+  each core reset near the uncore edge became 0x08, and so did the packet
+  right after each uncore reset near the core edge. A 0x06 right after an
+  uncore reset runs only in the released cases. The mid-traffic uncore reset
+  has no 0x08 in its first cycle after it.
+* The depth cases (``LQ_DEPTH`` 32, 76 and 96) are neither patched nor run
+  for the copy, because the copy holds the files of ``tests/cases`` and not
+  its folders.
+* The bench takes at most 64 status-and-clear groups per case.
