@@ -38,3 +38,4 @@ grade-a4,grade-05-bank7-column,61849,1.2 GHz grade: final layout on the flow's e
 signoff-09,signoff-09-whole,61835,1.2 GHz grade: make signoff-1200 with --record on the clean build of 74a1bee (c0ebc29),17.4,0.0,8.9,not measured,0,14855
 signoff-10a,signoff-10-whole,61835,1.2 GHz grade: make signoff-1200 and --release on the clean build of 34a83ff,17.4,0.0,8.9,not measured,0,14855
 signoff-10b,signoff-10-whole,62566,plain sign-off of releases 1.1 and 1.2 (make signoff; make signoff-eco) on the clean build of 34a83ff,66.1,0.0,10.2,not measured,0,14716
+signoff-11,signoff-11-whole,61835,1.2 GHz grade: make signoff-1200 and --release on a clean clone of 7b66f76 with an empty build,17.4,0.0,8.9,not measured,0,14855

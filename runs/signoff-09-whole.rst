@@ -71,3 +71,13 @@ plain run of the grade, on a clean checkout of 34a83ff. On a second clean checko
 (``e4ee592d...``) were rebuilt with the same SHA-256 as signoff-08's, and
 release 1.1's views (abstract, three Liberty models, three stand-alone
 constraints) were rebuilt byte for byte equal to ``views/``.
+
+Correction
+----------
+
+The ``build/`` of this run was not empty at the start, as said above. The
+frozen check read release 1.1's final DEF, ``build/flow/final.def``, which
+``make signoff-1200`` did not build at this commit, so the build held that
+layout from an earlier command that this record does not name. signoff-11
+repeats the run from an empty build on commit ``7b66f76``, whose target
+builds that layout.

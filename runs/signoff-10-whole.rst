@@ -124,3 +124,11 @@ script's record of the constraints as read (``timing/func/SS/sta.tsv`` in
 the run's folder) shows ``set_input_delay 0.333000 -max`` on the core
 ports; the argument of signoff-09 stands: each of the grade's budgets is
 below the locked entry of the same name, which would have failed it.
+
+Correction
+----------
+
+Step 1 passed its frozen check only because the CI dry run had built
+release 1.1's final DEF in the same build: ``make signoff-1200`` did not
+build it at this commit. signoff-11 repeats steps 1 and 2 from an empty
+build on commit ``7b66f76``, whose target builds that layout.

@@ -39,13 +39,13 @@ drives, and the clock tree is black. No placed cell is left grey
 | light blue, light red lines | | M6 and M7 supply straps |
 
 **Status: release 1.3, the 1.2 GHz grade `mdp_1200`, signed off, beside
-releases 1.1 and 1.2.** On a clean checkout of commit `34a83ff`, a plain
-`make signoff-1200` ends in SIGNOFF PASS for `mdp_1200` (31 checks, the
-frozen check, every goal and the record among them), `signoff run
-signoff/mdp_1200.toml --release` in SIGNOFF PASS, and on the same build a
-plain `make signoff` in SIGNOFF PASS for release 1.1 and `make signoff-eco`
-in SIGNOFF PASS for release 1.2 (`runs/signoff-10-whole.rst`). See "Release
-1.3" below.
+releases 1.1 and 1.2.** On a clean clone of commit `7b66f76` with an empty
+`build/`, a plain `make signoff-1200` as the first command ends in SIGNOFF
+PASS for `mdp_1200` (31 checks, the frozen check, every goal and the
+record among them), and `signoff run signoff/mdp_1200.toml --release` after
+it in SIGNOFF PASS, with the figures of signoff-09
+(`runs/signoff-11-whole.rst`). See "Release 1.3" below. Release 1.4, the
+status-and-clear ECO of both grades, is in progress (see "Release 1.4").
 
 **Releases 1.1 and 1.2: signed off**, first on commit `ebfe985` and
 again on commit `34a83ff` (signoff-10, with the same figures). On a clean
@@ -112,12 +112,17 @@ is: its final DEFs keep their SHA-256 (release 1.1 `cf7cea3b...`, release
 byte. On a clean checkout, `make signoff-1200 SIGNOFF_FLAGS=--record` ends
 in SIGNOFF PASS for `mdp_1200` (30 checks, the frozen check and every goal
 among them; `runs/signoff-09-whole.rst`), and the figures below come from
-that run unless a line names another. On a clean checkout of commit
-`34a83ff`, a plain `make signoff-1200` gave the same figures and passed the
-record check against them (31 checks), and `signoff run
-signoff/mdp_1200.toml --release` passed on the same build, as did `make
-signoff` and `make signoff-eco` for releases 1.1 and 1.2
-(`runs/signoff-10-whole.rst`).
+that run unless a line names another. Neither signoff-09 nor signoff-10
+started from an empty build: the grade's frozen check reads release 1.1's
+final DEF, which `make signoff-1200` did not build before commit `7b66f76`,
+and their builds held it from earlier commands (signoff-10's from a CI dry
+run). On a clean clone of commit `7b66f76` with an empty build, a plain
+`make signoff-1200` builds that layout too and ends in SIGNOFF PASS with the
+same figures and the record check passed (31 checks), and `signoff run
+signoff/mdp_1200.toml --release` after it in SIGNOFF PASS
+(`runs/signoff-11-whole.rst`). On commit `34a83ff`, `make signoff` and
+`make signoff-eco` passed for releases 1.1 and 1.2 on the build of
+signoff-10 (`runs/signoff-10-whole.rst`).
 
 The grade is built in `build/g1200` (`make grade-final`, `flow/grade.mk`)
 with the shared constraints at `MDP_GRADE=1200` (`constraints/mdp_grade.sdc`:
