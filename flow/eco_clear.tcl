@@ -356,6 +356,8 @@ proc place_in_fillers {inst target} {
   set step [$site_filler getWidth]
   for {set x [expr {$x0 + $width}]} {$x < $end} {incr x $step} {
     set fill [odb::dbInst_create $::block $site_filler eco_clear_fill_[incr ::fills]]
+    [$fill findITerm VDD] connect [$::block findNet VDD]
+    [$fill findITerm VSS] connect [$::block findNet VSS]
     $fill setOrient $orient
     $fill setLocation $x $y
     $fill setPlacementStatus PLACED
