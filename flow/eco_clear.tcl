@@ -73,7 +73,7 @@ proc pin_net {inst pin} {
 # that the new wires do not load the register's own paths. The opcode bits
 # feed the remap beside their registers and are taken as they are.
 set literals {}
-proc literal {pattern want {tap 1}} {
+proc literal {pattern want {tap 1} {buffer BUFx2}} {
   set key "$pattern $want $tap"
   if {[dict exists $::literals $key]} {
     return [dict get $::literals $key]
@@ -90,7 +90,7 @@ proc literal {pattern want {tap 1}} {
   if {$polarity != $want} {
     set net [add_cell tap_inv_$name INVx2 [list A $net]]
   } elseif {$tap} {
-    set net [add_cell tap_$name BUFx2 [list A $net]]
+    set net [add_cell tap_$name $buffer [list A $net]]
   }
   dict set ::literals $key $net
   return $net
@@ -215,12 +215,14 @@ set restart [add_cell restart AND2x2 [list A $packet_ready B $hint_free]]
 set keep [add_cell keep NAND2x1 [list A $packet_ready B $hint_free]]
 
 # Core reset as the reset synchronizer gives it: its second stage, or the pin
-# in test mode. Each restart value is held to 0 in reset.
+# in test mode. Each restart value is held to 0 in reset. The second stage
+# also times the ready outputs, so it takes the smallest tap, and the gate
+# behind the tap stands beside it to drive the long wire.
 set stage2 [find_one {u_core_reset_sync.reset_stage2}]
 set reset_pin [pin_net $stage2 RESETN]
 set test_mode [$block findNet test_mode]
 set no_bypass [add_cell no_bypass NAND2xp5 [list A $test_mode B $reset_pin]]
-set in_reset [add_cell in_reset AND2x2 [list A [literal {u_core_reset_sync.reset_stage2} 0] B $no_bypass]]
+set in_reset [add_cell in_reset AND2x2 [list A [literal {u_core_reset_sync.reset_stage2} 0 1 HB1xp67] B $no_bypass]]
 
 # Events of the restart edge. At that edge the packet is 0x08, so no region
 # sweep starts, and a push meets a full queue only if no pop frees a place:
@@ -282,7 +284,7 @@ dict for {y fillers} $rows {
 proc target_of {inst} {
   set xs {}
   set ys {}
-  set tap [string match eco_clear_tap_* [$inst getName]]
+  set tap [expr {[string match eco_clear_tap_* [$inst getName]] || [$inst getName] eq "eco_clear_in_reset"}]
   set gate [regexp {^eco_clear_(queue_drops|train_drops|violations)_q_[0-9]+$} [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

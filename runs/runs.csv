@@ -39,3 +39,10 @@ signoff-09,signoff-09-whole,61835,1.2 GHz grade: make signoff-1200 with --record
 signoff-10a,signoff-10-whole,61835,1.2 GHz grade: make signoff-1200 and --release on the clean build of 34a83ff,17.4,0.0,8.9,not measured,0,14855
 signoff-10b,signoff-10-whole,62566,plain sign-off of releases 1.1 and 1.2 (make signoff; make signoff-eco) on the clean build of 34a83ff,66.1,0.0,10.2,not measured,0,14716
 signoff-11,signoff-11-whole,61835,1.2 GHz grade: make signoff-1200 and --release on a clean clone of 7b66f76 with an empty build,17.4,0.0,8.9,not measured,0,14855
+clear-1200-a,clear-01-eco,69813,status-and-clear ECO on release 1.3's layout: remap through the full 0x08 decode,-16.9,-56.6,8.9,not measured,0,not measured
+clear-1200-b,clear-01-eco,69815,status-and-clear ECO on release 1.3's layout: remap in two SLVT levels (2 slew misses),17.5,0.0,8.9,not measured,0,not measured
+clear-1200-c,clear-01-eco,69815,status-and-clear ECO on release 1.3's layout: event gates at their counters (8 slew misses),-27.3,-591.0,8.9,not measured,0,not measured
+clear-1200-d,clear-01-eco,69818,status-and-clear ECO on release 1.3's layout: event gates beside their registers with a buffer halfway,17.4,0.0,8.9,not measured,0,not measured
+clear-d,clear-01-eco,67994,status-and-clear ECO on release 1.2's layout: event gates beside their registers with a buffer halfway,38.9,0.0,10.2,not measured,0,not measured
+clear-e,clear-01-eco,68007,status-and-clear ECO on release 1.2's layout: taps beside the registers read and SLVT counter gates at the D inputs,65.4,0.0,10.2,not measured,0,not measured
+clear-1200-e,clear-01-eco,69831,status-and-clear ECO on release 1.3's layout: taps beside the registers read and SLVT counter gates at the D inputs,17.4,0.0,8.9,not measured,0,not measured
