@@ -55,3 +55,42 @@ and failed (exit 1); a failed 1.067 GHz flow printed the layout lanes'
 checks as not run and failed, while the grade's lane and the checks
 without layout ran (exit 1); with every stand-in passing, exit 0. Neither
 failure was met in a real run.
+
+ci-02: the status-and-clear lanes (commit 77f5ac7)
+--------------------------------------------------
+
+The checks of release 1.4 joined the lanes: the copy's function groups in
+both configurations, the configuration and case checks and the module bench
+with its bad case in the foreground, and each grade's status-and-clear ECO
+in a lane of its own, started once its start layout is built (the 1.2 GHz
+one after the grade's flow, the 1.067 GHz one after the IR ECO's route
+check). The IR ECO's new bad case joined lane 3. One run of ``.ci/run`` on
+a clean clone of ``77f5ac7`` with an empty ``build/`` and an empty HOME;
+work on another build (layout ECOs, views and equivalence at 8 threads) ran
+beside it for most of the run.
+
+Result: 63 passed, 0 failed, 33.1 minutes (1,988 s with the set-up of
+``.ci/run``):
+
+===========================================  ========  ==========
+step                                         minutes   ended at
+===========================================  ========  ==========
+synthesis                                    0.3       0.3
+checks without layout, release 1.4 last      12.3      12.6
+1.067 GHz flow to fill, GDS and picture      19.3      19.6
+grade's flow to detailed routing             22.1      22.4
+1.2 GHz ECO lane, grade's equivalence last   9.4       31.8
+1.067 GHz ECO lane, equivalence last         about 6   30.6
+lane 3: IR ECO to its views' check           13.5      33.1
+===========================================  ========  ==========
+
+The fork of a lane was provoked once with stand-in commands: with the
+grade's flow failing, the seven checks of the 1.2 GHz ECO lane printed as
+not run and failed; with ``clear-route`` failing, the rest of its lane ran
+and the run failed (63 checks, 9 failed, exit 1).
+
+Later commits changed the ECO script's choice and place of cells only; the
+targets that CI runs on it passed on the build of those commits (``make
+clear-1200-eco``, ``clear-1200-check-route``, ``clear-1200-check-timing``,
+``clear-1200-equivalence`` and the same at 1.067 GHz), not in a second dry
+run of ``.ci/run``.

@@ -101,6 +101,57 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 252.72 x 127.44 um (bounding box 32,207 um2), an L-shaped core of
 23,543 um2 and an L-shaped die of 24,359 um2.
 
+## Release 1.4: status and clear (in progress)
+
+Release 1.4 adds one configuration packet, status and clear (opcode 0x08),
+to both speed grades as a functional ECO on their released layouts:
+`mdp_clear` on release 1.2's layout at 1.067 GHz and `mdp_1200_clear` on
+release 1.3's at 1.2 GHz. The packet sends a status word as 0x06 does and
+restarts the three status counters at the edge that pushes it, at 1 where
+that counter's event falls on the same edge (specification, "Status and
+clear"). Nothing else that a port shows changes, and 0x00 and 0x07 stay
+ignored.
+
+The released sources stay byte-equal. The RTL change to `mdp_region`, the
+reference model's and the case generator's changes, the bench's new
+records and the changed cases are patches in `eco/status_clear`, which
+`make clear-copy` applies to a copy under `build/clear/src`; that copy is
+simulated, synthesized at each grade (the equivalence reference and
+`files.synth`) and mutated by the ECO configurations.
+
+`flow/eco_clear.tcl` is one script for both layouts (`make clear-eco`,
+`make clear-1200-eco`). It presents 0x08 to the released decode of 0x06, so
+the wait term of `cfgq_pop` and the status term of `hintq_push` are the
+released ones and their paths from the region RAM read gain no gate, and it
+gates the D inputs of the 48 counter flops. The new cells take filler sites
+beside the logic they join; the new and changed nets are routed
+incrementally; no placed cell moves and no register is added
+(`runs/clear-01-eco.rst`, five attempts).
+
+![status-and-clear layout at 1.2 GHz, the 92 new cells ringed in magenta](runs/layout-1200-clear.png)
+
+`runs/layout-clear.png` is the same picture of the 1.067 GHz layout.
+
+| figure | `mdp_clear` (1.067 GHz) | `mdp_1200_clear` (1.2 GHz) | run |
+|---|---|---|---|
+| new cells, fillers taken and added | 92; 300 and 23 | 92; 300 and 23 | clear-01 |
+| new nets, existing nets rerouted, router markers | 92, 73, 0 | 92, 73, 0 | clear-01 |
+| setup on the flow's extraction, released and ECO (goal) | +65.4 and +65.4 ps (60) | +17.4 and +17.4 ps (12) | clear-01 |
+| hold, released and ECO (goal 8 ps) | +10.2 and +10.2 ps | +8.9 and +8.9 ps | clear-01 |
+| new paths: region RAM row through the remap, counters' D inputs | +78.9 ps, +97.0 ps | +41.3 ps, +110.5 ps | clear-01 |
+| SLVT share (at most 28%) | 18.7% | 25.1% | `make clear-check-layout`, `make clear-1200-check-layout` |
+| equivalence with the patched copy | passes | passes | `make clear-equivalence`, `make clear-1200-equivalence` |
+| abstract | byte-equal to release 1.1's | byte-equal to release 1.1's | `views/clear/`, `views/1200_clear/` |
+
+Closed so far: the patches, the copy's bench (the twelve sign-off runs in
+the 40 s budget) with its bad cases, the module bench of `mdp_region` that
+fails on counters restarting at 0, both ECO layouts with their route,
+layout and timing checks, equivalence of both netlists with the copy (and
+the bad case against the released RTL), the configuration check, the
+views, and CI lanes for both ECOs. Open: whole sign-offs of `mdp_clear`
+and `mdp_1200_clear` from a clean checkout with `--release`, and the items
+in `signoff/pending`.
+
 ## Release 1.3: the 1.2 GHz grade
 
 Release 1.3 adds a second speed grade, `mdp_1200`, with `clk_core` at
@@ -304,7 +355,7 @@ the command's power and IR checks on the configuration of that time.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks and early sign-off; in lanes that run side by side (`scripts/ci_checks.py`; 35.1 minutes in `runs/ci-01-lanes.rst`) |
+| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks, early sign-off and equivalence, and the status-and-clear ECO of each grade with its route, layout and timing checks, equivalence with the patched copy and its bad case, the copy's function groups, the configuration and case checks and the module bench; in lanes that run side by side (`scripts/ci_checks.py`; 33.1 minutes in ci-02, `runs/ci-01-lanes.rst`). CI leaves out the ECOs' IR checks, views, netlist runs, released cases on the ECO netlists and the sign-off command, which `make signoff-clear` and `make signoff-1200-clear` run |
 | `make bench` / `make bench-verilator` | the thirteen bench runs in the simulator or in Verilator |
 | `make bench-depth` | the directed cases at LQ_DEPTH 32, 76 and 96 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -323,6 +374,11 @@ the command's power and IR checks on the configuration of that time.
 | `make grade-check-route`, `grade-check-floorplan`, `grade-check-layout`, `grade-flow-timing`, `grade-check-ir`, `grade-views`, `grade-check-views`, `grade-signoff-early` | the project's checks on the grade's layout, its views and its early sign-off; `make grade-views-copy` refreshes `views/1200/` |
 | `make path-classes-final`, `make grade-path-classes-placed`, `grade-path-classes-final` | the worst setup path of each class of `clk_core`, by which the grade was budgeted |
 | `make signoff-1200` | rebuilds the grade's layout, runs its own checks, then the sign-off command on `signoff/mdp_1200.toml` |
+| `make clear-copy` | the patched copy of release 1.4 in `build/clear/src`, from the patches listed in `eco/status_clear/series` |
+| `make clear-bench`, `clear-bench-bad`, `clear-region-bench`, `clear-region-bench-bad`, `clear-cases`, `clear-cases-check` | the copy's bench runs and bad cases, the module bench of `mdp_region` and its bad case, and the copy's cases regenerated and checked |
+| `make clear-eco`, `make clear-1200-eco` | the status-and-clear ECO on release 1.2's layout (`build/clear/flow`) and on release 1.3's (`build/clear/g1200/flow`), each starting from its release's layout, which the target builds |
+| `make clear-check-route`, `clear-check-layout`, `clear-check-timing`, `clear-check-ir`, `clear-views`, `clear-check-views`, `clear-equivalence` (and the same with `clear-1200-`) | the project's checks on the ECO layouts, their views and equivalence with the copy; `make clear-released-cases CLEAR_NETLIST=...` runs the released cases on a netlist |
+| `make signoff-clear`, `make signoff-1200-clear` | rebuild an ECO layout, run its own checks, then the sign-off command on `signoff/mdp_clear.toml` or `signoff/mdp_1200_clear.toml` |
 
 The build needs the installed ASAP7 kit and its flow platform
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and Python 3, and the tools that
