@@ -5,8 +5,8 @@ clear-01: the status-and-clear ECO on both released layouts
 layout (1.067 GHz, ``make clear-eco``) and to release 1.3's (1.2 GHz,
 ``make clear-1200-eco``). It finds every object by name or by connection,
 places the new cells in filler sites beside the logic they join, and routes
-the new and changed nets incrementally. Five versions of the script were
-laid out; the last is commit ``303b669``. Figures are the flow's own
+the new and changed nets incrementally. Six versions of the script were
+laid out; the last is commit ``7a75731``. Figures are the flow's own
 extraction and timing of the routed layout (``make clear-route-report``,
 ``make clear-1200-route-report``), at the slow corner for setup and every
 corner for hold.
@@ -51,6 +51,7 @@ d    event gates beside their registers, a buffer halfway   setup +17.4 ps,     
                                                             hold +8.9 ps, clean
 e    a tap beside every register read; SLVT counter gates   setup +17.4 ps,        setup +65.4 ps,
      at the counters' D inputs                              hold +8.9 ps, clean    hold +10.2 ps, clean
+f    the smallest tap on the core reset synchronizer        views check passes     as in e
 ===  =====================================================  =====================  ===================
 
 a. The remap ran the opcode bits through the whole decode of 0x08 (AND3,
@@ -88,7 +89,17 @@ e. Every register that the new logic reads (but the opcode bits, whose
    remap sits beside them) is tapped by a buffer or inverter of its own,
    placed beside it, and each counter gate is an SLVT cell placed at the
    counter's D input. The counters read +97 ps on the 1.067 GHz layout and
-   the worst setup path on either layout is the released one.
+   the worst setup path on either layout is the released one. The fillers
+   that the stage adds were first left off the supply nets (46 pins, which
+   the route check counted); commit ``77f5ac7`` joins them.
+
+f. The timing model of the 1.2 GHz layout then read ``iss_ld_ready``'s
+   fall 2.17 ps later than flat timing, against the views check's 2 ps.
+   That output's worst path starts at the core reset synchronizer's second
+   stage, whose output the BUFx2 tap loaded (0.85 to 1.40 fF, +4.8 ps at
+   that output). An HB1xp67 tap, with the reset gate beside it to drive the
+   long wire, brought the difference to 0.67 ps. Setup, hold and slew are
+   as in e.
 
 Result
 ------
@@ -98,7 +109,7 @@ figure                     ``mdp_clear``           ``mdp_1200_clear``
 =========================  ======================  ======================
 start layout               release 1.2             release 1.3
 new cells                  92                      92
-fillers taken / added      300 / 23                300 / 23
+fillers taken / added      299 / 22                299 / 21
 new nets                   92                      92
 existing nets rerouted     73                      73
 router violations          0                       0

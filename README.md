@@ -134,7 +134,7 @@ incrementally; no placed cell moves and no register is added
 
 | figure | `mdp_clear` (1.067 GHz) | `mdp_1200_clear` (1.2 GHz) | run |
 |---|---|---|---|
-| new cells, fillers taken and added | 92; 300 and 23 | 92; 300 and 23 | clear-01 |
+| new cells, fillers taken and added | 92; 299 and 22 | 92; 299 and 21 | clear-01 |
 | new nets, existing nets rerouted, router markers | 92, 73, 0 | 92, 73, 0 | clear-01 |
 | setup on the flow's extraction, released and ECO (goal) | +65.4 and +65.4 ps (60) | +17.4 and +17.4 ps (12) | clear-01 |
 | hold, released and ECO (goal 8 ps) | +10.2 and +10.2 ps | +8.9 and +8.9 ps | clear-01 |
