@@ -96,7 +96,9 @@ proc literal {pattern want {tap 1} {buffer BUFx2}} {
   return $net
 }
 
-# New cells and nets carry the prefix eco_clear_. Each cell starts unplaced.
+# New cells and nets carry the prefix eco_clear_. A net is not named as its
+# driver, since a parasitics file maps both kinds of name into one table.
+# Each cell starts unplaced.
 set new_cells {}
 set touched_nets {}
 proc add_cell {role cell inputs {vt L}} {
@@ -109,7 +111,7 @@ proc add_cell {role cell inputs {vt L}} {
     [$inst findITerm $pin] connect $net
     lappend ::touched_nets $net
   }
-  set net [odb::dbNet_create $::block eco_clear_$role]
+  set net [odb::dbNet_create $::block eco_clear_${role}_net]
   [$inst findITerm Y] connect $net
   [$inst findITerm VDD] connect [$::block findNet VDD]
   [$inst findITerm VSS] connect [$::block findNet VSS]
