@@ -738,16 +738,32 @@ of which holds the output of one make target.
      - all three fail on a run or a sum of 0x08 words
      - ``clear-netlist-cases-bad_256b47.log``
 
-The 1.2 GHz netlist runs used a copy of that ECO's netlist
-(``build/clear/bench/netlist/snapshot/g1200_eco_final.v``) which the layout
-ECO has since replaced. The current netlist adds three buffers after the
-counters' event gates and sizes those gates up, so both runs must be
-repeated on it. The 1.067 GHz ECO netlist has no run of either target in
-these logs. ``clear-released-cases_2acaf1.log`` holds the twelve released
-runs passing on release 1.2's own final netlist, which has no 0x08 logic and
-so tells nothing about the ECO. The equivalence targets, the configuration
-check and the copy's sign-off groups have no log here and no result in this
-document.
+The runs above on an earlier 1.2 GHz ECO netlist were repeated on the final
+netlists of both ECO layouts (commit ``dfe58eb``), with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ``build/clear/flow``
+     - ``build/clear/g1200/flow``
+   * - ``clear-released-cases`` (12 runs)
+     - 12 of 12 pass (201 s)
+     - 12 of 12 pass (252 s, in ``make signoff-1200-clear``)
+   * - ``clear-netlist-cases`` (3 runs)
+     - 3 of 3 pass
+     - 3 of 3 pass
+   * - ``clear-equivalence``, ``clear-1200-equivalence``
+     - equivalent
+     - equivalent
+   * - ``clear-netlist-xcheck``, ``clear-netlist-scan``
+     - pass, 17 chains
+     - pass, in ``make signoff-1200-clear``
+
+The copy's cases on the ECO netlists were run on the netlist before the
+last change of the layout ECO (the names of its new nets), which changes no
+cell or connection. The copy's sign-off groups (lock, design, bench,
+coverage, mutants) pass in both configurations in CI (ci-02).
 
 Not covered
 -----------

@@ -141,6 +141,9 @@ incrementally; no placed cell moves and no register is added
 | new paths: region RAM row through the remap, counters' D inputs | +78.9 ps, +97.0 ps | +41.3 ps, +110.5 ps | clear-01 |
 | SLVT share (at most 28%) | 18.7% | 25.1% | `make clear-check-layout`, `make clear-1200-check-layout` |
 | equivalence with the patched copy | passes | passes | `make clear-equivalence`, `make clear-1200-equivalence` |
+| own IR check at the views' load and at the specified load (goal 2.5%; estimates) | VDD 2.42%, VSS 2.37%; 1.81%, 1.52% | VDD 2.31%, VSS 2.31%; 1.55%, 1.72% | `make clear-check-ir`, `make clear-1200-check-ir` |
+| released cases, unchanged, on the ECO netlist (12 runs) | 12 pass | 12 pass | `make clear-released-cases` |
+| the copy's changed cases on the ECO netlist | 3 pass | 3 pass | `make clear-netlist-cases` |
 | abstract | byte-equal to release 1.1's | byte-equal to release 1.1's | `views/clear/`, `views/1200_clear/` |
 
 Closed so far: the patches, the copy's bench (the twelve sign-off runs in
