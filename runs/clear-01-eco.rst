@@ -32,7 +32,7 @@ Equivalence
 The first check of the 1.2 GHz netlist read NOT-EQUIVALENT, with a
 difference at ``unc_hint_valid``. The job had taken the released RTL as its
 reference, because the equivalence job builds its reference from
-``design.json``. With ``EQCHECK_DESIGN`` naming the patched copy (commit
+``design.json``. With the reference taken from the patched copy's design file (commit
 ``8744585``), the same netlist read EQUIVALENT, and the run against the
 released RTL stands as the check's bad case (``make clear-equivalence-bad``).
 
