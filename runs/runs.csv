@@ -46,3 +46,5 @@ clear-1200-d,clear-01-eco,69818,status-and-clear ECO on release 1.3's layout: ev
 clear-d,clear-01-eco,67994,status-and-clear ECO on release 1.2's layout: event gates beside their registers with a buffer halfway,38.9,0.0,10.2,not measured,0,not measured
 clear-e,clear-01-eco,68007,status-and-clear ECO on release 1.2's layout: taps beside the registers read and SLVT counter gates at the D inputs,65.4,0.0,10.2,not measured,0,not measured
 clear-1200-e,clear-01-eco,69831,status-and-clear ECO on release 1.3's layout: taps beside the registers read and SLVT counter gates at the D inputs,17.4,0.0,8.9,not measured,0,not measured
+signoff-12a,signoff-12-clear,61799,status-and-clear ECO at 1.2 GHz: make signoff-1200-clear with --record on the build of ci-02 (dfe58eb),17.4,0.0,8.9,not measured,0,14864
+signoff-12b,signoff-12-clear,62695,status-and-clear ECO at 1.067 GHz: signoff run --record on the development build (2b0a354),66.1,0.0,10.2,not measured,0,14724

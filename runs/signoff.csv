@@ -31,6 +31,38 @@ mdp_1200,setup_slack_ns,0.017418
 mdp_1200,synth_cells,61835
 mdp_1200,timed_endpoints,58184
 mdp_1200,wire_length_um,729651
+mdp_1200_clear,bench_bundles_per_cycle,1
+mdp_1200_clear,bench_predict_latency_cycles,5
+mdp_1200_clear,bench_rollback_latency_cycles,5
+mdp_1200_clear,cell_area_um2,9246.14
+mdp_1200_clear,core_area_um2,31390.2
+mdp_1200_clear,die_area_um2,32206.6
+mdp_1200_clear,excepted_endpoints,554
+mdp_1200_clear,exceptions,16
+mdp_1200_clear,hold_slack_ns,0.008862
+mdp_1200_clear,max_delays_ns,0.833
+mdp_1200_clear,period_ns,0.8333
+mdp_1200_clear,power_mw,105.093
+mdp_1200_clear,setup_slack_ns,0.01742
+mdp_1200_clear,synth_cells,61799
+mdp_1200_clear,timed_endpoints,58185
+mdp_1200_clear,wire_length_um,730608
+mdp_clear,bench_bundles_per_cycle,1
+mdp_clear,bench_predict_latency_cycles,5
+mdp_clear,bench_rollback_latency_cycles,5
+mdp_clear,cell_area_um2,9106.11
+mdp_clear,core_area_um2,31390.2
+mdp_clear,die_area_um2,32206.6
+mdp_clear,excepted_endpoints,556
+mdp_clear,exceptions,16
+mdp_clear,hold_slack_ns,0.010233
+mdp_clear,max_delays_ns,0.937
+mdp_clear,period_ns,0.9372
+mdp_clear,power_mw,92.4674
+mdp_clear,setup_slack_ns,0.066092
+mdp_clear,synth_cells,62695
+mdp_clear,timed_endpoints,58186
+mdp_clear,wire_length_um,679841
 mdp_eco,bench_bundles_per_cycle,1
 mdp_eco,bench_predict_latency_cycles,5
 mdp_eco,bench_rollback_latency_cycles,5

@@ -45,7 +45,11 @@ PASS for `mdp_1200` (31 checks, the frozen check, every goal and the
 record among them), and `signoff run signoff/mdp_1200.toml --release` after
 it in SIGNOFF PASS, with the figures of signoff-09
 (`runs/signoff-11-whole.rst`). See "Release 1.3" below. Release 1.4, the
-status-and-clear ECO of both grades, is in progress (see "Release 1.4").
+status-and-clear ECO of both grades, is in progress: `make
+signoff-1200-clear` ended in SIGNOFF PASS for `mdp_1200_clear` and `signoff run
+signoff/mdp_clear.toml --record` in SIGNOFF PASS for `mdp_clear`, on builds
+that were not empty (`runs/signoff-12-clear.rst`); the clean-checkout and
+`--release` runs of both ECO layouts remain (see "Release 1.4").
 
 **Releases 1.1 and 1.2: signed off**, first on commit `ebfe985` and
 again on commit `34a83ff` (signoff-10, with the same figures). On a clean
@@ -139,6 +143,7 @@ incrementally; no placed cell moves and no register is added
 | setup on the flow's extraction, released and ECO (goal) | +65.4 and +65.4 ps (60) | +17.4 and +17.4 ps (12) | clear-01 |
 | hold, released and ECO (goal 8 ps) | +10.2 and +10.2 ps | +8.9 and +8.9 ps | clear-01 |
 | new paths: region RAM row through the remap, counters' D inputs | +78.9 ps, +97.0 ps | +41.3 ps, +110.5 ps | clear-01 |
+| sign-off command | SIGNOFF PASS (30 checks; frozen 5 of 5, goals 8 of 8), setup +66.092 ps, hold +10.233 ps, drop 2.278% | SIGNOFF PASS (30 checks; frozen 5 of 5, goals 10 of 10), setup +17.420 ps, hold +8.862 ps, drop 2.345% | signoff-12 |
 | SLVT share (at most 28%) | 18.7% | 25.1% | `make clear-check-layout`, `make clear-1200-check-layout` |
 | equivalence with the patched copy | passes | passes | `make clear-equivalence`, `make clear-1200-equivalence` |
 | own IR check at the views' load and at the specified load (goal 2.5%; estimates) | VDD 2.42%, VSS 2.37%; 1.81%, 1.52% | VDD 2.31%, VSS 2.31%; 1.55%, 1.72% | `make clear-check-ir`, `make clear-1200-check-ir` |
@@ -149,11 +154,18 @@ incrementally; no placed cell moves and no register is added
 Closed so far: the patches, the copy's bench (the twelve sign-off runs in
 the 40 s budget) with its bad cases, the module bench of `mdp_region` that
 fails on counters restarting at 0, both ECO layouts with their route,
-layout and timing checks, equivalence of both netlists with the copy (and
-the bad case against the released RTL), the configuration check, the
-views, and CI lanes for both ECOs. Open: whole sign-offs of `mdp_clear`
-and `mdp_1200_clear` from a clean checkout with `--release`, and the items
-in `signoff/pending`.
+layout, timing and IR checks, equivalence of both netlists with the copy
+(and its bad case against the released RTL), the released cases on both
+ECO netlists, the configuration check, the views, CI lanes for both ECOs
+(ci-02), and the sign-off command on both ECO layouts with `--record` on builds that were not empty (`mdp_clear` SIGNOFF PASS, `mdp_1200_clear` SIGNOFF PASS; `runs/signoff-12-clear.rst`). Open: the plain and `--release` sign-offs of
+both ECO layouts on a clean checkout of one commit with an empty build,
+which compare the records now in `runs/signoff.csv`; the releases 1.1 to
+1.3 rebuilt from that same commit; the weaknesses of the new tests listed
+under "Not covered" in `doc/verification.rst`; and `flow/eco_ir.mk`'s
+submake, which marks the ECO folder's final stamp old (`-o`) without also
+marking it new, so that an incremental build of release 1.2 after a change
+of its ECO does not redo the GDS and later stages (a build from an empty
+folder is not affected; the release 1.4 targets mark it new as well).
 
 ## Release 1.3: the 1.2 GHz grade
 
