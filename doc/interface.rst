@@ -400,10 +400,19 @@ the rule by which each count reaches exactly one status and clear word, and
 the resets that drop a word with its counts (Buteo-MDP specification,
 "Status and clear" and "Status and clear against other events").
 
-Packets are carried out in order, in the core domain, after a crossing
-delay. The core should send a packet that changes prediction, training or
-the threshold while no bundle is in flight if it needs the change to apply
-at a known bundle.
+Packets are carried out in order, in the core domain. A packet that finds
+nothing waiting ahead of it, and need not wait itself (Buteo-MDP
+specification, "Configuration"), is carried out at the fourth core edge
+after the uncore edge that accepted it. The core side takes a packet out of
+the FIFO at the third core edge after that uncore edge, or at the edge at
+which the packet ahead of it is carried out if that is later. When it does
+so at core edge c, ``unc_cfg_ready`` shows the room from the third uncore
+edge after c. A hint or status word pushed at core edge x is offered from
+the third uncore edge after x when nothing is ahead of it. Each of these
+edges is one edge later when the two clocks' edges nearly coincide. The
+core should send a packet that changes prediction, training or the threshold
+while no bundle is in flight if it needs the change to apply at a known
+bundle.
 
 Resets
 ------
@@ -419,7 +428,9 @@ keeps ``lda_``, ``sta_`` and ``cmt_`` idle until ``iss_ready`` rises. After
 the release, the block runs the init sweep, which clears the store-set table
 and the region table, and raises ``iss_ready`` at most 300 edges after
 ``rst_core_n`` rises. The link closes within three uncore edges of the
-assertion, and every pending hint and packet is dropped.
+assertion (four when it nearly coincides with an uncore edge), and every
+pending hint and packet is dropped. Until it closes,
+``unc_cfg_ready`` can still take packets, and they are dropped too.
 
 ``rst_uncore_n`` asserted resets the uncore domain: ``unc_hint_valid`` and
 ``unc_cfg_ready`` fall at once and every pending hint and packet is dropped.

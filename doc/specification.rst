@@ -266,8 +266,9 @@ the row is read, then written with the count plus one. When the new count
 is at or above the threshold (threshold not 0) and the row is not hinted, a hint word
 with the region and the new count is pushed toward the uncore link and the
 hinted bit is set. When the hint FIFO is full, nothing is pushed or set, so
-the next violation of that region tries again. A request that finds the queue
-full, or that arrives while a region-table sweep runs, is dropped and counted.
+the next violation of that region tries again. The FIFO reads full while the
+core side of the link is closed. A request that finds the queue full, or
+that arrives while a region-table sweep runs, is dropped and counted.
 
 The timing is exact, because drops depend on it. The request of a rollback
 sampled at R is pushed at edge R + 1. At an edge x where the queue is not
@@ -281,15 +282,20 @@ the queue is empty.
 Configuration
 ~~~~~~~~~~~~~
 
-Packets from the uncore link pass through the configuration FIFO, which
-holds eight packets, and are carried out one at a time in the core domain,
-in order. A sweep packet waits
-for a running sweep of its table to end, the init sweep included. A status
-packet waits for room in the hint FIFO and for an edge without a hint, and
-carries the counter values held before that edge ("Status and clear" below).
-A clear-region packet writes its row at an edge with
-an empty count queue, no sweep and no read-modify-write. Threshold and enables
-apply as soon as the packet is carried out. The packet codes are in the
+Packets from the uncore link pass through the configuration FIFO and are
+carried out one at a time in the core domain, in order. The configuration
+path holds at most nine packets: eight in the FIFO and the one at its head,
+which the core side has moved into its read register. A sweep packet waits
+for a running sweep of its table to end, the init sweep included, and is
+popped at the edge after that sweep writes its last row (e + 130 when the
+running sweep is a store-set sweep popped at e). A status packet waits for
+room in the hint FIFO and for an edge without a hint, and carries the
+counter values held before that edge ("Status and clear" below). A
+clear-region packet writes its row at the first edge with an empty count
+queue, no region-table sweep and no read-modify-write. For a packet carried out at edge
+x, the threshold applies to region-table rows written from x + 1 on, the
+prediction enable from the bundle whose P3 cycle follows x, and the training
+enable to rollbacks sampled from x + 1 on. The packet codes are in the
 interface document.
 
 Sweeps
@@ -302,19 +308,23 @@ writes them at edges e + 2 to e + 129. A training write whose write edge lies
 inside a sweep is dropped and counted once per rollback.
 
 The region sweep writes rows 0 to 255 of the four banks at 256 consecutive
-edges. After a core reset it writes them at the first 256 edges at which the
-internal reset is released, and ``iss_ready`` rises after the last of them,
-so about 258 edges after ``rst_core_n`` rises. A sweep that starts at edge s
-(the pop edge of a sweep packet, or the edge after the core side of the link
-closes) writes them at s + 1 to s + 256. A count request pushed at s + 1 to
-s + 256 is dropped and counted, requests queued before stay queued, and no
-request is popped from s to s + 256. A link close during a running region
-sweep does not restart it.
+edges. After a core reset the internal reset is released at the second core
+edge after ``rst_core_n`` rises (at once with ``test_mode`` high), the init
+sweep writes its rows at the next 256 edges, and ``iss_ready`` rises at the
+259th core edge after ``rst_core_n`` rises (one edge later when the rise
+nearly coincides with a core edge, and the 257th with ``test_mode`` high). A
+sweep that starts at edge s (the pop edge of a sweep packet, or the edge
+after the core side of the link closes) writes them at s + 1 to s + 256. A
+count request pushed at s + 1 to s + 256 is dropped and counted, requests
+queued before stay queued, and no request is popped from s to s + 256. A
+link close during a running region sweep does not restart it.
 
 The hint path holds at most nine words: eight in the FIFO and the one on
-``unc_hint_data``. The full flag that the region unit sees is a flop and may
-read full for a cycle or two after room has been made, so a test must not
-count on an exact number of hints lost to a full FIFO.
+``unc_hint_data``. The full flag that the region unit sees is a flop, and
+once the FIFO is full it reads full until the third core edge after the
+uncore edge that moves a word out of the FIFO (the fourth when a core edge
+nearly coincides with that edge), so a test must not count on an exact number
+of hints lost to a full FIFO.
 
 Status and clear
 ~~~~~~~~~~~~~~~~
@@ -416,7 +426,8 @@ pipelines, suppression, the queues, the counters and the configuration
 registers, which return to threshold 4 with prediction and training enabled.
 The store-set table and region table are not reset; after the release the
 init sweep clears all 128 rows of the store-set banks and all 256 rows of the
-region banks in parallel, 256 cycles, and ``iss_ready`` rises after it.
+region banks in parallel, 256 cycles, and ``iss_ready`` rises after it. The
+edges of the release and of the sweep are given under "Sweeps".
 
 ``rst_uncore_n`` alone: the uncore-side flops are cleared, and
 ``unc_hint_valid`` and ``unc_cfg_ready`` fall at once. The core domain keeps
@@ -438,7 +449,8 @@ side's flags through two-flop synchronizers:
 
 Each side brings the other side's synchronized reset through two more flops
 of its own clock, so the link closes at the third edge of the running side's
-clock after the other reset asserts, and no pointer is ever reset
+clock after the other reset asserts (the fourth when the assertion nearly
+coincides with an edge of that clock), and no pointer is ever reset
 asynchronously. The handshake is interlocked and needs no minimum reset width
 of its own. The link reopens about eight core edges after both resets are
 released, before the init sweep ends, and packets that arrive during the init
@@ -473,8 +485,8 @@ the packet is carried out and its word is pushed.
    * - a full hint FIFO
      - The packet waits at the head of the configuration FIFO, the packets
        behind it wait too, and the counters go on counting. The full flag
-       can read full for a cycle or two after room has been made, so x is
-       not known to the edge, but the word and the restart always fall on
+       lags the room that is made by two or three core edges ("Sweeps"), so x
+       is not known to the edge, but the word and the restart always fall on
        the same edge.
    * - a store-set sweep, a region sweep or the init sweep running
      - The packet does not wait for a sweep. The training writes and count
@@ -496,8 +508,9 @@ the packet is carried out and its word is pushed.
        assertion sends no word either, because every hint and packet
        pending at a core reset is dropped.
    * - ``rst_core_n`` asserted, the word not yet moved
-     - The uncore side closes within three uncore edges of the assertion,
-       and a word that has not moved by then is dropped with its counts.
+     - The uncore side closes within three uncore edges of the assertion
+       (four when it nearly coincides with an uncore edge), and a word that
+       has not moved by then is dropped with its counts.
    * - ``rst_uncore_n`` asserted with the packet pending
      - The core side closes at the third core edge after the assertion and
        carries out packets until then. A packet carried out by that edge

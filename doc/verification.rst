@@ -775,7 +775,7 @@ Not covered
 * ``fifofull`` checks ``unc_cfg_ready`` only after every packet has had
   time to be taken, and prints how many were held back (15 of 24 in
   ``make bench-verilator``) without checking that number against the
-  eight-packet depth of the configuration FIFO. A configuration side that
+  nine-packet depth of the configuration path. A configuration side that
   takes all 24 packets fails the case.
 * No case pushes a hint while the hint FIFO may have just filled or
   drained, because the full flag may lag, so the exact point at which hints
