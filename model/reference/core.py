@@ -9,7 +9,7 @@ HINT_FIFO = 8
 
 
 class Instr:
-    def __init__(self, kind, pc, addr, mask, timing=None, label=None, tag=None, pos=None):
+    def __init__(self, kind, pc, addr, mask, timing=None, label=None, tag=None, pos=None, slot=None):
         self.kind = kind
         self.pc = pc
         self.addr = addr
@@ -18,6 +18,7 @@ class Instr:
         self.label = label
         self.tag = tag
         self.pos = pos
+        self.slot = slot
 
 
 class BundleSpec:
@@ -513,8 +514,9 @@ class Case:
         slots = {"ld": 0, "st": 0}
         pins = {"ld": [None, None], "st": [None, None], "region": spec.rid}
         for op in ops:
-            op.slot = slots[op.kind]
-            slots[op.kind] += 1
+            op.slot = slots[op.kind] if op.instr.slot is None else op.instr.slot
+            slots[op.kind] = op.slot + 1
+            assert pins[op.kind][op.slot] is None, "two instructions in %s slot %d" % (op.kind, op.slot)
             pins[op.kind][op.slot] = (op.tag, op.instr.pc)
         return {"pins": pins, "ops": ops, "run": run, "next_tag": tag}
 

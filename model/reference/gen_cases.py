@@ -85,8 +85,8 @@ def distinct_program(rng, count, rids, start, max_bundles=8, load_p=0.6, store_p
     return regions
 
 
-def L(pc, addr, mask=0xFF, timing=None, label=None, tag=None, pos=None):
-    return Instr("ld", pc, addr, mask, timing, label, tag, pos)
+def L(pc, addr, mask=0xFF, timing=None, label=None, tag=None, pos=None, slot=None):
+    return Instr("ld", pc, addr, mask, timing, label, tag, pos, slot)
 
 
 def S(pc, addr, mask=0xFF, timing=None, label=None, tag=None, pos=None):
@@ -926,6 +926,37 @@ def case_hoist(depth, seed=12):
     return case
 
 
+def case_oldest(depth, seed=14):
+    case = Case("oldest", depth, seed, "one store hits two loads of its region queued against their tag order: "
+                "the rollback names the older load by tag, the later one in the queue, and training joins its PC "
+                "to the store's")
+
+    # Store T + 1, then load T + 3 and load T + 2 alone in load slot 1, all on one word. The region
+    # starts at tag 1022, so load T + 3 wraps to tag 0 and only a modulo compare finds T + 2 older.
+    case.next_tag = 1022
+    ps, pb, pa = code_pc(190, 0, 0), code_pc(190, 1, 0), code_pc(190, 2, 1)
+    w = word(9900)
+    region = RegionSpec(190, [B(S(ps, w, pos=0, timing=("delay", 6), label="store")),
+                              B(L(pb, w, pos=2, timing=("delay", 2), label="late")),
+                              B(L(pa, w, pos=1, slot=1, timing=("delay", 2), label="early"))])
+    case.run_program([region], Knobs(flush_delay=1, reissue_gap=0, commit_delay=0))
+
+    store, late, early = tag_of(case, "store"), tag_of(case, "late"), tag_of(case, "early")
+    x = case.accepts[0][0]
+    expect((late - store) % 1024 == 2 and (early - store) % 1024 == 1, "tags T + 1, T + 3, T + 2")
+    first_run = [r[:4] for r in case.records if r[1] in "ILS" and r[0] <= x + 6]
+    expect(first_run == [(x, "I", 0, 1), (x + 1, "I", 1, 0), (x + 2, "I", 2, 0), (x + 3, "L", 0, late),
+                         (x + 4, "L", 1, early), (x + 6, "S", 0, store)], "first run's inputs, saw %s" % first_run)
+    expect([r[:3] for r in case.rollbacks] == [(x + 11, early, store)],
+           "one rollback at x + 11 naming load T + 2 and store T + 1, saw %s" % [r[:3] for r in case.rollbacks])
+    expect(case.flushes == [(x + 12, store)], "flush of the region at x + 12")
+
+    # The re-issued bundles meet the trained entries, so load T + 2 waits for the store and T + 3 does not.
+    expect(prediction(case, "early") == (1, store), "re-issued load T + 2 waits for store T + 1")
+    expect(prediction(case, "late") == (0, 0), "re-issued load T + 3 does not wait")
+    return case
+
+
 CASES = {
     "smoke": lambda d: case_smoke(d),
     "random_1": lambda d: case_random(d, 1),
@@ -940,6 +971,7 @@ CASES = {
     "core_reset": case_core_reset,
     "uncore_reset": case_uncore_reset,
     "hoist": case_hoist,
+    "oldest": case_oldest,
 }
 
 

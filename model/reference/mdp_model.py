@@ -464,16 +464,22 @@ class Mdp:
         if self.suppress is not None and removed(self.suppress.tag):
             self.suppress = None
 
-        # V3 from V2: merge by position, then suppression
+        # V3 from V2: merge by age, then suppression by position
         cands = [c for c in self.v2 if c is not None and not removed(c["load"].tag) and not removed(c["store"][0])]
         v3 = None
         if cands:
             best = cands[0]
             if len(cands) == 2:
-                d0, d1 = self.distance(cands[0]["load"].pos), self.distance(cands[1]["load"].pos)
-                self.cover["merge " + ("port1" if d1 < d0 else "tie" if d1 == d0 else "port0")] += 1
-            if len(cands) == 2 and self.distance(cands[1]["load"].pos) < self.distance(cands[0]["load"].pos):
-                best = cands[1]
+                first, second = cands[0]["load"], cands[1]["load"]
+                if first is second:
+                    self.cover["merge same load, port 0"] += 1
+                else:
+                    if younger(first.tag, second.tag):
+                        best = cands[1]
+                    self.cover["merge by tag to port %d" % best["port"]] += 1
+                    nearer = min(cands, key=lambda c: self.distance(c["load"].pos))
+                    if nearer is not best:
+                        self.cover["merge by tag against queue order"] += 1
             if self.suppress is not None:
                 if self.lq[self.suppress.pos] is not self.suppress:
                     raise ModelError("cycle %d: suppressed entry left the queue without a flush" % e)
@@ -486,7 +492,7 @@ class Mdp:
                 self.suppress = best["load"]
                 v3 = best
 
-        # V2 from V1: first match from the head
+        # V2 from V1: oldest match by tag
         v2 = [None, None]
         for port in range(2):
             vec = self.v1[port]
@@ -498,12 +504,12 @@ class Mdp:
                 raise ModelError("cycle %d: matched load left the queue without a flush" % e)
             if not matches or removed(store[0]):
                 continue
-            first = min(matches, key=lambda m: self.distance(m.pos))
-            if removed(first.tag):
+            oldest = min(matches, key=lambda m: (m.tag - store[0]) % 1024)
+            if removed(oldest.tag):
                 continue
-            if any(younger(first.tag, m.tag) for m in matches):
-                self.cover["first match not the oldest by tag"] += 1
-            v2[port] = {"load": first, "store": store, "port": port}
+            if oldest is not min(matches, key=lambda m: self.distance(m.pos)):
+                self.cover["oldest by tag not first in queue"] += 1
+            v2[port] = {"load": oldest, "store": store, "port": port}
 
         # V1 from V0
         v1 = [None, None]
