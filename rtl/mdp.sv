@@ -243,8 +243,14 @@ module mdp #(
   // Load queue
   logic [81:0]            sta_word_q;
   logic [15:0]            sta_mask_q;
+  // Age groups of the violation select
+  localparam int AGE_GROUPS = 4;
+  localparam int AGE_GROUP_SIZE = (LQ_DEPTH + AGE_GROUPS - 1) / AGE_GROUPS;
+  localparam int AGE_BITS = AGE_GROUPS * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2;
+
   logic [2*LQ_DEPTH-1:0]  lq_match_q;
   logic [6:0]             lq_head;
+  logic [AGE_BITS-1:0]    lq_older;
   logic [10*LQ_DEPTH-1:0] lq_tag;
   logic [LQ_DEPTH-1:0]    lq_flush_kill;
   logic [6:0]             lq_rd_pos;
@@ -256,7 +262,8 @@ module mdp #(
   logic [1:0]             lq_wr_slot;
 
   mdp_lq #(
-    .LQ_DEPTH (LQ_DEPTH)
+    .LQ_DEPTH   (LQ_DEPTH),
+    .AGE_GROUPS (AGE_GROUPS)
   ) u_lq (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
@@ -285,6 +292,7 @@ module mdp #(
     .sta_mask_q         (sta_mask_q),
     .lq_match_q         (lq_match_q),
     .lq_head            (lq_head),
+    .lq_older           (lq_older),
     .lq_tag             (lq_tag),
     .lq_flush_kill      (lq_flush_kill),
     .lq_rd_pos          (lq_rd_pos),
@@ -325,7 +333,8 @@ module mdp #(
   logic        vio_store_port;
 
   mdp_violation #(
-    .LQ_DEPTH (LQ_DEPTH)
+    .LQ_DEPTH   (LQ_DEPTH),
+    .AGE_GROUPS (AGE_GROUPS)
   ) u_violation (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
@@ -345,6 +354,7 @@ module mdp #(
     .cmt_flush_seq_q   (cmt_flush_seq_q),
     .lq_match_q        (lq_match_q),
     .lq_head           (lq_head),
+    .lq_older          (lq_older),
     .lq_tag            (lq_tag),
     .lq_flush_kill     (lq_flush_kill),
     .vio_rd_valid      (vio_rd_valid),

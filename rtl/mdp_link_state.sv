@@ -22,6 +22,7 @@ module mdp_link_state (
 );
 
   logic up_q;
+  logic zero_seen_q;
   logic peer_rst_sync_n;
   logic peer_up_sync;
   logic peer_open_sync;
@@ -47,17 +48,21 @@ module mdp_link_state (
   assign clear     = !open_q && !peer_open_sync;
   assign open_next = rst_n && up_q && peer_up_sync && peer_rst_sync_n;
 
-  // Up rises one edge after the pointers read zero, so they are settled in
-  // the other domain by the time it sees up.
+  // Up rises two edges after the pointers read zero. The crossing constraints
+  // bound a pointer and the up flag alike at one core period and leave the
+  // clock skew out, so a gap of one edge would not keep a cleared pointer
+  // ahead of up in the other domain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      up_q   <= 1'b0;
-      open_q <= 1'b0;
+      up_q        <= 1'b0;
+      zero_seen_q <= 1'b0;
+      open_q      <= 1'b0;
     end else begin
-      open_q <= open_next;
+      open_q      <= open_next;
+      zero_seen_q <= !open_q && clear && pointers_zero;
       if (open_q && !open_next) begin
         up_q <= 1'b0;
-      end else if (!open_q && clear && pointers_zero) begin
+      end else if (!open_q && clear && pointers_zero && zero_seen_q) begin
         up_q <= 1'b1;
       end
     end

@@ -2,10 +2,15 @@
 // allocated in issue order, two a cycle, from the P1 bundle. Commits free entries
 // from the head and flushes remove them from the tail, one edge after the commit
 // pins are sampled. Every cycle both store ports of the V0 flops are compared with
-// every entry and the match vectors are flopped for the violation select.
+// every entry and the match vectors are flopped for the violation select. The
+// entries form groups of consecutive positions, and an age matrix records for
+// every pair of entries in a group which load is older by tag.
 
 module mdp_lq #(
-  parameter int LQ_DEPTH = 80
+  parameter int LQ_DEPTH = 80,
+  parameter int AGE_GROUPS = 4,
+  parameter int AGE_GROUP_SIZE = (LQ_DEPTH + AGE_GROUPS - 1) / AGE_GROUPS,
+  parameter int AGE_BITS = AGE_GROUPS * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -38,6 +43,7 @@ module mdp_lq #(
   input  logic [15:0]              sta_mask_q,
   output logic [2*LQ_DEPTH-1:0]    lq_match_q,
   output logic [6:0]               lq_head,
+  output logic [AGE_BITS-1:0]      lq_older,
   output logic [10*LQ_DEPTH-1:0]   lq_tag,
   output logic [LQ_DEPTH-1:0]      lq_flush_kill,
 
@@ -193,12 +199,22 @@ module mdp_lq #(
     ssid_second_pos_q <= tail_next1;
   end
 
+  // Tags of the new entries for the age matrix, written with the SSID
+  logic [9:0] age_seq_q [2];
+
+  always_ff @(posedge clk) begin
+    age_seq_q[0] <= first_seq;
+    age_seq_q[1] <= p1_ld_seq[19:10];
+  end
+
   // Entries
   logic [LQ_DEPTH-1:0] commit_free;
   logic [LQ_DEPTH-1:0] flush_remove;
   logic [LQ_DEPTH-1:0] head_onehot;
   logic [1:0]          entry_match [LQ_DEPTH];
   logic [7:0]          entry_ssid [LQ_DEPTH];
+  logic [LQ_DEPTH-1:0] age_write [2];
+  logic [LQ_DEPTH-1:0] older_than_new [2];
 
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : entry
     logic alloc_first;
@@ -212,6 +228,8 @@ module mdp_lq #(
     assign ssid_first = ssid_pending_q[0] && (ssid_first_pos_q == POS_W'(i));
     assign ssid_second = ssid_pending_q[1] && (ssid_second_pos_q == POS_W'(i));
     assign head_onehot[i] = (head_q == POS_W'(i));
+    assign age_write[0][i] = ssid_first;
+    assign age_write[1][i] = ssid_second;
 
     mdp_lq_entry u_entry (
       .clk             (clk),
@@ -242,6 +260,50 @@ module mdp_lq #(
     );
 
     assign lq_tag[10*i +: 10] = tag;
+
+    for (genvar k = 0; k < 2; k++) begin : new_age
+      logic [9:0] difference;
+
+      assign difference = tag - age_seq_q[k];
+      assign older_than_new[k][i] = difference[9];
+    end
+  end
+
+  // Age matrix
+  // Bit (a, b), a < b, of a group is set when the load at the group's
+  // position a is older by tag than the load at position b. A new entry
+  // writes its pairs at the edge after allocation, from the tags held then. A
+  // pair whose other entry is allocated later is written again by that entry,
+  // and a pair of one bundle is written by both with the same value, so every
+  // pair of valid entries is right from the edge after the younger
+  // allocation. The violation select reads the matrix no earlier than that,
+  // because a load matches a store only from the edge after its allocation.
+  for (genvar group = 0; group < AGE_GROUPS; group++) begin : age_group
+    localparam int BASE = group * AGE_GROUP_SIZE;
+    localparam int FIRST_BIT = group * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2;
+
+    for (genvar b = 0; b < AGE_GROUP_SIZE; b++) begin : column
+      for (genvar a = 0; a < b; a++) begin : row
+        localparam int I = BASE + b;
+        localparam int J = BASE + a;
+
+        if (I < LQ_DEPTH) begin : pair
+          logic older_q;
+
+          always_ff @(posedge clk) begin
+            if (age_write[0][I] || age_write[1][I]) begin
+              older_q <= age_write[0][I] ? older_than_new[0][J] : older_than_new[1][J];
+            end else if (age_write[0][J] || age_write[1][J]) begin
+              older_q <= age_write[0][J] ? !older_than_new[0][I] : !older_than_new[1][I];
+            end
+          end
+
+          assign lq_older[FIRST_BIT + b*(b-1)/2 + a] = older_q;
+        end else begin : unused
+          assign lq_older[FIRST_BIT + b*(b-1)/2 + a] = 1'b0;
+        end
+      end
+    end
   end
 
   assign lq_flush_kill = flush_remove;

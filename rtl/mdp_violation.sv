@@ -1,12 +1,16 @@
 // Violation select. Store addresses are flopped at the pins (V0) and compared by
-// the load queue (V1). V2 takes, per port, the first matching entry from the
-// head, V3 keeps the port nearer the head and applies suppression, and V4 drives
-// the rollback pins. A flush kills at every edge the candidates whose load is at
-// or younger than its tag. A store is older than every load it matches, so that
+// the load queue (V1). V2 takes in each group of entries the oldest load by tag
+// that matches either port, from the load queue's age matrix. V3 keeps the
+// oldest of the group winners by comparing their tags and applies suppression
+// by queue position, and V4 drives the rollback pins. A flush kills at every edge the candidates whose load is at or
+// younger than its tag. A store is older than every load it matches, so that
 // kill also covers a flushed store.
 
 module mdp_violation #(
-  parameter int LQ_DEPTH = 80
+  parameter int LQ_DEPTH = 80,
+  parameter int AGE_GROUPS = 4,
+  parameter int AGE_GROUP_SIZE = (LQ_DEPTH + AGE_GROUPS - 1) / AGE_GROUPS,
+  parameter int AGE_BITS = AGE_GROUPS * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -29,6 +33,7 @@ module mdp_violation #(
 
   input  logic [2*LQ_DEPTH-1:0]    lq_match_q,
   input  logic [6:0]               lq_head,
+  input  logic [AGE_BITS-1:0]      lq_older,
   input  logic [10*LQ_DEPTH-1:0]   lq_tag,
   input  logic [LQ_DEPTH-1:0]      lq_flush_kill,
 
@@ -47,20 +52,6 @@ module mdp_violation #(
 
   localparam int POS_W = $clog2(LQ_DEPTH);
 
-  // Order key of a position, counting from the head
-  function automatic logic [POS_W:0] order_key(input logic [POS_W-1:0] position, input logic [POS_W-1:0] head);
-    return {position < head, position};
-  endfunction
-
-  function automatic logic [LQ_DEPTH-1:0] first_one(input logic [LQ_DEPTH-1:0] vector);
-    logic [LQ_DEPTH-1:0] below;
-    below = vector << 1;
-    for (int shift = 1; shift < LQ_DEPTH; shift = shift * 2) begin
-      below = below | (below << shift);
-    end
-    return vector & ~below;
-  endfunction
-
   function automatic logic [POS_W-1:0] encode(input logic [LQ_DEPTH-1:0] onehot);
     logic [POS_W-1:0] position;
     position = '0;
@@ -74,6 +65,11 @@ module mdp_violation #(
     logic [9:0] age;
     age = seq - flush_seq;
     return flush_valid && !age[9];
+  endfunction
+
+  // Order key of a position, counting from the head
+  function automatic logic [POS_W:0] order_key(input logic [POS_W-1:0] position, input logic [POS_W-1:0] head);
+    return {position < head, position};
   endfunction
 
   logic [POS_W-1:0] head;
@@ -129,52 +125,90 @@ module mdp_violation #(
     v1_ssid_q <= sta_ssid_q;
   end
 
-  // V2: first match from the head per port
-  logic [LQ_DEPTH-1:0] at_or_after_head;
+  function automatic logic older_tag(input logic [9:0] seq, input logic [9:0] reference);
+    logic [9:0] age;
+    age = seq - reference;
+    return age[9];
+  endfunction
 
-  for (genvar i = 0; i < LQ_DEPTH; i++) begin : head_mask
-    assign at_or_after_head[i] = (i >= int'(head));
-  end
+  // V2: oldest match by tag in each group, over both ports
+  // A load matched by both ports goes with port 0. When the flush of this edge
+  // removes a group's oldest match, it removes every younger one too.
+  logic [LQ_DEPTH-1:0]   candidate;
+  logic [AGE_GROUPS-1:0] v2_valid_next;
+  logic [POS_W-1:0]      v2_pos_next [AGE_GROUPS];
+  logic [9:0]            v2_tag_next [AGE_GROUPS];
+  logic [AGE_GROUPS-1:0] v2_port_next;
 
-  logic [1:0]       v2_valid_next;
-  logic [POS_W-1:0] v2_pos_next [2];
-  logic [9:0]       v2_tag_next [2];
+  assign candidate = lq_match_q[LQ_DEPTH-1:0] | lq_match_q[2*LQ_DEPTH-1:LQ_DEPTH];
 
-  for (genvar k = 0; k < 2; k++) begin : v2_port
-    logic [LQ_DEPTH-1:0] match;
-    logic [LQ_DEPTH-1:0] match_from_head;
-    logic [LQ_DEPTH-1:0] first;
-    logic [9:0]          tag;
-    logic                load_killed;
+  for (genvar group = 0; group < AGE_GROUPS; group++) begin : v2_group
+    localparam int BASE = group * AGE_GROUP_SIZE;
+    localparam int FIRST_BIT = group * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2;
 
-    assign match = lq_match_q[k*LQ_DEPTH +: LQ_DEPTH];
-    assign match_from_head = match & at_or_after_head;
-    assign first = (|match_from_head) ? first_one(match_from_head) : first_one(match);
+    logic [LQ_DEPTH-1:0] in_group;
+    logic [LQ_DEPTH-1:0] oldest;
 
-    always_comb begin
-      tag = '0;
-      for (int i = 0; i < LQ_DEPTH; i++) begin
-        tag = tag | (first[i] ? lq_tag[10*i +: 10] : '0);
+    for (genvar i = 0; i < LQ_DEPTH; i++) begin : member
+      assign in_group[i] = (i >= BASE) && (i < BASE + AGE_GROUP_SIZE);
+    end
+
+    for (genvar b = 0; b < AGE_GROUP_SIZE; b++) begin : entry
+      localparam int I = BASE + b;
+
+      if (I < LQ_DEPTH) begin : used
+        logic [AGE_GROUP_SIZE-1:0] group_candidate;
+        logic [AGE_GROUP_SIZE-1:0] older;
+
+        for (genvar a = 0; a < AGE_GROUP_SIZE; a++) begin : pair
+          localparam int J = BASE + a;
+
+          if (J >= LQ_DEPTH || a == b) begin : none
+            assign group_candidate[a] = 1'b0;
+            assign older[a] = 1'b0;
+          end else if (a < b) begin : lower
+            assign group_candidate[a] = candidate[J];
+            assign older[a] = lq_older[FIRST_BIT + b*(b-1)/2 + a];
+          end else begin : upper
+            assign group_candidate[a] = candidate[J];
+            assign older[a] = !lq_older[FIRST_BIT + a*(a-1)/2 + b];
+          end
+        end
+
+        assign oldest[I] = candidate[I] && !(|(group_candidate & older));
       end
     end
 
-    assign load_killed = |(first & lq_flush_kill);
-    assign v2_valid_next[k] = v1_valid_q[k] && (|match) && !load_killed;
-    assign v2_pos_next[k] = encode(first);
-    assign v2_tag_next[k] = tag;
+    for (genvar i = 0; i < LQ_DEPTH; i++) begin : outside
+      if (i < BASE || i >= BASE + AGE_GROUP_SIZE) begin : zero
+        assign oldest[i] = 1'b0;
+      end
+    end
+
+    always_comb begin
+      v2_tag_next[group] = '0;
+      for (int i = 0; i < LQ_DEPTH; i++) begin
+        v2_tag_next[group] = v2_tag_next[group] | (oldest[i] ? lq_tag[10*i +: 10] : '0);
+      end
+    end
+
+    assign v2_valid_next[group] = (|(candidate & in_group)) && !(|(oldest & lq_flush_kill));
+    assign v2_pos_next[group] = encode(oldest);
+    assign v2_port_next[group] = !(|(oldest & lq_match_q[LQ_DEPTH-1:0]));
   end
 
-  logic [1:0]       v2_valid_q;
-  logic [POS_W-1:0] v2_pos_q [2];
-  logic [9:0]       v2_tag_q [2];
-  logic [19:0]      v2_seq_q;
-  logic [95:0]      v2_pc_q;
-  logic [15:0]      v2_ssid_q;
-  logic             v2_gclk;
+  logic [AGE_GROUPS-1:0] v2_valid_q;
+  logic [POS_W-1:0]      v2_pos_q [AGE_GROUPS];
+  logic [9:0]            v2_tag_q [AGE_GROUPS];
+  logic [AGE_GROUPS-1:0] v2_port_q;
+  logic [19:0]           v2_seq_q;
+  logic [95:0]           v2_pc_q;
+  logic [15:0]           v2_ssid_q;
+  logic                  v2_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      v2_valid_q <= 2'b00;
+      v2_valid_q <= '0;
     end else begin
       v2_valid_q <= v2_valid_next;
     end
@@ -190,37 +224,62 @@ module mdp_violation #(
   always_ff @(posedge v2_gclk) begin
     v2_pos_q <= v2_pos_next;
     v2_tag_q <= v2_tag_next;
+    v2_port_q <= v2_port_next;
     v2_seq_q <= v1_seq_q;
     v2_pc_q <= v1_pc_q;
     v2_ssid_q <= v1_ssid_q;
   end
 
-  // V3: merge by position and suppression
-  logic [1:0]       v3_live;
-  logic [POS_W:0]   v3_key [2];
-  logic             take_port1;
-  logic             v3_any;
-  logic [POS_W-1:0] v3_pos_next;
-  logic [POS_W:0]   v3_key_next;
-  logic [9:0]       v3_tag_next;
-  logic             suppressed;
-  logic             v3_pass;
-
+  // V3: oldest group winner and suppression
+  // A candidate at or after the outstanding rollback's position is in its
+  // region or a younger one, so that rollback already covers it. The tag
+  // compares, the flush checks and the suppression compares of the winners
+  // run side by side, and the oldest live winner picks among their results.
   logic             suppress_active_q;
   logic [POS_W-1:0] suppress_pos_q;
   logic [9:0]       suppress_tag_q;
 
-  for (genvar k = 0; k < 2; k++) begin : v3_port
-    assign v3_live[k] = v2_valid_q[k] && !flushed(v2_tag_q[k], cmt_flush_valid_q, cmt_flush_seq_q);
-    assign v3_key[k] = order_key(v2_pos_q[k], head);
+  logic [AGE_GROUPS-1:0] v3_live;
+  logic [AGE_GROUPS-1:0] v3_behind;
+  logic [AGE_GROUPS-1:0] v3_win;
+
+  for (genvar group = 0; group < AGE_GROUPS; group++) begin : v3_group
+    logic [AGE_GROUPS-1:0] beaten;
+
+    assign v3_live[group] = v2_valid_q[group] && !flushed(v2_tag_q[group], cmt_flush_valid_q, cmt_flush_seq_q);
+    assign v3_behind[group] = order_key(v2_pos_q[group], head) >= order_key(suppress_pos_q, head);
+
+    for (genvar other = 0; other < AGE_GROUPS; other++) begin : rival
+      if (other == group) begin : same
+        assign beaten[other] = 1'b0;
+      end else begin : different
+        assign beaten[other] = v3_live[other] && older_tag(v2_tag_q[other], v2_tag_q[group]);
+      end
+    end
+
+    assign v3_win[group] = v3_live[group] && !(|beaten);
   end
 
-  assign take_port1 = v3_live[1] && (!v3_live[0] || (v3_key[1] < v3_key[0]));
+  logic             v3_any;
+  logic             suppressed;
+  logic             v3_pass;
+  logic [POS_W-1:0] v3_pos_next;
+  logic [9:0]       v3_tag_next;
+  logic             v3_port_next;
+
+  always_comb begin
+    v3_pos_next = '0;
+    v3_tag_next = '0;
+    v3_port_next = 1'b0;
+    for (int group = 0; group < AGE_GROUPS; group++) begin
+      v3_pos_next = v3_pos_next | (v3_win[group] ? v2_pos_q[group] : '0);
+      v3_tag_next = v3_tag_next | (v3_win[group] ? v2_tag_q[group] : '0);
+      v3_port_next = v3_port_next | (v3_win[group] && v2_port_q[group]);
+    end
+  end
+
   assign v3_any = |v3_live;
-  assign v3_pos_next = take_port1 ? v2_pos_q[1] : v2_pos_q[0];
-  assign v3_key_next = take_port1 ? v3_key[1] : v3_key[0];
-  assign v3_tag_next = take_port1 ? v2_tag_q[1] : v2_tag_q[0];
-  assign suppressed = suppress_active_q && (v3_key_next >= order_key(suppress_pos_q, head));
+  assign suppressed = suppress_active_q && (|(v3_win & v3_behind));
   assign v3_pass = v3_any && !suppressed;
 
   always_ff @(posedge clk) begin
@@ -267,10 +326,10 @@ module mdp_violation #(
   always_ff @(posedge v3_gclk) begin
     v3_pos_q <= v3_pos_next;
     v3_tag_q <= v3_tag_next;
-    v3_seq_q <= take_port1 ? v2_seq_q[19:10] : v2_seq_q[9:0];
-    v3_pc_q <= take_port1 ? v2_pc_q[95:48] : v2_pc_q[47:0];
-    v3_ssid_q <= take_port1 ? v2_ssid_q[15:8] : v2_ssid_q[7:0];
-    v3_port_q <= take_port1;
+    v3_seq_q <= v3_port_next ? v2_seq_q[19:10] : v2_seq_q[9:0];
+    v3_pc_q <= v3_port_next ? v2_pc_q[95:48] : v2_pc_q[47:0];
+    v3_ssid_q <= v3_port_next ? v2_ssid_q[15:8] : v2_ssid_q[7:0];
+    v3_port_q <= v3_port_next;
   end
 
   // The load-queue regfile reads at the V4 edge, so that training finds the
