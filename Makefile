@@ -12,9 +12,9 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
 include tb/tb.mk
+include tb/reopen.mk
 include flow/ir.mk
 include flow/integration.mk
-include flow/eco_ir.mk
 include flow/grade.mk
 include flow/clear.mk
 include flow/clear_bench.mk
