@@ -3,8 +3,8 @@
 // from the head and flushes remove them from the tail, one edge after the commit
 // pins are sampled. Every cycle both store ports of the V0 flops are compared with
 // every entry and the match vectors are flopped for the violation select. The
-// entries form groups of consecutive positions, and an age matrix records for
-// every pair of entries in a group which load is older by tag.
+// entries form age groups by position modulo AGE_GROUPS, and an age matrix
+// records for every pair of entries in a group which load is older by tag.
 
 module mdp_lq #(
   parameter int LQ_DEPTH = 80,
@@ -200,11 +200,22 @@ module mdp_lq #(
   end
 
   // Tags of the new entries for the age matrix, written with the SSID
+  // The two loads of a bundle take consecutive positions, which lie in
+  // different age groups, so each group gets at most one new load an edge.
   logic [9:0] age_seq_q [2];
+  logic [9:0] age_new_seq [AGE_GROUPS];
 
   always_ff @(posedge clk) begin
     age_seq_q[0] <= first_seq;
     age_seq_q[1] <= p1_ld_seq[19:10];
+  end
+
+  for (genvar group = 0; group < AGE_GROUPS; group++) begin : age_bus
+    assign age_new_seq[group] = (int'(ssid_first_pos_q) % AGE_GROUPS == group) ? age_seq_q[0] : age_seq_q[1];
+  end
+
+  if (LQ_DEPTH % AGE_GROUPS == 1) begin : age_depth
+    $error("LQ_DEPTH %0d puts the last and the first position in one age group", LQ_DEPTH);
   end
 
   // Entries
@@ -213,8 +224,8 @@ module mdp_lq #(
   logic [LQ_DEPTH-1:0] head_onehot;
   logic [1:0]          entry_match [LQ_DEPTH];
   logic [7:0]          entry_ssid [LQ_DEPTH];
-  logic [LQ_DEPTH-1:0] age_write [2];
-  logic [LQ_DEPTH-1:0] older_than_new [2];
+  logic [LQ_DEPTH-1:0] age_write;
+  logic [LQ_DEPTH-1:0] older_than_new;
 
   for (genvar i = 0; i < LQ_DEPTH; i++) begin : entry
     logic alloc_first;
@@ -228,8 +239,7 @@ module mdp_lq #(
     assign ssid_first = ssid_pending_q[0] && (ssid_first_pos_q == POS_W'(i));
     assign ssid_second = ssid_pending_q[1] && (ssid_second_pos_q == POS_W'(i));
     assign head_onehot[i] = (head_q == POS_W'(i));
-    assign age_write[0][i] = ssid_first;
-    assign age_write[1][i] = ssid_second;
+    assign age_write[i] = ssid_first || ssid_second;
 
     mdp_lq_entry u_entry (
       .clk             (clk),
@@ -261,40 +271,37 @@ module mdp_lq #(
 
     assign lq_tag[10*i +: 10] = tag;
 
-    for (genvar k = 0; k < 2; k++) begin : new_age
-      logic [9:0] difference;
+    logic [9:0] new_age;
 
-      assign difference = tag - age_seq_q[k];
-      assign older_than_new[k][i] = difference[9];
-    end
+    assign new_age = tag - age_new_seq[i % AGE_GROUPS];
+    assign older_than_new[i] = new_age[9];
   end
 
   // Age matrix
-  // Bit (a, b), a < b, of a group is set when the load at the group's
-  // position a is older by tag than the load at position b. A new entry
-  // writes its pairs at the edge after allocation, from the tags held then. A
-  // pair whose other entry is allocated later is written again by that entry,
-  // and a pair of one bundle is written by both with the same value, so every
-  // pair of valid entries is right from the edge after the younger
-  // allocation. The violation select reads the matrix no earlier than that,
-  // because a load matches a store only from the edge after its allocation.
+  // Bit (a, b), a < b, of a group is set when the load of the group's entry a
+  // is older by tag than the load of its entry b. Entry b of group g is at
+  // position g + b * AGE_GROUPS. A new entry writes its pairs at the edge
+  // after allocation, from the tags held then. A pair whose other entry is
+  // allocated later is written again by that entry, so every pair of valid
+  // entries is right from the edge after the younger allocation. The
+  // violation select reads the matrix no earlier than that, because a load
+  // matches a store only from the edge after its allocation.
   for (genvar group = 0; group < AGE_GROUPS; group++) begin : age_group
-    localparam int BASE = group * AGE_GROUP_SIZE;
     localparam int FIRST_BIT = group * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2;
 
     for (genvar b = 0; b < AGE_GROUP_SIZE; b++) begin : column
       for (genvar a = 0; a < b; a++) begin : row
-        localparam int I = BASE + b;
-        localparam int J = BASE + a;
+        localparam int I = group + b * AGE_GROUPS;
+        localparam int J = group + a * AGE_GROUPS;
 
         if (I < LQ_DEPTH) begin : pair
           logic older_q;
 
           always_ff @(posedge clk) begin
-            if (age_write[0][I] || age_write[1][I]) begin
-              older_q <= age_write[0][I] ? older_than_new[0][J] : older_than_new[1][J];
-            end else if (age_write[0][J] || age_write[1][J]) begin
-              older_q <= age_write[0][J] ? !older_than_new[0][I] : !older_than_new[1][I];
+            if (age_write[I]) begin
+              older_q <= older_than_new[J];
+            end else if (age_write[J]) begin
+              older_q <= !older_than_new[I];
             end
           end
 

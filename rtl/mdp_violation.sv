@@ -1,6 +1,6 @@
 // Violation select. Store addresses are flopped at the pins (V0) and compared by
-// the load queue (V1). V2 takes in each group of entries the oldest load by tag
-// that matches either port, from the load queue's age matrix. V3 keeps the
+// the load queue (V1). V2 takes in each age group of entries the oldest load by
+// tag that matches either port, from the load queue's age matrix. V3 keeps the
 // oldest of the group winners by comparing their tags and applies suppression
 // by queue position, and V4 drives the rollback pins. A flush kills at every edge the candidates whose load is at or
 // younger than its tag. A store is older than every load it matches, so that
@@ -143,25 +143,24 @@ module mdp_violation #(
   assign candidate = lq_match_q[LQ_DEPTH-1:0] | lq_match_q[2*LQ_DEPTH-1:LQ_DEPTH];
 
   for (genvar group = 0; group < AGE_GROUPS; group++) begin : v2_group
-    localparam int BASE = group * AGE_GROUP_SIZE;
     localparam int FIRST_BIT = group * AGE_GROUP_SIZE * (AGE_GROUP_SIZE - 1) / 2;
 
     logic [LQ_DEPTH-1:0] in_group;
     logic [LQ_DEPTH-1:0] oldest;
 
     for (genvar i = 0; i < LQ_DEPTH; i++) begin : member
-      assign in_group[i] = (i >= BASE) && (i < BASE + AGE_GROUP_SIZE);
+      assign in_group[i] = (i % AGE_GROUPS == group);
     end
 
     for (genvar b = 0; b < AGE_GROUP_SIZE; b++) begin : entry
-      localparam int I = BASE + b;
+      localparam int I = group + b * AGE_GROUPS;
 
       if (I < LQ_DEPTH) begin : used
         logic [AGE_GROUP_SIZE-1:0] group_candidate;
         logic [AGE_GROUP_SIZE-1:0] older;
 
         for (genvar a = 0; a < AGE_GROUP_SIZE; a++) begin : pair
-          localparam int J = BASE + a;
+          localparam int J = group + a * AGE_GROUPS;
 
           if (J >= LQ_DEPTH || a == b) begin : none
             assign group_candidate[a] = 1'b0;
@@ -180,7 +179,7 @@ module mdp_violation #(
     end
 
     for (genvar i = 0; i < LQ_DEPTH; i++) begin : outside
-      if (i < BASE || i >= BASE + AGE_GROUP_SIZE) begin : zero
+      if (i % AGE_GROUPS != group) begin : zero
         assign oldest[i] = 1'b0;
       end
     end
