@@ -4,7 +4,7 @@ SIM_VERILATOR ?= verilator
 TB_BUILD := $(BUILD)/tb
 TB_THREADS ?= 4
 TB_PERIOD := +period_ns=0.9372
-TB_RUNS := smoke random_1 random_2 workload violations lqfull flush predict config fifofull core_reset uncore_reset hoist oldest
+TB_RUNS := smoke random_1 random_2 workload violations lqfull flush predict config fifofull core_reset uncore_reset hoist oldest suppress_oldest age_wrap
 TB_DIRECTED := smoke violations lqfull flush predict config fifofull core_reset uncore_reset hoist
 TB_DEPTHS := 32 76 96
 TB_BAD := smoke_bad_output smoke_bad_commit fifofull_bad_hint fifofull_bad_ready

@@ -957,6 +957,95 @@ def case_oldest(depth, seed=14):
     return case
 
 
+def run_watched(case, regions, knobs):
+    """Runs a program to the end and gives, for each load tag, its first queue position and the
+    tags that the queue held at that edge."""
+    case.add(regions, knobs)
+    seen = {}
+
+    def watch():
+        for ent in case.model.lq:
+            if ent is not None and ent.tag not in seen:
+                seen[ent.tag] = (ent.pos, [e.tag if e is not None else None for e in case.model.lq])
+        return case.quiet()
+
+    case.run_until(watch)
+    return seen
+
+
+def case_suppress_oldest(depth, seed=15):
+    case = Case("suppress_oldest", depth, seed, "a store one edge behind a rollback whose oldest violating load "
+                "lies after the rollback's position raises no rollback, though a younger violating load of the "
+                "region lies before it")
+
+    # Stores 100 and 101, then a hoisted region that queues load 104 ahead of loads 102 and 103 at
+    # positions 0 to 2 of the empty queue. Store 100 hits load 102 alone, store 101 hits 103 and 104.
+    case.next_tag = 100
+    a, b = word(9910), word(9911)
+    stores = RegionSpec(191, [B(S(code_pc(191, 0, 0), a, timing=("delay", 8), label="s1"),
+                                S(code_pc(191, 0, 1), b, timing=("after", "s1", 1), label="s2"))])
+    loads = RegionSpec(192, [B(L(code_pc(192, 0, 0), b, pos=2, timing=("delay", 2), label="young"),
+                               L(code_pc(192, 0, 1), a, pos=0, timing=("delay", 2), label="first")),
+                             B(L(code_pc(192, 1, 0), b, pos=1, timing=("delay", 2), label="oldest"))])
+    seen = run_watched(case, [stores, loads], Knobs(flush_delay=1, reissue_gap=0, commit_delay=0))
+
+    s1, s2 = tag_of(case, "s1"), tag_of(case, "s2")
+    young, first, oldest = tag_of(case, "young"), tag_of(case, "first"), tag_of(case, "oldest")
+    expect((s1, s2, first, oldest, young) == (100, 101, 102, 103, 104), "tags 100 to 104")
+    expect([seen[t][0] for t in (young, first, oldest)] == [0, 1, 2], "loads 104, 102, 103 at positions 0, 1, 2")
+    x = case.accepts[0][0]
+    first_run = [r[:4] for r in case.records if r[1] in "ILS" and r[0] <= x + 9]
+    expect(first_run == [(x, "I", 0, 3), (x + 1, "I", 3, 0), (x + 2, "I", 1, 0), (x + 3, "L", 0, young),
+                         (x + 3, "L", 1, first), (x + 4, "L", 0, oldest), (x + 8, "S", 0, s1), (x + 9, "S", 1, s2)],
+           "first run's inputs, saw %s" % first_run)
+
+    # Store 101 reaches V3 one edge after store 100 set Q to position 1. Its oldest load 103 lies at
+    # position 2, so it is dropped, though load 104 at position 0 lies before Q.
+    expect(case.model.cover["suppressed"] == 1 and case.model.cover["rollback under suppression"] == 0,
+           "store 101 suppressed")
+    expect([r[:3] for r in case.rollbacks] == [(x + 13, first, s1)],
+           "one rollback at x + 13 naming load 102 and store 100, saw %s" % [r[:3] for r in case.rollbacks])
+    expect(case.flushes == [(x + 14, first)], "flush of the load region at x + 14")
+    return case
+
+
+def case_age_wrap(depth, seed=16):
+    case = Case("age_wrap", depth, seed, "a load queued after the ring wraps takes a lower position of an age "
+                "group than an older load of the group, and a store older than both names the older one")
+
+    # Region 193 fills positions 0 to 13 and commits late, so load X at position 3 is still queued when
+    # load A takes position 15 of the same group. Region 194 starts with the store and fills positions
+    # 14 to 71 and 0 to 3, so load B takes position 3 after X has left. The store hits A and B. The
+    # age bit of positions 3 and 15 is first written from X's tag, so B must write it again.
+    w = word(9920)
+    hold = [B(S(code_pc(193, 0, 0), word(9921), timing=("delay", 30)))]
+    hold += [B(L(code_pc(193, n, 0), word(9930 + 2 * n), timing=("delay", 2)),
+               L(code_pc(193, n, 1), word(9931 + 2 * n), timing=("delay", 2), label="x%d" % n)) for n in range(7)]
+    pairs = (depth - 10) // 2
+    wrap = [B(S(code_pc(194, 0, 0), w, timing=("accept_of", "b", 4), label="store"))]
+    for n in range(pairs):
+        second = w if n in (0, pairs - 1) else word(10000 + 2 * n)
+        wrap.append(B(L(code_pc(194, n + 1, 0), word(10001 + 2 * n), timing=("delay", 2)),
+                      L(code_pc(194, n + 1, 1), second, timing=("delay", 2),
+                        label="a" if n == 0 else "b" if n == pairs - 1 else None)))
+    seen = run_watched(case, [RegionSpec(193, hold), RegionSpec(194, wrap)],
+                       Knobs(flush_delay=1, reissue_gap=0, commit_delay=0))
+
+    store, x, a, b = tag_of(case, "store"), tag_of(case, "x1"), tag_of(case, "a"), tag_of(case, "b")
+    expect(seen[x][0] == 3 and seen[a][0] == 15 and seen[b][0] == 3, "X at 3, A at 15, B at 3")
+    expect(seen[a][1][3] == x, "X still at position 3 when A is queued")
+    expect(seen[b][1][15] == a, "A still at position 15 when B is queued")
+    expect(x < store < a < b, "tags in the order X, store, A, B")
+    sent = [r[:4] for r in case.records if r[1] in "LS" and r[3] in (a, b, store)][:3]
+    s = sent[2][0]
+    expect([r[1:] for r in sent] == [("L", 1, a), ("L", 1, b), ("S", 0, store)] and sent[1][0] == s - 2,
+           "addresses of A, then B at s - 2, then the store at s, saw %s" % sent)
+    expect([r[:3] for r in case.rollbacks] == [(s + 5, a, store)],
+           "one rollback at s + 5 naming A and the store, saw %s" % [r[:3] for r in case.rollbacks])
+    expect(case.flushes == [(s + 6, store)], "flush of region 194 at s + 6")
+    return case
+
+
 CASES = {
     "smoke": lambda d: case_smoke(d),
     "random_1": lambda d: case_random(d, 1),
@@ -972,6 +1061,8 @@ CASES = {
     "uncore_reset": case_uncore_reset,
     "hoist": case_hoist,
     "oldest": case_oldest,
+    "suppress_oldest": case_suppress_oldest,
+    "age_wrap": case_age_wrap,
 }
 
 
