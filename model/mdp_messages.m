@@ -4,7 +4,8 @@ const
   LQ_DEPTH: 3;
   ADDRS: 2;
 
-  -- program: 0 two regions of one load, 1 one region of LQ_DEPTH loads, 2 regions of LQ_DEPTH - 1 loads
+  -- program: 0 two regions of one load, 1 one region of LQ_DEPTH loads, 2 regions of LQ_DEPTH - 1 loads,
+  -- 3 one region {S0, S1, L2, L3}
   PROGRAM: 0;
 
   -- rules under test, each true as specified
@@ -14,11 +15,12 @@ const
   SUPPRESS_BY_POSITION: true;
   SUPPRESS_UNTIL_Q_FLUSHED: true;
   SUPPRESS_SET_AT_V3: true;
+  SELECT_OLDEST_BY_TAG: true;
   SPONTANEOUS_FLUSH: true;
 
   INSTRS: 4 + (PROGRAM = 2 ? 1 : 0);
   BUNDLES: (PROGRAM = 2 ? 31 : 15);
-  REGIONS: (PROGRAM = 1 ? 1 : 2);
+  REGIONS: (PROGRAM = 1 | PROGRAM = 3 ? 1 : 2);
 
 type
   Tag: 0..INSTRS-1;
@@ -46,10 +48,11 @@ type
     addr: Addr;
   end;
 
-  -- load and removal fields are checker state, not hardware
+  -- load, oldest and removal fields are checker state, not hardware
   Candidate: record
     valid: boolean;
     load: Tag;
+    oldest: 0..INSTRS;
     entry: Entry;
     port: Port;
     age: Age;
@@ -101,13 +104,14 @@ function IsLoad(i: Tag): boolean;
 begin
   if PROGRAM = 0 then return i = 1 | i = 3; endif;
   if PROGRAM = 1 then return i != 3; endif;
+  if PROGRAM = 3 then return i >= 2; endif;
   return i = 1 | i = 2 | i = 4;
 end;
 
 function RegionOf(i: Tag): Region;
 begin
   if PROGRAM = 0 then return (i < 2 ? 0 : 1); endif;
-  if PROGRAM = 1 then return 0; endif;
+  if PROGRAM = 1 | PROGRAM = 3 then return 0; endif;
   return (i < 3 ? 0 : 1);
 end;
 
@@ -191,6 +195,10 @@ begin
       error "rollback names a load removed by an earlier flush";
     endif;
     return;
+  endif;
+  -- oldest load hit by a store address of its edge
+  if rbk.load != rbk.oldest then
+    error "rollback skips an older overlapping load";
   endif;
   if !isundefined(rollback_load) then
     if Distance(rbk.entry) >= Distance(rollback_entry) then
@@ -347,7 +355,9 @@ rule "edge"
 var
   removed_now: LoadCount;
   keep: array [Port] of Tag;
-  found: boolean;
+  second_wins: boolean;
+  oldest: 0..INSTRS;
+  pick: Entry;
   e: Entry;
   removed_entry: array [Entry] of boolean;
   cut: 0..LQ_DEPTH;
@@ -358,7 +368,7 @@ begin
   if rbk.valid then TakeRollback(); endif;
   ClearCandidate(rbk);
 
-  -- V2 to V3: merge by position, then suppression
+  -- V2 to V3: merge, then suppression by position
   undefine keep;
   for s: Tag do
     if candidate[s].valid & candidate[s].age = 3 then
@@ -366,7 +376,12 @@ begin
     endif;
   endfor;
   if !isundefined(keep[0]) & !isundefined(keep[1]) then
-    if Distance(candidate[keep[1]].entry) < Distance(candidate[keep[0]].entry) then
+    if SELECT_OLDEST_BY_TAG then
+      second_wins := candidate[keep[1]].load < candidate[keep[0]].load;
+    else
+      second_wins := Distance(candidate[keep[1]].entry) < Distance(candidate[keep[0]].entry);
+    endif;
+    if second_wins then
       ClearCandidate(candidate[keep[0]]);
     else
       ClearCandidate(candidate[keep[1]]);
@@ -432,14 +447,18 @@ begin
     endif;
   endfor;
 
-  -- violations as the core sees them
+  -- violations as the core sees them, and the oldest load hit at this edge
+  oldest := INSTRS;
   for p: Port do
     if !isundefined(stage.sta[p]) then
       for i: Tag do
         if IsLoad(i) & i > stage.sta[p] then
           if instr[i].issued then
             if instr[i].sent then
-              if instr[i].addr = stage.sta_addr[p] then instr[i].violated := true; endif;
+              if instr[i].addr = stage.sta_addr[p] then
+                instr[i].violated := true;
+                if i < oldest then oldest := i; endif;
+              endif;
             endif;
           endif;
         endif;
@@ -447,28 +466,33 @@ begin
     endif;
   endfor;
 
-  -- store addresses against every entry
+  -- V1 and V2: store addresses against every entry, one pick per port
   for p: Port do
     if !isundefined(stage.sta[p]) then
-      found := false;
+      undefine pick;
       for d: Entry do
         e := (head + d) % LQ_DEPTH;
         if queue[e].valid then
           if queue[e].addr_valid & queue[e].tag > stage.sta[p] & queue[e].addr = stage.sta_addr[p] then
-            if !found then
-              found := true;
-              ClearCandidate(candidate[stage.sta[p]]);
-              candidate[stage.sta[p]].valid := true;
-              candidate[stage.sta[p]].load := queue[e].tag;
-              candidate[stage.sta[p]].entry := e;
-              candidate[stage.sta[p]].port := p;
-              candidate[stage.sta[p]].age := 0;
-              candidate[stage.sta[p]].committed := false;
-              candidate[stage.sta[p]].removed := false;
+            if isundefined(pick) then
+              pick := e;
+            elsif SELECT_OLDEST_BY_TAG & queue[e].tag < queue[pick].tag then
+              pick := e;
             endif;
           endif;
         endif;
       endfor;
+      if !isundefined(pick) then
+        ClearCandidate(candidate[stage.sta[p]]);
+        candidate[stage.sta[p]].valid := true;
+        candidate[stage.sta[p]].load := queue[pick].tag;
+        candidate[stage.sta[p]].oldest := oldest;
+        candidate[stage.sta[p]].entry := pick;
+        candidate[stage.sta[p]].port := p;
+        candidate[stage.sta[p]].age := 0;
+        candidate[stage.sta[p]].committed := false;
+        candidate[stage.sta[p]].removed := false;
+      endif;
     endif;
   endfor;
 

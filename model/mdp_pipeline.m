@@ -5,10 +5,12 @@ const
   SETS: 2;
   ADDRS: 2;
 
-  -- program: 0 two regions with one load each, 1 the second region with two loads
+  -- program: 0 two regions with one load each, 1 the second region with two loads,
+  -- 2 regions {S0, L1, L2} and {S3}
   PROGRAM: 0;
 
   -- rules under test, each true as specified
+  COMMIT_AFTER_S7: true;
   WAIT_ON_TABLE: true;
   BYPASS_SAME_BUNDLE: true;
   COMPARE_SAME_EDGE_LOAD: true;
@@ -16,6 +18,7 @@ const
   FLUSH_KILLS_P_STAGES: true;
   MATCH_CLEAR_AT_FLUSH: true;
   SUPPRESS_SET_AT_V3: true;
+  SELECT_OLDEST_BY_TAG: true;
   SPONTANEOUS_FLUSH: false;
 
   -- The required-wait check leaves out a store whose entry a younger store of its set has
@@ -87,9 +90,11 @@ type
     removed: boolean;
   end;
 
+  -- oldest, committed and removal fields are checker state, not hardware
   Candidate: record
     valid: boolean;
     load: Tag;
+    oldest: 0..INSTRS;
     store: Tag;
     entry: Entry;
     port: Port;
@@ -162,21 +167,25 @@ var
 function IsLoad(i: Tag): boolean;
 begin
   if PROGRAM = 0 then return i = 1 | i = 3; endif;
+  if PROGRAM = 2 then return i = 1 | i = 2; endif;
   return i = 1 | i = 3 | i = 4;
 end;
 
 function RegionOf(i: Tag): Region;
 begin
+  if PROGRAM = 2 then return (i < 3 ? 0 : 1); endif;
   return (i < 2 ? 0 : 1);
 end;
 
 function FirstOf(r: Region): Tag;
 begin
+  if PROGRAM = 2 & r = 1 then return 3; endif;
   return (r = 0 ? 0 : 2);
 end;
 
 function LastOf(r: Region): Tag;
 begin
+  if PROGRAM = 2 & r = 0 then return 2; endif;
   return (r = 0 ? 1 : INSTRS - 1);
 end;
 
@@ -272,6 +281,10 @@ begin
       error "rollback names a load removed by an earlier flush";
     endif;
     return;
+  endif;
+  -- oldest load hit by a store address of its edge
+  if rbk.load != rbk.oldest then
+    error "rollback skips an older overlapping load";
   endif;
   if !isundefined(rollback_load) then
     if Distance(rbk.entry) >= Distance(rollback_entry) then
@@ -474,7 +487,7 @@ begin
   for i: Tag do
     if RegionOf(i) = r then
       if !instr[i].issued | !instr[i].sent | instr[i].age < 4 | instr[i].addr_age < 1 then return; endif;
-      if !IsLoad(i) & instr[i].addr_age < 7 then return; endif;
+      if COMMIT_AFTER_S7 & !IsLoad(i) & instr[i].addr_age < 7 then return; endif;
       if IsLoad(i) then
         if instr[i].violated then error "a violating load commits without a rollback"; endif;
       endif;
@@ -525,7 +538,9 @@ rule "edge"
 var
   removed_now: LoadCount;
   keep: array [Port] of Tag;
-  found: boolean;
+  second_wins: boolean;
+  oldest: 0..INSTRS;
+  pick: Entry;
   e: Entry;
   removed_entry: array [Entry] of boolean;
   cut: 0..LQ_DEPTH;
@@ -611,13 +626,11 @@ begin
     endfor;
   endif;
   for s: Set do
-    if lfst[s].valid then
-      for p: Port do
-        if !isundefined(last_sta[p]) then
-          if last_sta_ssid[p] = s & last_sta[p] = lfst[s].tag then ClearLastStore(s); endif;
-        endif;
-      endfor;
-    endif;
+    for p: Port do
+      if lfst[s].valid & !isundefined(last_sta[p]) then
+        if last_sta_ssid[p] = s & last_sta[p] = lfst[s].tag then ClearLastStore(s); endif;
+      endif;
+    endfor;
     if lfst[s].valid & !isundefined(last_commit) then
       if lfst[s].tag <= last_commit then ClearLastStore(s); endif;
     endif;
@@ -692,7 +705,7 @@ begin
     endif;
   endfor;
 
-  -- V2 to V3: merge by position, then suppression
+  -- V2 to V3: merge, then suppression by position
   undefine keep;
   for s: Tag do
     if candidate[s].valid & candidate[s].age = 3 then
@@ -700,7 +713,12 @@ begin
     endif;
   endfor;
   if !isundefined(keep[0]) & !isundefined(keep[1]) then
-    if Distance(candidate[keep[1]].entry) < Distance(candidate[keep[0]].entry) then
+    if SELECT_OLDEST_BY_TAG then
+      second_wins := candidate[keep[1]].load < candidate[keep[0]].load;
+    else
+      second_wins := Distance(candidate[keep[1]].entry) < Distance(candidate[keep[0]].entry);
+    endif;
+    if second_wins then
       ClearCandidate(candidate[keep[0]]);
     else
       ClearCandidate(candidate[keep[1]]);
@@ -744,14 +762,18 @@ begin
     endif;
   endfor;
 
-  -- violations as the core sees them
+  -- violations as the core sees them, and the oldest load hit at this edge
+  oldest := INSTRS;
   for p: Port do
     if !isundefined(stage.sta[p]) then
       for i: Tag do
         if IsLoad(i) & i > stage.sta[p] then
           if instr[i].issued then
             if instr[i].sent then
-              if instr[i].addr = stage.sta_addr[p] then instr[i].violated := true; endif;
+              if instr[i].addr = stage.sta_addr[p] then
+                instr[i].violated := true;
+                if i < oldest then oldest := i; endif;
+              endif;
             endif;
           endif;
         endif;
@@ -759,29 +781,36 @@ begin
     endif;
   endfor;
 
-  -- V1 compare of each store address with every entry
+  -- V1 compare of each store address with every entry, V2 pick per port
   for p: Port do
     if !isundefined(stage.sta[p]) then
-      found := false;
+      undefine pick;
       for d: Entry do
         e := (head + d) % LQ_DEPTH;
-        if queue[e].valid & !found then
+        if queue[e].valid then
           if queue[e].addr_valid & queue[e].tag > stage.sta[p] & queue[e].addr = stage.sta_addr[p] then
-            found := true;
-            ClearCandidate(candidate[stage.sta[p]]);
-            candidate[stage.sta[p]].valid := true;
-            candidate[stage.sta[p]].load := queue[e].tag;
-            candidate[stage.sta[p]].store := stage.sta[p];
-            candidate[stage.sta[p]].entry := e;
-            candidate[stage.sta[p]].port := p;
-            candidate[stage.sta[p]].age := 0;
-            candidate[stage.sta[p]].store_ssid := stage.sta_ssid[p];
-            candidate[stage.sta[p]].load_ssid := NO_SET;
-            candidate[stage.sta[p]].committed := false;
-            candidate[stage.sta[p]].removed := false;
+            if isundefined(pick) then
+              pick := e;
+            elsif SELECT_OLDEST_BY_TAG & queue[e].tag < queue[pick].tag then
+              pick := e;
+            endif;
           endif;
         endif;
       endfor;
+      if !isundefined(pick) then
+        ClearCandidate(candidate[stage.sta[p]]);
+        candidate[stage.sta[p]].valid := true;
+        candidate[stage.sta[p]].load := queue[pick].tag;
+        candidate[stage.sta[p]].oldest := oldest;
+        candidate[stage.sta[p]].store := stage.sta[p];
+        candidate[stage.sta[p]].entry := pick;
+        candidate[stage.sta[p]].port := p;
+        candidate[stage.sta[p]].age := 0;
+        candidate[stage.sta[p]].store_ssid := stage.sta_ssid[p];
+        candidate[stage.sta[p]].load_ssid := NO_SET;
+        candidate[stage.sta[p]].committed := false;
+        candidate[stage.sta[p]].removed := false;
+      endif;
     endif;
   endfor;
 

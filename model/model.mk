@@ -8,18 +8,23 @@ MODEL_LIMIT ?= 300
 MODEL_RUNS := \
   messages,mdp_messages,pass \
   messages_region_of_depth_minus_1,mdp_messages,pass,PROGRAM=2 \
+  messages_two_stores_one_region,mdp_messages,pass,PROGRAM=3 \
   messages_region_of_depth,mdp_messages,every-region-can-commit,PROGRAM=1,SPONTANEOUS_FLUSH=false \
   messages_commit_before_s7,mdp_messages,violating-load-commits,COMMIT_AFTER_S7=false \
-  messages_flush_kills_same_edge,mdp_messages,violating-load-commits,FLUSH_SPARES_SAME_EDGE=false \
+  messages_flush_kills_same_edge,mdp_messages,skips-an-older-overlapping-load,FLUSH_SPARES_SAME_EDGE=false \
   messages_no_match_clear,mdp_messages,removed-by-an-earlier-flush,MATCH_CLEAR_AT_FLUSH=false \
   messages_suppress_all,mdp_messages,violating-load-commits,SUPPRESS_BY_POSITION=false \
   messages_suppress_until_any_flush,mdp_messages,behind-an-outstanding-rollback,SUPPRESS_UNTIL_Q_FLUSHED=false \
   messages_suppress_set_at_v4,mdp_messages,behind-an-outstanding-rollback,SUPPRESS_SET_AT_V3=false \
+  messages_first_in_queue,mdp_messages,skips-an-older-overlapping-load,PROGRAM=2,SELECT_OLDEST_BY_TAG=false \
   pipeline,mdp_pipeline,pass \
-  pipeline_no_same_edge_compare,mdp_pipeline,violating-load-commits,COMPARE_SAME_EDGE_LOAD=false \
+  pipeline_region_of_two_loads,mdp_pipeline,pass,PROGRAM=2 \
+  pipeline_commit_before_s7,mdp_pipeline,violating-load-commits,COMMIT_AFTER_S7=false \
+  pipeline_no_same_edge_compare,mdp_pipeline,skips-an-older-overlapping-load,COMPARE_SAME_EDGE_LOAD=false \
   pipeline_no_stage_kill,mdp_pipeline,still-holds-its-pipeline-slot,FLUSH_KILLS_P_STAGES=false \
   pipeline_no_match_clear,mdp_pipeline,removed-by-an-earlier-flush,MATCH_CLEAR_AT_FLUSH=false \
   pipeline_suppress_set_at_v4,mdp_pipeline,behind-an-outstanding-rollback,SUPPRESS_SET_AT_V3=false \
+  pipeline_first_in_queue,mdp_pipeline,skips-an-older-overlapping-load,PROGRAM=2,SELECT_OLDEST_BY_TAG=false \
   pipeline_no_table_wait,mdp_pipeline,a-required-wait-is-missing,WAIT_ON_TABLE=false \
   pipeline_no_same_bundle_bypass,mdp_pipeline,a-required-wait-is-missing,BYPASS_SAME_BUNDLE=false \
   pipeline_wait_on_displaced_store,mdp_pipeline,a-required-wait-is-missing,LOST_ENTRY_LIMIT=false
