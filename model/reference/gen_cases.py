@@ -752,6 +752,156 @@ def tag_of(case, label):
     return case.labels_accept[label].tag
 
 
+def older_bit(tag, reference):
+    """1 when tag is older than reference, as the RTL's 10-bit subtract reads it."""
+    return ((tag - reference) & 0x3FF) >> 9
+
+
+class AgeShadow:
+    """The load queue's age bits as the RTL writes them. An allocation writes each pair of its
+    group from the tag that the other entry holds then, whether that entry is valid or not."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.entries = [None] * depth
+        self.tags = [None] * depth
+        self.writes = {}
+        self.pairs = {}
+
+    def members(self, group):
+        return range(group, self.depth, 4)
+
+    def observe(self, case):
+        model = case.model
+        new = [ent for pos, ent in enumerate(model.lq) if ent is not None and ent is not self.entries[pos]]
+        for ent in sorted(new, key=lambda ent: (ent.pos - model.head) % self.depth):
+            self.allocate(ent)
+        for port in range(2):
+            vector = model.v1[port]
+            if vector is not None and vector[1] and vector[0][0] not in self.pairs:
+                self.pairs[vector[0][0]] = self.matched(vector[1])
+
+    def allocate(self, ent):
+        for other in self.members(ent.pos % 4):
+            if other == ent.pos:
+                continue
+            pair = (min(ent.pos, other), max(ent.pos, other))
+            held = self.tags[other]
+            if held is None:
+                value = None
+            elif ent.pos == pair[1]:
+                value = older_bit(held, ent.tag)
+            else:
+                value = 1 - older_bit(held, ent.tag)
+            before = self.writes[pair][2] if pair in self.writes else None
+            self.writes[pair] = (ent.pos, before, value)
+        self.entries[ent.pos] = ent
+        self.tags[ent.pos] = ent.tag
+
+    def matched(self, matches):
+        """Positions of a store's matches by tag, and for each pair of them in one group its last
+        writer and whether that write changed the bit."""
+        pairs = {}
+        for x in matches:
+            for y in matches:
+                if x.pos < y.pos and x.pos % 4 == y.pos % 4:
+                    writer, before, after = self.writes[(x.pos, y.pos)]
+                    pairs[(x.pos, y.pos)] = (writer, before is not None and before != after)
+        return {m.tag: m.pos for m in matches}, pairs
+
+
+def age_pair_sweep(case, knobs):
+    """One rollback per position w of the ring, named by the load at w, which is allocated last and
+    is the oldest by tag of the store's matches."""
+    depth = case.depth
+    shadow = AgeShadow(depth)
+    seen = set()
+    words = iter(range(12000, 20000))
+
+    def tail():
+        return (case.model.head + case.model.count) % depth
+
+    def run(regions, settings=knobs):
+        case.add(regions, settings)
+        case.run_until(lambda: shadow.observe(case) or case.quiet())
+
+    def mover(count):
+        regions = []
+        while count:
+            part = min(count, depth - 2)
+            rid = 201 + 2 * (len(regions) % 2)
+            loads = [L(code_pc(rid, q // 2, q % 2), word(next(words))) for q in range(part)]
+            regions.append(RegionSpec(rid, [B(*loads[q:q + 2]) for q in range(0, part, 2)]))
+            count -= part
+        return regions
+
+    def tally(label, lead, first, position):
+        store, load = tag_of(case, label + "s"), tag_of(case, lead)
+        rollbacks = [r[1:3] for r in case.rollbacks[first:]]
+        expect(rollbacks == [(load, store)], "%s: one rollback naming load %d, saw %s" % (label, load, rollbacks))
+        expect(store in shadow.pairs, "%s: the store matched" % label)
+        positions, pairs = shadow.pairs[store]
+        expect(len(positions) == depth - 1 - (lead == label), "%s: the store matched every load" % label)
+        expect(positions[load] == position, "%s: the winner at position %d" % (label, position))
+        for (a, b), (writer, needed) in pairs.items():
+            if needed and position in (a, b):
+                seen.add((a, b, writer == a))
+
+    for n in range(depth):
+        w = tail()
+        start = case.next_tag
+
+        # The mover's store takes a tag 320 after its load at w and the fill starts 640 after it, so
+        # the tag that w still holds compares as younger than every load of the fill, while every
+        # region stays within 512 tags of the one before. Each earlier load of w's group then writes
+        # its pair with w wrong, and only w's own write sets it right.
+        ring = mover(3)
+        ring[0].bundles.append(B(S(code_pc(201, 2, 0), word(next(words)), tag=(start + 320) & 0x3FF)))
+        run(ring)
+        case.next_tag = (start + 640) & 0x3FF
+
+        # fill ending at w, tag orders varied
+        shadow.pairs = {}
+        order = list(range(2, depth - 1))
+        if n % 3 == 1:
+            order.reverse()
+        elif n % 3 == 2:
+            case.rng.shuffle(order)
+        order.append(1)
+        label = "sweep%d" % n
+        shared = word(11000 + n)
+        loads = [L(code_pc(200, 1 + q // 2, q % 2), shared, mask=MASKS[(n + q) % len(MASKS)], pos=order[q],
+                   timing=("delay", 2), label=label if q == depth - 3 else None) for q in range(depth - 2)]
+        bundles = [B(S(code_pc(200, 0, 0), shared, pos=0, timing=("accept_of", label, 3), label=label + "s"))]
+        bundles += [B(*loads[q:q + 2]) for q in range(0, depth - 2, 2)]
+        first = len(case.rollbacks)
+        run([RegionSpec(200, bundles)])
+        tally(label, label, first, w)
+
+    # At a depth of 2 modulo 4, positions depth - 2 and depth - 1 share groups with 0 and 1, which a
+    # fill ending there leaves out. A store and a load at 0 or 1 in a region of their own lead those
+    # pairs, and the next region's loads fill the rest of the ring. That region is re-issued with
+    # its fixed timing, so its load addresses wait six edges, past the re-issued store at five.
+    if depth % 4 == 2:
+        for lead in (0, 1):
+            run(mover((lead - tail()) % depth))
+            shadow.pairs = {}
+            label = "sweep_lead%d" % lead
+            shared = word(11500 + lead)
+            head = RegionSpec(202, [B(S(code_pc(202, 0, 0), shared, timing=("accept_of", label, 7), label=label + "s"),
+                                      L(code_pc(202, 0, 1), shared, timing=("delay", 2), label=label + "a"))])
+            loads = [L(code_pc(200, q // 2, q % 2), shared, mask=MASKS[q % len(MASKS)], timing=("delay", 6),
+                       label=label if q == depth - 3 else None) for q in range(depth - 2)]
+            first = len(case.rollbacks)
+            run([head, RegionSpec(200, [B(*loads[q:q + 2]) for q in range(0, depth - 2, 2)])],
+                Knobs(flush_delay=1, reissue_gap=0, commit_delay=0, store_delay=5))
+            tally(label, label + "a", first, lead)
+
+    total = sum(len(shadow.members(g)) * (len(shadow.members(g)) - 1) for g in range(4))
+    print("hoist age-pair sweep at LQ_DEPTH %d: %d of %d (group, pair, direction) seen" % (depth, len(seen), total))
+    expect(len(seen) == total, "age-pair sweep: %d of %d (group, pair, direction) seen" % (len(seen), total))
+
+
 def case_hoist(depth, seed=12):
     case = Case("hoist", depth, seed, "hoisted regions: R1 in its real and second form, the wait by age among "
                 "the table and two own stores in both slot orders, no replace by an older store, an update into "
@@ -923,6 +1073,8 @@ def case_hoist(depth, seed=12):
 
     case.run_program(random_program(case.rng, 40, list(range(170, 178)), range(3), max_bundles=6, hoist=1.0),
                      Knobs(load_early=0.6, flush_delay=(1, 3), reissue_gap=(0, 1), commit_delay=(0, 2)))
+
+    age_pair_sweep(case, k)
     return case
 
 
