@@ -1,4 +1,4 @@
-# Release 1.4: testbench runs of the patched copy and of the ECO netlists
+# Testbench runs of the status-and-clear copy
 
 CLEAR_BENCH := $(CLEAR_DIR)/bench
 CLEAR_REGION := $(CLEAR_DIR)/region
@@ -12,8 +12,7 @@ CLEAR_TB_MODELS := models/fakeregfile_128x64.v models/fakeram_256x64.v $(CLEAR_S
 CLEAR_TB_FLAGS := $(filter-out -Itb,$(TB_VERILATOR_FLAGS)) -I$(CLEAR_SRC)/tb
 
 .PHONY: clear-cases clear-cases-check clear-cases-check-bad clear-bench clear-bench-sim clear-bench-bad \
-	clear-bench-restart-zero clear-released-rtl clear-region-bench clear-region-bench-bad clear-released-cases \
-	clear-released-cases-bad clear-netlist-cases clear-netlist-cases-bad
+	clear-bench-restart-zero clear-released-rtl clear-region-bench clear-region-bench-bad
 
 # Cases of the copy
 # The copy holds the files of tests/cases but not its folders, so the cases at other depths are
@@ -185,79 +184,4 @@ clear-region-bench-bad: $(CLEAR_ZERO)/copy.stamp
 		if grep -q "^REGION BENCH PASS" $(CLEAR_ZERO)/region/$$log.log; then echo "$$log: counters that restart at 0 passed"; exit 1; fi; \
 		grep -q "^REGION BENCH FAIL" $(CLEAR_ZERO)/region/$$log.log || (echo "$$log: no verdict"; exit 1); \
 		grep -m 1 "^FAIL" $(CLEAR_ZERO)/region/$$log.log; \
-	done
-
-# Cases on a netlist
-# The runs go to the simulator with the cell models of the netlist runs. The first run writes the
-# cell models and the others reuse them.
-CLEAR_NETLIST ?=
-CLEAR_RELEASED_NETLIST ?= $(ECO_DIR)/final.v
-CLEAR_NETLIST_BUILD := $(CLEAR_BENCH)/netlist
-CLEAR_NETLIST_RUNS = $(CLEAR_NETLIST_BUILD)/$(subst /,-,$(patsubst /%,%,$(abspath $(CLEAR_NETLIST))))
-
-# $(1) folder of the runs, $(2) case, $(3) the first case; the files of the first run with the
-# case's plusargs
-define clear_netlist_case
-	@start=$$(date +%s.%N); \
-	sed 's#/$(3)\.f$$#/$(2).f#' $(1)/files.f > $(1)/$(2).files.f; \
-	$(call SIM_NETLIST_RUN,$(1)/$(2).files.f,mdp_tb) > $(1)/$(2).log 2>&1; echo "exit $$?" >> $(1)/$(2).log; \
-	end=$$(date +%s.%N); echo "$(2) $$(echo "$$end - $$start" | bc)" >> $(1)/times
-endef
-
-# $(1) netlist, $(2) folder, $(3) runs, $(4) bench and include folder, $(5) folder of the case files,
-# empty for the bench's own
-define clear_netlist_runs
-	@$(if $(value SIM_NETLIST_RUN),true,echo "SIM_NETLIST_RUN is not defined by the tools include"; false)
-	@rm -rf $(2) && mkdir -p $(2)
-	@$(foreach run,$(3),echo $(if $(5),+file=$(5)/$(run).txt,+case=$(run)) $(TB_PERIOD) | tr ' ' '\n' > $(2)/$(run).f;)
-	@date +%s.%N > $(2)/start
-	$(call netlist_run,$(1),$(notdir $(2)),mdp_tb,$(4) -f $(2)/$(firstword $(3)).f)
-	@mv $(2)/sim.log $(2)/$(firstword $(3)).log
-	@echo "$(firstword $(3)) $$(echo "$$(date +%s.%N) - $$(cat $(2)/start)" | bc)" > $(2)/times
-	$(foreach run,$(wordlist 2,$(words $(3)),$(3)),$(call clear_netlist_case,$(2),$(run),$(firstword $(3)))$(newline))
-	@for run in $(3); do \
-		if grep -q "^BENCH PASS" $(2)/$$run.log && grep -q "^exit 0" $(2)/$$run.log; then verdict=pass; else verdict=FAIL; fi; \
-		printf "%-40s %s %7.1f s\n" "+case=$$run" $$verdict $$(grep "^$$run " $(2)/times | cut -d' ' -f2); \
-		[ $$verdict = pass ] || echo $$run >> $(2)/failed; \
-	done
-endef
-
-# The bench, its cases and the twelve runs of sign-off as released
-clear-released-cases: NETLIST_BUILD := $(CLEAR_NETLIST_BUILD)
-clear-released-cases:
-	@[ -n "$(CLEAR_NETLIST)" ] && [ -f "$(CLEAR_NETLIST)" ] || (echo "CLEAR_NETLIST must name a netlist, not '$(CLEAR_NETLIST)'"; false)
-	$(call clear_netlist_runs,$(CLEAR_NETLIST),$(CLEAR_NETLIST_RUNS),$(CLEAR_SIGNOFF_RUNS),tb/mdp_tb.sv -Itb)
-	@echo "$(words $(CLEAR_SIGNOFF_RUNS)) runs on $(CLEAR_NETLIST) $(TB_PERIOD), $$(echo "$$(date +%s.%N) - $$(cat $(CLEAR_NETLIST_RUNS)/start)" | bc | cut -d. -f1) s with the cell models"
-	@[ ! -f $(CLEAR_NETLIST_RUNS)/failed ] || (echo "failed: $$(cat $(CLEAR_NETLIST_RUNS)/failed | tr '\n' ' ')"; false)
-
-# The rollback flop's input tied low loses every rollback, so smoke must fail on that netlist.
-clear-released-cases-bad: NETLIST_BUILD := $(CLEAR_NETLIST_BUILD)
-clear-released-cases-bad:
-	@[ -n "$(CLEAR_NETLIST)" ] && [ -f "$(CLEAR_NETLIST)" ] || (echo "CLEAR_NETLIST must name a netlist, not '$(CLEAR_NETLIST)'"; false)
-	@mkdir -p $(CLEAR_NETLIST_BUILD)
-	$(PYTHON) scripts/netlist_fault.py --netlist $(CLEAR_NETLIST) --instance 'u_violation\.rbk_valid' --pin D \
-		--out $(CLEAR_NETLIST_BUILD)/no_rollback.v
-	$(call clear_netlist_runs,$(CLEAR_NETLIST_BUILD)/no_rollback.v,$(CLEAR_NETLIST_BUILD)/no_rollback,smoke,tb/mdp_tb.sv -Itb)
-	@[ -f $(CLEAR_NETLIST_BUILD)/no_rollback/failed ] || (echo "smoke passed on the netlist without rollbacks"; false)
-	@grep -m 1 MISMATCH $(CLEAR_NETLIST_BUILD)/no_rollback/smoke.log
-
-# The copy's bench and its three changed cases on a netlist, for the function of the packet at gate
-# level
-clear-netlist-cases: NETLIST_BUILD := $(CLEAR_NETLIST_BUILD)
-clear-netlist-cases: $(CLEAR_DIR)/copy.stamp
-	@[ -n "$(CLEAR_NETLIST)" ] && [ -f "$(CLEAR_NETLIST)" ] || (echo "CLEAR_NETLIST must name a netlist, not '$(CLEAR_NETLIST)'"; false)
-	$(call clear_netlist_runs,$(CLEAR_NETLIST),$(CLEAR_NETLIST_RUNS)-copy,$(CLEAR_CHANGED),$(CLEAR_SRC)/tb/mdp_tb.sv \
-		-I$(CLEAR_SRC)/tb,$(CLEAR_SRC)/tests/cases)
-	@grep -h "status and clear group" $(addprefix $(CLEAR_NETLIST_RUNS)-copy/,$(addsuffix .log,$(CLEAR_CHANGED)))
-	@[ ! -f $(CLEAR_NETLIST_RUNS)-copy/failed ] || (echo "failed: $$(cat $(CLEAR_NETLIST_RUNS)-copy/failed | tr '\n' ' ')"; false)
-
-# A released netlist ignores the packet, so each changed case must fail on it.
-clear-netlist-cases-bad: NETLIST_BUILD := $(CLEAR_NETLIST_BUILD)
-clear-netlist-cases-bad: $(CLEAR_DIR)/copy.stamp
-	@[ -f "$(CLEAR_RELEASED_NETLIST)" ] || (echo "CLEAR_RELEASED_NETLIST must name a netlist, not '$(CLEAR_RELEASED_NETLIST)'"; false)
-	$(call clear_netlist_runs,$(CLEAR_RELEASED_NETLIST),$(CLEAR_NETLIST_BUILD)/released-copy,$(CLEAR_CHANGED),\
-		$(CLEAR_SRC)/tb/mdp_tb.sv -I$(CLEAR_SRC)/tb,$(CLEAR_SRC)/tests/cases)
-	@for run in $(CLEAR_CHANGED); do \
-		grep -qx $$run $(CLEAR_NETLIST_BUILD)/released-copy/failed 2>/dev/null || (echo "$$run passed on the released netlist"; exit 1); \
-		grep -m 1 MISMATCH $(CLEAR_NETLIST_BUILD)/released-copy/$$run.log; \
 	done

@@ -1,6 +1,6 @@
 # Last repairs on the routed mdp, timed on its extracted parasitics
-# The stage runs twice: on the routed layout, and again on the layout that the
-# first pass left, with the parasitics of its new wires.
+# The stage runs three times: on the routed layout, and twice more on the
+# layout that the pass before left, with the parasitics of its new wires.
 
 set previous_stage $::env(ECO_FROM)
 set read_constraints 1
@@ -13,7 +13,7 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layers [list $min_clock_layer $max_clock_layer]
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
 # Parasitics of the routed layout
 # The global-route estimates read 30 to 60 ps worse than the extracted

@@ -1,6 +1,6 @@
 # Hand-off views of the routed mdp: database, DEF and netlist
 
-set previous_stage 8_eco2
+set previous_stage 8_metal
 source flow/open.tcl
 
 # The netlist leaves out the cells without logic, so that equivalence and

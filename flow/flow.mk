@@ -136,7 +136,9 @@ $(eval $(call extract_stage,7_route,7_route.stamp))
 $(eval $(call extract_stage,final,9_final.stamp))
 
 # The ECO repairs where the routed layout's own parasitics show a violation,
-# then once more on the parasitics of the wires that it routed again.
+# then twice more on the parasitics of the wires that it routed again. On the
+# 1.067 GHz layout of the age-group select the second pass left one net,
+# rerouted round the south band, 55 ps over its slew limit.
 define eco_stage
 $(FLOW_DIR)/$(1).stamp: $(FLOW_DIR)/$(2).stamp $(FLOW_DIR)/$(2).spef.stamp flow/eco.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(SDC_FILE) $(FLOW_MAKEFILES) | $(FLOW_DIR)
 	STAGE=$(1) ECO_FROM=$(2) $$(STAMP) $$@ --in $(SDC_FILE) $(SDC_SOURCED) $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).spef $(PLATFORM_FILES) flow/eco.tcl \
@@ -146,9 +148,14 @@ endef
 $(eval $(call eco_stage,8_eco,7_route))
 $(eval $(call extract_stage,8_eco,8_eco.stamp))
 $(eval $(call eco_stage,8_eco2,8_eco))
+$(eval $(call extract_stage,8_eco2,8_eco2.stamp))
+$(eval $(call eco_stage,8_eco3,8_eco2))
 
-$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_eco2.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(FLOW_MAKEFILES) | $(FLOW_DIR)
-	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_eco2.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) \
+# Supply metal after routing, for a grade whose settings ask for it
+$(eval $(call layout_stage,8_metal,metal.tcl,$(FLOW_DIR)/8_eco3.stamp,flow/supply_metal.tcl flow/eco_ir_metal.tcl,$(FLOW_DIR)/8_eco3.odb flow/supply_metal.tcl flow/eco_ir_metal.tcl))
+
+$(FLOW_DIR)/9_final.stamp: $(FLOW_DIR)/8_metal.stamp flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) $(FLOW_MAKEFILES) | $(FLOW_DIR)
+	STAGE=9_final $(STAMP) $@ --in $(FLOW_DIR)/8_metal.odb $(PLATFORM_FILES) flow/final.tcl flow/settings.tcl flow/open.tcl $(GRADE_SETTINGS) \
 	  --env THREADS SLOW_LIBS FAST_LIBS DONT_USE MDP_GRADE --out $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
 	  --log $(FLOW_DIR)/9_final.log -- $(PNR) flow/final.tcl
 
@@ -169,7 +176,7 @@ pdn: $(FLOW_DIR)/3_pdn.stamp
 place: $(FLOW_DIR)/4_place.stamp
 cts: $(FLOW_DIR)/6_cts.stamp
 route: $(FLOW_DIR)/7_route.stamp
-eco: $(FLOW_DIR)/8_eco2.stamp
+eco: $(FLOW_DIR)/8_metal.stamp
 gds: $(GDS_STAMP)
 final: $(FLOW_DIR)/9_final.stamp $(GDS_STAMP) $(FINAL_PICTURE_STAMP)
 
@@ -297,6 +304,17 @@ check-floorplan: $(FLOW_DIR)/4_place.stamp
 	  --settings flow/settings.tcl --size $(FLOW_DIR)/size.json --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --nonscan $(FLOW_DIR)/nonscan.txt
 
+# With a frozen width other than the layout's, the check must fail on the
+# outline
+check-floorplan-frozen-bad-case: $(FLOW_DIR)/4_place.stamp
+	sed 's/^set frozen_core_width .*/set frozen_core_width 255.96/' flow/settings.tcl > $(FLOW_DIR)/settings_frozen_bad.tcl
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/4_place.def --start-def $(FLOW_DIR)/3_pdn.def \
+	  --settings $(FLOW_DIR)/settings_frozen_bad.tcl --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --nonscan $(FLOW_DIR)/nonscan.txt > $(FLOW_DIR)/frozen_bad.out 2>&1; then \
+	  cat $(FLOW_DIR)/frozen_bad.out; echo "check_floorplan passed an outline other than the frozen one"; exit 1; fi
+	@grep "FAIL core width is the 255.96 um frozen at RTL freeze" $(FLOW_DIR)/frozen_bad.out
+	@echo "check_floorplan failed the outline against another frozen width, as it must"
+
 # The check must fail on a pin on an edge of the notch, and name that miss
 check-floorplan-bad-case: $(PLATFORM_STAMP) | $(FLOW_DIR)
 	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/pin_in_notch.def --settings flow/settings.tcl \
@@ -315,7 +333,7 @@ check-placed-timing: $(REPORT_STAMP)
 	  sys.exit(0 if wns >= $(PLACED_WNS_LIMIT_PS) else 1)"
 
 .PHONY: platform synth size floorplan scan pdn place cts route eco gds final picture report route-report check-route check-route-bad-case flow-timing \
-  check-layout check-layout-bad-cases check-picture-bad-case signoff signoff-early check-floorplan check-floorplan-bad-case check-placed-timing
+  check-layout check-layout-bad-cases check-picture-bad-case signoff signoff-early check-floorplan check-floorplan-bad-case check-floorplan-frozen-bad-case check-placed-timing
 
 # Setup and hold of the final layout in every mode at the slow and fast
 # corners, each in a session of its own, on the flow's extraction

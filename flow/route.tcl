@@ -14,7 +14,7 @@ file mkdir $out
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_wire_rc -clock -layers [list $min_clock_layer $max_clock_layer]
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
 # Clock nets keep to their layers in both routers.
 set clock_nets {}

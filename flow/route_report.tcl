@@ -104,7 +104,7 @@ puts $figures "unrouted_nets $unrouted"
 
 # Router violations left by the last detailed route
 set markers 0
-foreach report [list $flow_dir/7_route/drc.rpt $flow_dir/8_eco_drc.rpt $flow_dir/8_eco2_drc.rpt] {
+foreach report [list $flow_dir/7_route/drc.rpt $flow_dir/8_eco_drc.rpt $flow_dir/8_eco2_drc.rpt $flow_dir/8_eco3_drc.rpt $flow_dir/8_metal/drc.rpt] {
   if {![file exists $report] || ($report ne "$flow_dir/7_route/drc.rpt" && [file mtime $report] < [file mtime $flow_dir/7_route.odb])} {
     continue
   }

@@ -2,6 +2,9 @@
 
 # Sizing
 set target_utilization 0.58
+# Core width at RTL freeze, which fixed the outline at 58% starting
+# utilization; later RTL changes keep it
+set frozen_core_width 250.56
 set macro_area 5618
 set row_height 0.270
 set site_width 0.054
@@ -32,6 +35,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M5
 set max_clock_layer M6
+# Share of each layer's tracks that global routing leaves to detailed routing
+set route_layer_adjustment 0.25
 
 # Power grid
 set strap_m5_width 0.216
@@ -44,6 +49,13 @@ set strap_m7_pitch 6.0
 set macro_strap_width 0.6
 set macro_strap_pitch 2.0
 set macro_strap_offset 0.5
+# Release 1.2's supply metal where the static drop built up at the SRAM
+# views' load, drawn on the routed layout (flow/metal.tcl). Without it the
+# layout of the age-group select reads 3.24% and 3.27% there in the own
+# check. Drawn by the grid script before placement, as the 1.2 GHz grade
+# does, it left 600 to 700 router markers in the column of the load-queue
+# regfiles at x = 120 to 130 um.
+set routed_supply_metal 1
 
 # Supply feed lattice of the chip on M7, from the die origin
 # Each point stands where an M7 and an M6 strap of its own rail cross, so its

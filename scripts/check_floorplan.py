@@ -696,7 +696,14 @@ def main():
             value = (cells + macros) / core
             check.figure("start_cell_area_um2", f"{cells:.1f}")
             check.figure("start_utilization", f"{value:.4f}")
-            check.expect(abs(value - target) <= 0.01, f"starting utilization within one point of {target:.2f}")
+            if "frozen_core_width" in settings:
+                # The outline set at RTL freeze stays; a later netlist only
+                # fills it further.
+                frozen = float(settings["frozen_core_width"])
+                check.expect(abs(core_width - frozen) < 0.01, f"core width is the {frozen} um frozen at RTL freeze")
+                check.expect(value >= target - 0.01, f"starting utilization at least {target - 0.01:.2f}, the outline no larger than the target asks")
+            else:
+                check.expect(abs(value - target) <= 0.01, f"starting utilization within one point of {target:.2f}")
         else:
             check.expect(False, "starting utilization measured (no --start-def given)")
     # A file that cannot be read or a section that is missing is a miss

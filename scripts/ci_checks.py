@@ -14,16 +14,12 @@ gave, and the run fails if any check failed.
      layout (the sign-off command's function groups, the bench's bad cases,
      the depth runs and the bad cases of the project's own checks);
   3. once the 1.067 GHz flow has ended, side by side: its layout, timing,
-     early sign-off, equivalence and netlist runs; its views and IR check;
-     and the IR ECO (build/eco) with its checks and views.
-
-The status-and-clear ECO of each grade (build/clear) starts as soon as its
-start layout is built: the 1.2 GHz one once the grade's flow has ended, the
-1.067 GHz one once the IR ECO has, each in a lane of its own beside the rest.
+     early sign-off, equivalence and netlist runs; and its views and IR
+     check.
 
 The 1.067 GHz flow builds everything that the lanes of step 3 share (final
-database, extraction, GDS) before they start, and each ECO lane starts after
-the check that builds its start layout, so no two lanes make the same file.
+database, extraction, GDS) before they start, so no two lanes make the same
+file.
 """
 
 import argparse
@@ -37,30 +33,17 @@ SYNTHESIS = [
     ("synthesis", "make synth platform"),
 ]
 
-# The status-and-clear ECO on the 1.2 GHz grade's layout, after the grade's
-# flow: its route, layout and timing checks, equivalence with the patched
-# copy and its bad case, and the grade's own equivalence with the RTL
-GRADE_CLEAR_LANE = [
-    ("clear-1200-eco", "make clear-1200-eco"),
-    ("clear-1200-route", "make clear-1200-check-route"),
-    ("clear-1200-layout-check", "make clear-1200-check-layout"),
-    ("clear-1200-timing", "make clear-1200-check-timing"),
-    ("clear-1200-equivalence", "make clear-1200-equivalence"),
-    ("clear-equivalence-bad-case", "make clear-equivalence-bad"),
-    ("grade-equivalence", "make grade-equivalence"),
-]
-
 # Step 2, in the background: the 1.2 GHz grade, at its own pinned threads
 FORK = "fork"
 
 GRADE_LANE = [
     ("grade-flow-to-detailed-route", "make grade-final grade-route-report"),
-    (FORK, GRADE_CLEAR_LANE),
     ("grade-route", "make grade-check-route"),
     ("grade-floorplan-check", "make grade-check-floorplan"),
     ("grade-layout-check", "make grade-check-layout"),
     ("grade-flow-timing", "make grade-flow-timing"),
     ("grade-signoff-early", "make grade-signoff-early"),
+    ("grade-equivalence", "make grade-equivalence"),
 ]
 
 # Step 2, in the background: the 1.067 GHz flow up to the files that the
@@ -81,31 +64,20 @@ NO_LAYOUT = [
     ("stack-check-bad-case", "make check-stack-bad-case"),
     ("floorplan-chains-bad-case", "make check-floorplan-chains-bad-case"),
     ("floorplan-routed-bad-case", "make check-floorplan-routed-bad-case"),
-    ("eco-config", "make check-eco-config"),
-    ("eco-config-bad-case", "make check-eco-config-bad-case"),
-    ("eco-timing-goals-bad-case", "make check-timing-goals-bad-case"),
-    ("eco-count-bad-case", "make check-eco-count-bad-case"),
+    ("reopen-bench", "make reopen-bench"),
+    ("reopen-bench-released", "make reopen-bench-released"),
     ("clear-function", "make clear-copy && signoff run signoff/mdp_clear.toml --only lock,design,bench,coverage,mutants"),
     ("clear-1200-function", "signoff run signoff/mdp_1200_clear.toml --only lock,design,bench,coverage,mutants"),
-    ("clear-config", "make clear-check-config"),
     ("clear-cases", "make clear-cases-check"),
     ("clear-region-bench", "make clear-region-bench"),
     ("clear-region-bench-bad-case", "make clear-region-bench-bad"),
 ]
 
-# The status-and-clear ECO on release 1.2's layout, after the IR ECO
-CLEAR_LANE = [
-    ("clear-eco", "make clear-eco"),
-    ("clear-route", "make clear-check-route"),
-    ("clear-layout-check", "make clear-check-layout"),
-    ("clear-timing", "make clear-check-timing"),
-    ("clear-equivalence", "make clear-equivalence"),
-]
-
-# Step 3: three lanes on the 1.067 GHz layout
+# Step 3: two lanes on the 1.067 GHz layout
 LAYOUT_LANES = [
     [
         ("floorplan-check", "make check-floorplan"),
+        ("floorplan-frozen-bad-case", "make check-floorplan-frozen-bad-case"),
         ("layout-check", "make check-layout"),
         ("picture-bad-case", "make check-picture-bad-case"),
         ("flow-timing", "make flow-timing"),
@@ -122,17 +94,6 @@ LAYOUT_LANES = [
         ("views-check-bad-case", "make check-views-bad-case"),
         ("ir-check", "make check-ir", "check-ir"),
         ("ir-check-bad-case", "make check-ir-bad-case"),
-    ],
-    [
-        ("eco-route", "make eco-check-route"),
-        (FORK, CLEAR_LANE),
-        ("eco-count", "make eco-check-count"),
-        ("eco-layout-check", "make eco-check-layout"),
-        ("eco-timing", "make eco-check-timing"),
-        ("eco-ir-check", "make eco-check-ir"),
-        ("eco-ir-check-bad-case", "make eco-check-ir-bad-case"),
-        ("eco-views", "make eco-views"),
-        ("eco-views-check", "make eco-check-views"),
     ],
 ]
 

@@ -111,6 +111,16 @@ def main():
     if abs(step / site_width - round(step / site_width)) > 1e-9:
         sys.exit("floorplan_size: rows and sites do not share a grid step")
     rows_per_leg = round(width / step)
+
+    # An outline frozen at RTL freeze is kept, and the netlist then only
+    # gives the utilization that it reaches in it.
+    if "frozen_core_width" in settings:
+        frozen = float(settings["frozen_core_width"])
+        rows_per_leg = round(frozen / step)
+        if abs(rows_per_leg * step - frozen) > 1e-6:
+            sys.exit(f"floorplan_size: frozen core width {frozen} is not a whole number of grid steps")
+        taps, taps_area = tap_estimate(frozen, row_height, tap_distance, tap_area)
+        standard = cell_area + scan_delta + taps_area
     core_width = round(rows_per_leg * step, 4)
     core_height = core_width / 2
     core_area = 3.0 * core_width ** 2 / 8.0
