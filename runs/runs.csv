@@ -48,3 +48,10 @@ clear-e,clear-01-eco,68007,status-and-clear ECO on release 1.2's layout: taps be
 clear-1200-e,clear-01-eco,69831,status-and-clear ECO on release 1.3's layout: taps beside the registers read and SLVT counter gates at the D inputs,17.4,0.0,8.9,not measured,0,not measured
 signoff-12a,signoff-12-clear,61799,status-and-clear ECO at 1.2 GHz: make signoff-1200-clear with --record on the build of ci-02 (dfe58eb),17.4,0.0,8.9,not measured,0,14864
 signoff-12b,signoff-12-clear,62695,status-and-clear ECO at 1.067 GHz: signoff run --record on the development build (2b0a354),66.1,0.0,10.2,not measured,0,14724
+select-a,select-01-age-groups,80113,1.067 GHz: one age matrix over 72 entries; stopped at global route,not measured,not measured,not measured,29217,not run,14937
+select-b,select-01-age-groups,65740,1.067 GHz: four groups of consecutive positions with metal in the grid; stopped after the ECO,not measured,not measured,not measured,12846,714,13246
+select-c,select-01-age-groups,65740,1.2 GHz: four groups of consecutive positions; stopped at global route (30 edges short),not measured,not measured,not measured,18266,not run,13246
+select-d,select-01-age-groups,66471,1.2 GHz: groups by position modulo 4 with 22% track reserve; final,43.7,0.0,9.2,0,0,13194
+select-e,select-01-age-groups,66471,1.067 GHz: groups by position modulo 4 without added metal; final with one slew violation and IR over 3%,27.1,0.0,9.9,0,0,13194
+select-f,select-01-age-groups,66471,1.067 GHz: metal in the grid with 22% track reserve; stopped after the ECO,not measured,not measured,not measured,0,731,13194
+select-g,select-01-age-groups,66471,1.067 GHz: third ECO pass and release 1.2's metal after routing; final,27.1,0.0,9.9,0,0,13194
