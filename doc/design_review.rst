@@ -103,10 +103,14 @@ are the records under ``runs/``.
      - serious
      - A tag-age tree over 80 entries does not fit the two stages before the
        rollback flops.
-     - The violator is selected by queue position from the head; tags decide
-       only the younger test.
-     - ``case=violations`` (violators in two regions and two in one). Placed
-       timing of the select in runs place-03 and place-04.
+     - First fixed by a select by queue position, which named a load of the
+       right region but not always the oldest violator (D1 below). The
+       select now takes the oldest match of each of four age groups from an
+       age matrix in V2, and the oldest of the four winners by tag compares
+       in V3.
+     - ``case=violations`` (violators in two regions and two in one),
+       ``case=oldest``. Placed timing of the select in the path classes of
+       each grade's flow.
    * - R10
      - serious
      - Four SSIT pairs with 6 um channels filled the west leg and left no
@@ -345,3 +349,83 @@ are named by their plusargs, and the other tests by their make targets.
        restart gating of the D inputs of the 48 counter flops.
      - Path report of the new paths at the ECO's placement; the sign-off
        slack checks of both ECO layouts.
+
+Oldest-violator select and link reopen order
+--------------------------------------------
+
+Two faults of the layouts of releases 1.1 to 1.3 (D1, D2) were mended in
+the RTL and laid out again in both grades. The plan of the mend was read in
+review before its layout by a reader who had no part in it, with the
+requirements, the specification and the RTL. The review found no serious
+fault and the cases A1 to A4. Bench runs are named by their plusargs, and
+the other tests by their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 30 23
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - test or run
+   * - D1
+     - serious
+     - A store (tag T+1) overlaps a load T+3 hoisted into an earlier bundle
+       and the older load T+2 of the same region. The position select names
+       T+3, so T+2 stays untrained and rolls back again.
+     - Age groups by position modulo 4 with an age matrix each, written at
+       the edge after allocation; V2 takes each group's oldest match over
+       both ports, V3 the oldest of the four winners by tag, within the same
+       five edges. Suppression stays by position.
+     - ``case=oldest`` passes and fails on the released RTL. Model runs
+       ``messages_first_in_queue`` and ``pipeline_first_in_queue`` fail as
+       expected.
+   * - D2
+     - serious
+     - After a core reset the core side raised up one edge after clearing
+       its hint write pointer, and the crossing constraints bound the
+       pointer and the flag alike at one period without clock skew, so the
+       uncore side could open against the old pointer and send stale words.
+     - Up rises two edges of the side's own clock after its pointers read
+       zero, on both sides of the link.
+     - ``make reopen-bench`` (no stale word in 2,000 trials) and ``make
+       reopen-bench-released`` (stale words in 51 of 1,000 trials with the
+       released RTL).
+   * - A1
+     - minor
+     - With groups of consecutive positions a pair is written in reverse
+       order of allocation only when the ring wraps inside a group, with 56
+       or more loads in flight, so no run at depth 72 checks that write.
+     - Groups by position modulo 4, which also halve the age compares.
+       The reverse write then happens at every wrap of the ring.
+     - ``case=age_wrap``, ``case=random_1`` and ``case=lqfull`` fail on a
+       copy without the reverse write.
+   * - A2
+     - minor
+     - No case checks that suppression judges only the oldest match: a
+       store whose oldest violating load lies after Q and a younger one
+       before Q raises no rollback.
+     - A directed case.
+     - ``case=suppress_oldest``.
+   * - A3
+     - minor
+     - A closed side clears its pointers as soon as its synchronized copy
+       of the other side's open flag reads 0, and that copy can lag the
+       other side's opening by two edges. A core reset asserted inside that
+       lag, after a push, clears the hint write pointer while the uncore
+       side is still open, with a margin of tens of ps against the
+       reset's crossing.
+     - No fix in this change, which mends D1 and D2 only; the case is an
+       open item of the README.
+     - None.
+   * - A4
+     - minor
+     - Documents: the margin of the two-edge gap, the outcome of a pass at
+       the edge at which a flush removes the entry at Q, a second rollback
+       of Q's region for any load before Q, the write order of a pair, the
+       depth's sizing figure, and the tests of D1, D2, A1 and A2 in the
+       verification document.
+     - Each is stated in the specification and the verification document.
+     - None (documents).
+

@@ -38,13 +38,17 @@ The plan's estimate was W = 247 um from 8,600 flops at LQ_DEPTH 80. At 80
 synthesis gave about 9,470 flops and W came to 255 um; at the chosen depth of
 72 the netlist has 8,898 flops and W is 250.56 um.
 
-The 1.2 GHz grade is not sized from its own netlist. Its flow computes the
-size from the 1.067 GHz grade's netlist (``SIZE_NETLIST`` in
-``flow/grade.mk``), so it has the same W, outline, rows, macro places and
-pins, and its floorplan check compares against them. The grade's own
-netlist, synthesized at 833 ps (61,849 cells), fills that core to 57.7% at
-the start of global placement (``make grade-check-floorplan``, run record
-grade-01).
+That W is frozen (``frozen_core_width`` in ``flow/settings.tcl``), so the
+outline, pins and abstract stay those of release 1.1 whatever the netlist.
+``scripts/floorplan_size.py`` then reports the utilization that the netlist
+reaches in it, and ``make check-floorplan`` checks the core width against
+the frozen one and the starting utilization against at least 57%. The
+netlist of the age-group violation select (66,471 cells, 9,576 flops) fills
+the core to about 60% at the start of global placement.
+
+The 1.2 GHz grade is not sized from its own netlist either. It has the same
+W, outline, rows, macro places and pins, and its floorplan check compares
+against them.
 
 Regions
 -------
@@ -137,11 +141,13 @@ core M5 straps of the two rails are placed so that a VDD strap stands
 nearer the load-queue channel's pin edges, where the rows in front of the
 pins have no strap of their own (see "Pin escape" in the grid script).
 
-IR ECO of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
+Release 1.2's supply metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 keeps this grid and adds supply metal to release 1.1's routed
-layout (``flow/eco_ir_metal.tcl``, ``runs/eco-ir-01-metal.rst``):
+Release 1.2 kept this grid and added supply metal to release 1.1's routed
+layout as a metal-only ECO (``flow/eco_ir_metal.tcl``,
+``runs/eco-ir-01-metal.rst``); the grid script now draws the same metal
+before placement:
 
 * an M5 strap of the core grid's width just outside each regfile pin escape
   of the south band's channels where the channel had only one strap of a
@@ -157,14 +163,14 @@ layout (``flow/eco_ir_metal.tcl``, ``runs/eco-ir-01-metal.rst``):
 The escapes keep their 5 um and their M4 tracks. The grid then takes 18.0%
 of the M6 tracks (densest 30 um window 19.3%) and 23.1% of the M7 tracks.
 
-Grid of the 1.2 GHz grade
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Added supply metal
+~~~~~~~~~~~~~~~~~~
 
-The 1.2 GHz grade has the same outline, macros, pins, feed lattice and grid
-H. Its grid script draws release 1.2's added metal itself, before
-placement (``added_supply_metal`` in ``flow/settings_1200.tcl``,
-``flow/supply_metal.tcl``), and adds M6 straps where the grade's own drop
-at 1.2 GHz built up:
+Both grades have the same outline, macros, pins, feed lattice and grid H.
+The grid script draws release 1.2's added metal itself, before placement
+(``added_supply_metal`` in ``flow/settings.tcl``, ``flow/supply_metal.tcl``),
+and adds the M6 straps that the 1.2 GHz grade's own drop at 1.2 GHz asked
+for, which serve the 1.067 GHz layout as well:
 
 * a VDD M6 strap at y = 10.201 um from x = 2 to 62 um and from 133 to
   163 um, so that the second strap of the VDD feed row runs under the whole

@@ -303,17 +303,19 @@ A store whose address is sampled at edge s is checked against every load in
 the load queue that is younger than the store and whose address was sampled
 at or before s. An overlap is a violation. Its rollback is driven in the cycle
 before s + 5 and sampled by the core at s + 5, with the tags of the load and
-the store. When several loads violate, the rollback names the first of them
-in queue order from the oldest entry. The queue holds loads in issue order, so
-that load lies in the oldest violating region, though not always the oldest
-violating load of it by tag. When both ports find a violation at the same edge, the one nearer the
-head wins, and port 0 wins a tie.
+the store. When several loads violate, the rollback names the oldest of
+them by tag. When both ports find a violation at the same edge, the rollback
+names the older of the two loads with its store, and port 0's store when
+both name the same load. Suppression (below) judges only that oldest load:
+when it is suppressed, the store raises no rollback, even if a younger
+violating load lies before Q.
 
-After a rollback at queue position Q, no violation at Q or at a younger
-position is reported until a flush removes the entry at Q. Violations at
-older positions raise new rollbacks, each of which moves Q to its own
-position. The core answers each rollback with a flush that removes the named
-load.
+The queue holds loads in issue order (queue position). After a rollback at
+queue position Q, no violation of a load at Q or at a later position is
+reported until a flush removes the entry at Q. A violation of a load before
+Q raises a new rollback, which moves Q to that load's position, even when it
+lies in the region of the load at Q. The core answers each rollback with a
+flush that removes the named load.
 
 The core must not send the commit of a region earlier than edge s + 7, where
 s is the edge at which the region's last store address was sampled, so no

@@ -41,9 +41,11 @@ Terms
 * Edges are rising edges of ``clk_core``. A bundle accepted at edge t is
   "bundle t".
 * ``LQ_DEPTH`` is the number of load-queue entries, any even number from 32
-  to 96. The block is built at 72, the depth at which the placed design comes
-  nearest 80,000 cells (see ``runs/sizing-01-lq-depth.rst``). It must be even, because the two loads of
-  a bundle go to the two load-queue regfile banks, one write port each.
+  to 96. The block is built at 72, the depth at which the placed design of
+  the position select came nearest 80,000 cells (see
+  ``runs/sizing-01-lq-depth.rst``); the age groups of the select add about 4%
+  of synthesized cells at that depth. It must be even, because the two loads
+  of a bundle go to the two load-queue regfile banks, one write port each.
 * A region is an atomic unit of translated code. The core issues and commits
   regions in order, and the translator hoists loads only within a region.
 
@@ -165,6 +167,18 @@ The loads of bundle t are allocated at edge t + 2, load slot 0 first, at the
 tail, and the tail advances by the number of loads. The SSID of each load is
 written into its entry at edge t + 3.
 
+The entries form four age groups by position modulo 4 (18 entries each at
+``LQ_DEPTH`` 72), so the two loads of a bundle always fall in different
+groups. Each group has an age matrix with one bit for every pair of its
+entries, set when the load of the lower position is the older by tag. At
+edge t + 3 every entry compares its tag with the tag of the load allocated
+into its group at t + 2, and the bits of that load's pairs are written from
+these compares. A pair is written again by each later allocation into it, so
+the bits of every pair of valid entries hold from the edge after the later
+of the two allocations on. A load can match a store only from that edge on.
+``LQ_DEPTH`` must not be one more than a multiple of 4, or the last and the
+first position, which a bundle can take together, would share a group.
+
 A load address sampled at edge a finds the valid entry whose tag equals
 ``lda_seq`` and writes the word address and mask at a + 1. An address whose
 tag matches no entry is ignored.
@@ -187,10 +201,11 @@ Violation pipeline
      - both ports compared with every entry; match vectors flopped
    * - V2
      - s + 2
-     - first match from the head per port, its position and load tag
+     - the oldest match by tag of each age group over both ports, with its
+       position, tag and port
    * - V3
      - s + 3
-     - merge of the ports by position, suppression
+     - the oldest of the group winners by tag, suppression
    * - V4
      - s + 4
      - rollback flops at the east pins; the core samples them at s + 5
@@ -201,12 +216,15 @@ the masks share a byte. A load whose address was sampled at the same edge s as
 the store is not in the entry yet, so it is compared directly from the load
 address flops and matches in the same way.
 
-V2 takes, per port, the first matching entry counting from the head. The
-entries are in issue order and regions issue in order, so this load lies in
-the oldest violating region, which is the region that must roll back. Within
-one region any violator gives the same rollback, and a full age compare over
-``LQ_DEPTH`` tags would not fit the two stages. V3 keeps the port whose entry is nearer the head
-(port 0 on a tie) and applies suppression.
+V2 takes in each age group the matching load that is oldest by tag, from
+the group's age matrix, over the matches of both ports. Its port is 0 when
+the load matches store port 0, so a load that both stores overlap goes with
+port 0. A group whose oldest match is removed by the flush of that edge has
+no winner, because every other match of the group is younger. V3 compares
+the tags of the live group winners, each against the other three, keeps the
+oldest and applies suppression. So the rollback names the oldest younger
+overlapping load of the two stores, and its store is the one that it
+overlaps (port 0 when it overlaps both).
 
 Suppression is a register {active, Q}. A V3 candidate at position P is
 dropped when suppression is active and P is at or after Q counting from the
@@ -215,8 +233,15 @@ suppression to {1, P} at the same edge, so the candidate one edge behind it
 already meets the new Q. It becomes the rollback at V4. Setting Q only at V4
 would let two stores sampled at consecutive edges roll back the same load
 twice. Because every candidate that passes lies before Q, Q always names the
-oldest outstanding rollback. Suppression clears when a flush removes the
-entry at Q.
+outstanding rollback nearest the head. Suppression clears when a flush
+removes the entry at Q. When a candidate passes at the edge at which a flush
+removes the entry at Q, suppression becomes {1, P}.
+
+Suppression goes by position because the flush that answers a rollback
+removes the whole region of the load at Q and every younger region, and
+these hold every entry at or after Q, so a candidate there is already
+covered. A candidate before Q in Q's own region is not covered by this rule
+and raises a second rollback of that region.
 
 Training and counting
 ~~~~~~~~~~~~~~~~~~~~~
@@ -440,7 +465,8 @@ side's flags through two-flop synchronizers:
 
 * up is 0 while the side's own reset is asserted and from the moment the side
   closes. It rises at an edge where the side is closed, sees the other side's
-  open flag at 0 and its own pointers already at zero;
+  open flag at 0 and has seen its own pointers at zero since the edge before,
+  so it rises two edges of its own clock after a pointer is cleared;
 * a side is open while its up flag, the other side's synchronized up flag and
   the other side's synchronized reset are all 1. It pushes, pops, and drives
   valid or ready only while open;
@@ -452,13 +478,17 @@ of its own clock, so the link closes at the third edge of the running side's
 clock after the other reset asserts (the fourth when the assertion nearly
 coincides with an edge of that clock), and no pointer is ever reset
 asynchronously. The handshake is interlocked and needs no minimum reset width
-of its own. The link reopens about eight core edges after both resets are
+of its own. The link reopens about nine core edges after both resets are
 released, before the init sweep ends, and packets that arrive during the init
 sweep are carried out.
 
 So a side in reset never changes a pointer that the other side still reads,
 and each FIFO is empty when the link reopens. Pending hints and packets are
-dropped.
+dropped. The crossing constraints bound a pointer and a flag alike at one
+core period and leave the clock skew out, so the two edges between a cleared
+pointer and up leave two periods of the side's own clock, less the bound,
+for the clock skew between the two synchronizers (833 ps on the core side at
+1.2 GHz, 937 ps at 1.067 GHz, and 2.8 ns or more on the uncore side).
 
 Status and clear against other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -123,9 +123,10 @@ Runs
 ----
 
 The twelve runs of sign-off take 1.8 s of simulation together in Verilator
-(sign-off run ``build/so-bench``). ``fifofull`` runs in ``make bench`` and
-``make bench-verilator`` only, because the sign-off bench takes at most
-twelve runs.
+(sign-off run ``build/so-bench``). ``fifofull``, ``oldest``,
+``suppress_oldest`` and ``age_wrap`` run in ``make bench`` and ``make
+bench-verilator`` only, because the sign-off bench takes at most twelve
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,20 @@ twelve runs.
      - the directed hoisting cases below, then 40 fully hoisted random
        regions
      - last-store table, violation pipeline, R1, M1, C4, C7
+   * - ``oldest``
+     - a store overlaps a load hoisted into an earlier bundle and the older
+       load of its region, across the tag wrap: the rollback names the
+       older load, and training joins its PC
+     - violation pipeline, D1
+   * - ``suppress_oldest``
+     - a store whose oldest violating load lies after the outstanding
+       rollback's position and a younger one before it raises no rollback
+     - suppression, A2
+   * - ``age_wrap``
+     - a group's lower position is allocated after its higher one, after
+       the ring wraps, and holds the younger load: the rollback names the
+       older one
+     - load queue, A1
 
 The directed cases of ``hoist``, each named in the expectation that the
 generator checks on the model:
@@ -222,7 +237,8 @@ generator checks on the model:
        and hitting a younger load of the same region
    * - C4
      - the second store hits a load nearer the head (a hoisted younger load
-       first, or an older region): a second rollback
+       first, or an older region): a second rollback, since suppression goes
+       by position
    * - C7
      - the flush comes while stores of the flushed region are in bundles
        f - 3 to f - 1; the re-issued load, hoisted above them, waits for none
@@ -231,7 +247,8 @@ Depth runs
 ~~~~~~~~~~
 
 ``make bench-depth`` runs the ten directed cases at ``LQ_DEPTH`` 32, 76 and
-96 (``mdp_depth_tb``, outside sign-off). By the estimate of the run record
+96 (``mdp_depth_tb``, outside sign-off); ``oldest``, ``suppress_oldest`` and
+``age_wrap`` run at 72 only. By the estimate of the run record
 *Load-queue depth*, 76 is the depth whose placed design would come nearest
 80,000 cells. All 30 runs pass. The generator writes every directed case at every even depth from 32
 to 96, but the bench runs only these three.
@@ -794,34 +811,10 @@ Not covered
 * The store-set sweep drops a training write only well inside its 128 edges.
 * The commit and flush checks see region boundaries only where the region
   ID changes or a flush starts a region.
-* CI runs the views' bad cases on release 1.1's build only. Their target on
-  the IR ECO's layout, ``make eco-check-views-bad-case``, is run by hand.
-* ``make eco-check-ir-bad-case`` reads the ECO's straps from the lines of
-  the stage's metal report (net, layer, direction and centre line), so a
-  change of that format stops the case. It takes out each strap with the
-  vias on its own layer and leaves the lower via stacks under it in place,
-  so the stripped layout is close to release 1.1's grid but not equal to it.
-* The ECO stage counts the nets whose wires changed by comparing each net's
-  wire shapes, and reads 1,343 as the sign-off command's frozen check does
-  (1,341 signal nets and both supply nets). ``make eco-check-count`` holds
-  that figure to a count made from the two DEFs, and its bad case runs in
-  CI; the stage's own Tcl count is compared with it only on the real
-  layout. The DEF count reads an explicit wire extension equal to the
-  default, or a renamed non-default rule of the same widths, as a change
-  where the stage does not, and stops as unreadable on a path that goes on
-  after a via. None of these occurs in the ECO's layout.
-* The ECO adds 1,218 markers net in stock rules that the sign-off command
-  does not judge (signoff-07), most of them on the new straps' via stacks
-  and arrays; they were counted by rule and placed by coordinate, but not
-  read one by one.
-* ``scripts/check_eco_config.py`` compares the two configurations as parsed
-  TOML, so a comment is never compared. It compares an included file by its
-  path and not by its content, so a change to a limits or power file that
-  both configurations include is not seen.
 * The 1.2 GHz grade runs the bench and the netlist runs at its own period,
   with the same cases as the 1.067 GHz grade; it adds no case of its own.
   Its useful skew is judged by the timing checks only: no case aims at the
-  three register groups that are clocked later.
+  two register groups that are clocked later.
 * The stock DRC markers on the grade's added metal were counted by rule on
   the placed grid, in one window over the south band, with the front-end,
   M1 and V1 rules left out; the routed grade's GDS was read in three
@@ -861,3 +854,23 @@ Not covered
   for the copy, because the copy holds the files of ``tests/cases`` and not
   its folders.
 * The bench takes at most 64 status-and-clear groups per case.
+* The IR ECO of release 1.2 and the status-and-clear layout ECO are no
+  longer built (README, "Releases"), so their own checks and bad cases run
+  only at the commit that the README names.
+* Suppression goes by queue position while the select goes by tag, so a
+  violation of a load before Q in Q's own region raises a second rollback of
+  that region (``violations`` at ``LQ_DEPTH`` 76 has one). The bench checks
+  the rule as specified; no check asks for one rollback per region.
+* ``make reopen-bench`` models no setup window, metastability or clock skew,
+  and delays the four bits of the hint write pointer together, so a mixed
+  capture of a pointer change is never seen; the 65 ps added to the pointer
+  path stand in for the skew. It runs the fixed clock periods of the
+  1.067 GHz grade only, the hint FIFO under ``rst_core_n`` only, and the
+  pointer at 5 only. At the interface's 7.6 ns reset width the released RTL
+  clears its pointers inside its own reset and raises up two edges later,
+  so only resets shorter than that (which the specification allows) show its
+  fault. The configuration FIFO and ``rst_uncore_n`` are not run in it.
+* A closed side clears its pointers once its synchronized copy of the other
+  side's open flag reads 0, and that copy lags the other side's opening by
+  up to two edges; a reset inside that lag clears a pointer that the other
+  side may still read (design review, A3). No test aims at it.
