@@ -167,10 +167,15 @@ Added supply metal
 ~~~~~~~~~~~~~~~~~~
 
 Both grades have the same outline, macros, pins, feed lattice and grid H.
-The grid script draws release 1.2's added metal itself, before placement
-(``added_supply_metal`` in ``flow/settings.tcl``, ``flow/supply_metal.tcl``),
-and adds the M6 straps that the 1.2 GHz grade's own drop at 1.2 GHz asked
-for, which serve the 1.067 GHz layout as well:
+At 1.067 GHz, release 1.2's metal above is drawn on the routed layout by a
+stage of its own (``routed_supply_metal`` in ``flow/settings.tcl``,
+``flow/metal.tcl``), with the stacks and arrays described below, and the
+router takes the blocked wires round it; drawn before placement it left
+the column of the load-queue regfiles short of tracks
+(``runs/select-01-age-groups.rst``). At 1.2 GHz the grid script draws that
+metal before placement (``added_supply_metal`` in
+``flow/settings_1200.tcl``, ``flow/supply_metal.tcl``) and adds M6 straps
+where the grade's own drop at 1.2 GHz built up:
 
 * a VDD M6 strap at y = 10.201 um from x = 2 to 62 um and from 133 to
   163 um, so that the second strap of the VDD feed row runs under the whole
