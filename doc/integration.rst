@@ -7,6 +7,13 @@ reset and test the block. The behaviour behind the ports is in the interface
 document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
+Release 1.5 lays out both grades again with the same outline, pins,
+abstract, feed lattice and grid; its timing models and stand-alone
+constraints are in ``views/`` and ``views/1200/``. The clock, supply, IR,
+power and scan figures below are still those of the layouts of releases 1.1
+to 1.3 and have not been taken again from the release 1.5 layouts; the
+README gives that release's IR and timing figures.
+
 Every figure up to "Release 1.2" comes from the layout of release 1.1 and
 the checks run on it. Release 1.1 is commit ``c830ed1``, whose layout is
 that of commit ``115bae3`` byte for byte and the same as that of release 1.0
