@@ -184,42 +184,40 @@ layout showed closest to their limits:
 
    * - class
      - budget at 1.2 GHz
-     - worst released slack
-     - worst slack of the 1.2 GHz grade
+     - worst slack at 1.067 GHz
+     - worst slack at 1.2 GHz
    * - register to register, such as the commit age compare into
-       ``u_lq.removed_q``, the violation select from ``u_lq.head_q`` to
+       ``u_lq.removed_q``, the violation select from ``u_lq.lq_match_q`` to
        ``u_violation.v2_tag_q`` and the CAM compare into ``u_lq.lq_match_q``
      - 658
-     - +66.2 (``u_lq.removed_q``)
-     - +17.4 (``u_lq.removed_q``)
+     - +27.1 (a store-set read address); select +156.4
+     - +43.7 (``u_violation.v3_ssid_q``); select +127.0
    * - into an SRAM input
      - 628
-     - +80.5
-     - +30.0
+     - +27.1
+     - +53.6
    * - after the store-set read, with its bank and byte multiplexers
      - 495 (482 with the measured SRAM clock)
-     - +371.1
-     - +256.4
+     - +334.7
+     - +256.5
    * - inside from ``sta_*``
      - 362
-     - +114.9
-     - +93.8
+     - +145.1
+     - +116.9
    * - inside to ``rbk_*``
      - 270
-     - +154.5
-     - +133.7
+     - +146.6
+     - +108.9
 
-The released slacks are the flow's extraction of release 1.1's final
-layout (``make path-classes-final``; sign-off read +66.2 ps where the flow
-reads +65.4 ps), and the grade's are its final layout
-(``make grade-path-classes-final``, run record grade-05). A port class
-loses less than 103.9 ps, because its budget shrinks with the period too:
-``sta_*`` 51.9 ps and ``rbk_*`` 46.9 ps. The grade closes the register
-classes with synthesis at its own period, useful skew on the flops of
-``u_lq.removed_q``, ``u_lq.lq_match_q`` and ``u_violation.v2_tag_q``,
-whose paths out had far more slack than their paths in, and an ECO that
-keeps 15 ps of setup in hand (``flow/settings_1200.tcl``; run records
-grade-01 to grade-05).
+The slacks are the flow's extraction of the final layouts of release 1.5
+(``make path-classes-final`` and ``make grade-path-classes-final``, run
+record select-01). A port class loses less than 103.9 ps between the
+grades, because its budget shrinks with the period too: ``sta_*`` 51.9 ps
+and ``rbk_*`` 46.9 ps. The grade closes the register classes with synthesis
+at its own period, useful skew on the flops of ``u_lq.removed_q`` and
+``u_lq.lq_match_q``, whose paths out had far more slack than their paths in,
+and an ECO that keeps 15 ps of setup in hand (``flow/settings_1200.tcl``;
+run records grade-01 to grade-05 and select-01).
 
 Exceptions
 ----------
