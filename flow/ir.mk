@@ -20,8 +20,9 @@ IR_LIBS := $(subst _SS_,_TT_,$(CELL_LIBS) $(DRIVER_LIB)) $(MACRO_LIBS)
 
 IR_ENV = IR_LIBS="$(IR_LIBS)" IR_SPEF=$(IR_SPEF) IR_SDC=$(IR_SDC) IR_VCD=$(IR_VCD) IR_VCD_SCOPE=$(IR_VCD_SCOPE) \
   IR_SIM_LOG=$(IR_SIM_DIR)/sim.log IR_SOURCES=$(IR_DIR)/sources.txt IR_MACRO_MW="$(IR_MACRO_MW)"
-# A grade that holds the views' load to the limit too adds --limit-views.
-IR_JUDGE_FLAGS ?=
+# Both loads are held to the limit: the specified one, and the SRAM views'
+# own, at which the sign-off command judges.
+IR_JUDGE_FLAGS ?= --limit-views
 IR_JUDGE = $(PYTHON) scripts/check_ir.py --sources $(IR_DIR)/sources.txt --macro-mw $(IR_MACRO_MW) --limit $(IR_LIMIT_PCT) $(IR_JUDGE_FLAGS)
 
 $(IR_DIR) $(IR_SIM_DIR):
@@ -88,9 +89,9 @@ endef
 
 check-ir-bad-case: $(IR_SIM_STAMP) $(IR_DIR)/sources.txt $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp
 	$(call ir_bad_case,half_m6,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=2 IR_STRIP_FIRST=0)
-	@grep "^FAIL VDD drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6/check.out
+	@grep -E "^FAIL VDD drop at the (specified SRAM load|SRAM views' own load): .* mV" $(IR_BAD_DIR)/half_m6/check.out
 	$(call ir_bad_case,half_m6_second,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=2 IR_STRIP_FIRST=1)
-	@grep "^FAIL VSS drop at the specified SRAM load: .* mV" $(IR_BAD_DIR)/half_m6_second/check.out
+	@grep -E "^FAIL VSS drop at the (specified SRAM load|SRAM views' own load): .* mV" $(IR_BAD_DIR)/half_m6_second/check.out
 	$(call ir_bad_case,no_m6,IR_STRIP_LAYER=M6 IR_STRIP_EVERY=1)
 	@grep "^FAIL tool run: IR RUN FAILED spec V[DS][DS]" $(IR_BAD_DIR)/no_m6/check.out
 	@echo "check_ir failed the three layouts with M6 straps removed, as it must"
