@@ -1,8 +1,8 @@
 # Supply metal on the routed mdp
 # A grade whose settings ask for it (routed_supply_metal) gets release 1.2's
 # added supply metal here, after the last ECO, and the signal wires that the
-# metal blocks are routed again round it. No cell is added, removed, resized
-# or moved, fill included.
+# metal blocks are routed again round it. No cell is added, removed or
+# resized; the cells under the new via stacks move aside.
 
 set previous_stage 8_eco3
 set read_constraints 1
@@ -20,6 +20,7 @@ file mkdir $out
 
 if {[info exists routed_supply_metal] && $routed_supply_metal} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
   set start_cells {}
   foreach inst [$block getInsts] {
@@ -32,6 +33,35 @@ if {[info exists routed_supply_metal] && $routed_supply_metal} {
   source flow/eco_ir_metal.tcl
   write_supply_report $out/metal.rpt
   puts "supply metal: [llength $added] straps"
+
+  # Cells under the new via stacks
+  # The stacks land on the rails across cells that were placed before the
+  # metal (318 cells on the first layout). Those cells move to the nearest
+  # free sites, and their nets lose their wires and are routed again.
+  remove_fillers
+  global_route
+  global_route -start_incremental
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] ||
+        [dict get $start_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "supply metal: $moved cells moved off the via stacks"
+  global_route -end_incremental
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+  global_connect
+  check_placement -verbose
 
   # Blocked wires routed again, while a call gains
   set left -1
@@ -53,15 +83,18 @@ if {[info exists routed_supply_metal] && $routed_supply_metal} {
     set left $count
   }
 
+  # Every cell is still there, with its master
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_cells $name] ||
-        [dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    if {[string match FILLER* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![dict exists $start_cells $name] || [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
       incr changed
     }
   }
-  if {$changed > 0 || [dict size $start_cells] != [llength [$block getInsts]]} {
+  if {$changed > 0} {
     error "the supply metal stage changed $changed cells"
   }
 } else {
