@@ -55,3 +55,5 @@ select-d,select-01-age-groups,66471,1.2 GHz: groups by position modulo 4 with 22
 select-e,select-01-age-groups,66471,1.067 GHz: groups by position modulo 4 without added metal; final with one slew violation and IR over 3%,27.1,0.0,9.9,0,0,13194
 select-f,select-01-age-groups,66471,1.067 GHz: metal in the grid with 22% track reserve; stopped after the ECO,not measured,not measured,not measured,0,731,13194
 select-g,select-01-age-groups,66471,1.067 GHz: third ECO pass and release 1.2's metal after routing; final,27.1,0.0,9.9,0,0,13194
+signoff-13a,signoff-13-select,79241,sign-off of mdp_1200 (release 1.5) with --record on the development build: SIGNOFF PASS,44.2,0.0,9.2,not measured,0,9533
+signoff-13b,signoff-13-select,83490,sign-off of mdp (release 1.5) with --record on the development build: SIGNOFF FAIL on one clock slew pin,56.2,0.0,7.5,not measured,0,9779

@@ -2,35 +2,35 @@ name,figure,value
 mdp,bench_bundles_per_cycle,1
 mdp,bench_predict_latency_cycles,5
 mdp,bench_rollback_latency_cycles,5
-mdp,cell_area_um2,9097.82
+mdp,cell_area_um2,9779.49
 mdp,core_area_um2,31390.2
 mdp,die_area_um2,32206.6
-mdp,excepted_endpoints,554
+mdp,excepted_endpoints,552
 mdp,exceptions,16
-mdp,hold_slack_ns,0.010233
+mdp,hold_slack_ns,0.007515
 mdp,max_delays_ns,0.937
 mdp,period_ns,0.9372
-mdp,power_mw,92.4386
-mdp,setup_slack_ns,0.066157
-mdp,synth_cells,62566
-mdp,timed_endpoints,58185
-mdp,wire_length_um,678873
+mdp,power_mw,95.527
+mdp,setup_slack_ns,0.056176
+mdp,synth_cells,66457
+mdp,timed_endpoints,62216
+mdp,wire_length_um,773931
 mdp_1200,bench_bundles_per_cycle,1
 mdp_1200,bench_predict_latency_cycles,5
 mdp_1200,bench_rollback_latency_cycles,5
-mdp_1200,cell_area_um2,9237.84
+mdp_1200,cell_area_um2,9533.21
 mdp_1200,core_area_um2,31390.2
 mdp_1200,die_area_um2,32206.6
 mdp_1200,excepted_endpoints,552
 mdp_1200,exceptions,16
-mdp_1200,hold_slack_ns,0.008862
+mdp_1200,hold_slack_ns,0.009175
 mdp_1200,max_delays_ns,0.833
 mdp_1200,period_ns,0.8333
-mdp_1200,power_mw,105.09
-mdp_1200,setup_slack_ns,0.017418
-mdp_1200,synth_cells,61835
-mdp_1200,timed_endpoints,58184
-mdp_1200,wire_length_um,729651
+mdp_1200,power_mw,105.403
+mdp_1200,setup_slack_ns,0.04418
+mdp_1200,synth_cells,64732
+mdp_1200,timed_endpoints,62216
+mdp_1200,wire_length_um,685024
 mdp_1200_clear,bench_bundles_per_cycle,1
 mdp_1200_clear,bench_predict_latency_cycles,5
 mdp_1200_clear,bench_rollback_latency_cycles,5

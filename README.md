@@ -6,15 +6,15 @@ and two stores, predicts which loads must wait for an in-flight store (a
 store-set table in eight regfiles and a last-store table in flops), and
 checks every store address against the loads that the translator hoisted
 above it (a 72-entry load-queue CAM). A violation rolls back its atomic
-region and trains the predictor, and a region that keeps failing is sent to
-the translator as a retranslation hint over a 64-bit uncore link. It is one
-flat block on ASAP7 with M1 to M7 only, with 14 SRAMs, in two speed grades
-of the same RTL, outline and pins: 1.067 GHz (releases 1.1 and 1.2) and
-1.2 GHz (release 1.3, `mdp_1200`).
+region, naming the oldest younger overlapping load, and trains the
+predictor, and a region that keeps failing is sent to the translator as a
+retranslation hint over a 64-bit uncore link. It is one flat block on ASAP7
+with M1 to M7 only, with 14 SRAMs, in two speed grades of the same RTL,
+outline and pins: `mdp` at 1.067 GHz and `mdp_1200` at 1.2 GHz.
 
 ![layout of mdp: cells coloured by unit, SRAMs dark, M6 and M7 straps as thin lines](runs/layout.png)
 
-The picture shows the final layout, drawn by `make runs/layout.png`. Each
+The picture shows the final layout of the 1.067 GHz grade, drawn by `make runs/layout.png`. Each
 placed cell has the colour of its unit. A cell that the flow added (a
 repair, hold or port buffer, a tie cell) takes the unit of the logic it
 drives, and the clock tree is black. No placed cell is left grey
@@ -22,23 +22,144 @@ drives, and the clock tree is black. No placed cell is left grey
 
 | colour | RGB | unit |
 |---|---|---|
-| vermilion | 213,94,0 | `u_lq`, the load queue (55.8% of the cell area), over the lower leg between the address pins in the south and the rollback pins in the east |
-| bluish green | 0,158,115 | `u_lfst`, the last-store table in flops (21.2%), in the west |
-| reddish purple | 204,121,167 | `u_violation` (7.2%), at the east end of the lower leg |
-| sky blue | 86,180,233 | `u_predict` (5.1%) |
-| purple | 120,60,160 | `u_uncore`, the uncore link and its FIFOs (3.7%), in the west leg |
-| orange | 230,159,0 | `u_issue` (1.7%) |
-| blue | 0,114,178 | `u_region`, the region table (1.1%) |
+| vermilion | 213,94,0 | `u_lq`, the load queue (58.5% of the cell area), over the lower leg between the address pins in the south and the rollback pins in the east |
+| bluish green | 0,158,115 | `u_lfst`, the last-store table in flops (19.8%), in the west |
+| reddish purple | 204,121,167 | `u_violation` (6.7%), at the east end of the lower leg |
+| sky blue | 86,180,233 | `u_predict` (4.8%) |
+| purple | 120,60,160 | `u_uncore`, the uncore link and its FIFOs (3.4%), in the west leg |
+| orange | 230,159,0 | `u_issue` (1.5%) |
+| blue | 0,114,178 | `u_region`, the region table (1.0%) |
 | yellow | 240,228,66 | `u_train` (1.0%) |
-| olive | 153,153,51 | `u_ssit`, the logic around the store-set regfiles (0.9%) |
-| wine | 136,34,85 | `u_lq_ram`, the logic around the load-queue regfiles (0.6%) |
+| olive | 153,153,51 | `u_ssit`, the logic around the store-set regfiles (0.8%) |
+| wine | 136,34,85 | `u_lq_ram`, the logic around the load-queue regfiles (0.5%) |
 | teal, indigo | 68,170,153 and 51,34,136 | `u_core_reset_sync`, `u_uncore_reset_sync` |
-| black | 0,0,0 | clock tree (1.8%) |
+| black | 0,0,0 | clock tree (2.1%) |
 | sand | 221,204,119 | top level: 15 port buffers and a tie cell |
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
 
-**Status: release 1.3, the 1.2 GHz grade `mdp_1200`, signed off, beside
+**Status: release 1.5, both grades laid out again with the
+oldest-violator select and the link's reopen order mended. The 1.2 GHz
+grade `mdp_1200` is signed off; the 1.067 GHz grade `mdp` is not.** On the
+development build, `signoff run signoff/mdp_1200.toml --record` at commit
+`bb124da` ended in SIGNOFF PASS (30 checks, the frozen check and all 8 goals
+among them), and `make signoff SIGNOFF_FLAGS=--record` at commit `495d062`
+in SIGNOFF FAIL for `mdp` on one check: one register clock pin at 67.989 ps
+of clock slew at the typical corner against 60 ps; the other 28 checks pass
+(`runs/signoff-13-select.rst`, `signoff/pending`). Neither run started from
+an empty build, and no plain or `--release` run has been made.
+
+## Release 1.5: oldest-violator select and link reopen order
+
+Release 1.5 mends two faults of releases 1.1 to 1.3, in both grades, with
+one new layout run each (design review D1 and D2):
+
+* a rollback now names the oldest younger overlapping load by tag, as the
+  requirements ask, not the first violating load in queue order. The load
+  queue keeps four age groups (positions modulo 4, 18 entries each) with an
+  age matrix each, written at the edge after allocation; V2 takes each
+  group's oldest match over both store ports, and V3 the oldest of the four
+  winners by a tag compare, within the same five edges from store address to
+  rollback. Suppression stays by queue position (specification, "Violation
+  pipeline");
+* each side of the uncore link raises its up flag two edges of its own
+  clock after its FIFO pointers read zero instead of one, so a cleared
+  pointer reaches the other domain ahead of up even when its path takes the
+  whole one-period bound of the crossing constraints and the flag's almost
+  none (specification, "Resets").
+
+Ports, pins, outline and abstract are those of release 1.1. The select adds
+612 age bits and 72 tag compares, and the synthesized netlist grows from
+62,580 to 66,471 cells; the outline stays the one frozen at RTL freeze, now
+filled to 60% at the start of placement. The 1.067 GHz layout gets release
+1.2's supply metal after routing (`flow/metal.tcl`), the 1.2 GHz layout in
+its grid script as in release 1.3. The attempts that set these flow choices
+are in `runs/select-01-age-groups.rst`.
+
+![1.2 GHz layout of release 1.5](runs/layout-1200.png)
+
+The 1.067 GHz layout is at the top of this page and the 1.2 GHz layout
+above, drawn by `make runs/layout.png` and `make runs/layout-1200.png`.
+
+Figures of release 1.5, from the sign-off runs of signoff-13
+(`runs/signoff-13-select.rst`) and the project's own checks:
+
+| target (specification) | `mdp`, 1.067 GHz | `mdp_1200`, 1.2 GHz | run |
+|---|---|---|---|
+| `clk_core` period at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 937.2 ps, setup +56.18 ps | 833.3 ps, setup +44.18 ps | signoff-13 |
+| hold at FF, 8 ps uncertainty, every mode | +7.52 ps | +9.18 ps | signoff-13 |
+| crossings within one core period; max_delays | crossing check passes | crossing check passes; 0.833 ns | signoff-13 |
+| at most 5 cycles from store address to rollback, naming the oldest younger overlapping load | 5 (bench); `case=oldest` passes | the same RTL | bench `case=workload`, `case=oldest` |
+| SLVT at most 28% of cells | 19.0% | 17.5% | `make check-layout`, `make grade-check-layout` |
+| outline, pins and abstract of release 1.1 | the same; `views/mdp.lef` unchanged; frozen pins, pin order and outline pass for the grade | the same | `make check-floorplan`, signoff-13 |
+| starting utilization (a figure; 58% at RTL freeze) | 60.0% | 59.6% | `make check-floorplan`, `make grade-check-floorplan` |
+| grid at most 25% of M6 and M7 tracks | 18.0%, 23.1% | 18.5%, 23.1% | `make check-layout`, `make grade-check-layout` |
+| static IR drop at the SRAM views' load (estimate; limit 3%, the grade's goal 2.5%) | VDD 2.514%, VSS 2.254% (own check 2.63%, 2.39%) | VDD 2.327%, VSS 2.121% (own check 2.43%, 2.47%) | signoff-13, `make check-ir` |
+| static IR drop at the specified SRAM load (estimate) | 1.82%, 1.86% (own check) | 1.74%, 2.15% (own check) | `make check-ir`, `make grade-check-ir` |
+| one bundle per cycle sustained | 1.000 | 1.000 | bench `case=workload` |
+| about 80,000 placed cells | 83,490 (synthesized 66,457) | 79,241 (synthesized 64,732) | signoff-13 |
+| power on the workload (no target; estimate) | 95.5 mW | 105.4 mW | signoff-13 |
+| DRC and LVS | no marker beyond a stock block's; LVS passes | the same | signoff-13 |
+| clock slew at the registers, at most 60 ps at TT | 67.989 ps at one pin, `u_lq.entry[44].u_entry.tag_q[2]` (open) | passes | signoff-13 |
+
+
+New tests: the directed cases `oldest` (the input of fault D1, which the
+released RTL fails), `suppress_oldest` and `age_wrap`, the age-pair sweep at
+the end of `hoist` (every pair of every group in both write directions),
+the regenerated cases whose rollbacks follow from the select, the Murphi
+models' check that every rollback names the oldest violator (it fails the
+first-in-queue select), and `make reopen-bench`, a bench of the uncore link
+that delays the hint write pointer into the uncore's synchronizer: no stale
+word in 2,000 trials on this RTL, and `make reopen-bench-released` reports
+stale words in 51 of 1,000 trials on the released RTL.
+
+Closed: both faults mended in the RTL with their tests, the review of the
+change, the Murphi models, both layouts with no router marker and positive
+setup and hold, the own checks of both (layout, floorplan, timing, IR,
+netlist runs, views, equivalence), and SIGNOFF PASS of `mdp_1200` with
+`--record` (signoff-13). The status-and-clear copy carries both mends and
+passes its function groups.
+
+Open:
+
+* `mdp` at 1.067 GHz is not signed off: the clock check finds one register
+  clock pin at 67.989 ps against 60 ps at the typical corner (listed in
+  `signoff/pending`). Its leaf buffer drives two flops 40 um away on either
+  side. A buffer beside such far sinks, drawn after routing, left 9 router
+  markers and was not kept; the fix belongs in the clock tree stage.
+
+* The sign-off runs of signoff-13 ran on the development build at the
+  commits they name, not on a clean checkout with an empty build, and with
+  `--record`, so the record check has not yet compared the new figures on a
+  plain run; the `--release` runs of both configurations have not been run.
+  The figures in this section come from the commits that signoff-13 names;
+  later commits change documents, records and `signoff/pending` only.
+* The 1.067 GHz layout no longer holds release 1.2's 2.5% drop at the SRAM
+  views' load (VDD 2.63% in the own check), though it is within the 3%
+  limit; the 1.2 GHz grade holds its 2.5% goal.
+* A closed side of the link clears its pointers on a synchronized open flag
+  that can lag the other side's opening (design review A3); not mended here
+  and not tested.
+* The integration notes' clock, supply, IR, power and scan figures are still
+  those of the layouts of releases 1.1 to 1.3.
+* The stock DRC markers on the added supply metal were not counted again on
+  the new layouts.
+* The layout ECO of status and clear (release 1.4) has not been made on the
+  release 1.5 layouts.
+* The gaps under "Not covered" in `doc/verification.rst`, among them the
+  second rollback of one region that suppression by position allows, and the
+  limits of the reopen bench (no clock skew or metastability modelled, the
+  1.067 GHz clocks only, the hint FIFO only).
+
+`signoff/pending` lists the clock slew miss of `mdp`.
+
+## Releases 1.1 and 1.2 as released
+
+The section below is the status of releases 1.1 and 1.2 as they were signed
+off. Their layouts are built at the commits named there, not at this one,
+whose RTL differs.
+
+**Release 1.3, the 1.2 GHz grade `mdp_1200`, was signed off beside
 releases 1.1 and 1.2.** On a clean clone of commit `7b66f76` with an empty
 `build/`, a plain `make signoff-1200` as the first command ends in SIGNOFF
 PASS for `mdp_1200` (31 checks, the frozen check, every goal and the
@@ -105,7 +226,17 @@ outline at W = 250.56 um and H = 125.28 um for the core, a die of
 252.72 x 127.44 um (bounding box 32,207 um2), an L-shaped core of
 23,543 um2 and an L-shaped die of 24,359 um2.
 
-## Release 1.4: status and clear (in progress)
+## Release 1.4: status and clear (not released)
+
+The status-and-clear layout ECO below ran on the layouts of releases 1.2
+and 1.3, at commit `1c53e09`, and was never released. This commit no longer
+builds those layouts, so the ECO's layout, sign-off and netlist targets
+(`flow/clear_layout.mk`, `tools/clear_equivalence.mk`) are out of the build
+and CI. The patched copy is still made from the current sources and keeps
+its bench, cases, module bench and the sign-off command's function groups
+(`make clear-copy`, `make clear-bench`, `make clear-region-bench`), so it
+carries the mends of release 1.5; its layout ECO on the release 1.5 layouts
+has not been made.
 
 Release 1.4 adds one configuration packet, status and clear (opcode 0x08),
 to both speed grades as a functional ECO on their released layouts:
@@ -370,8 +501,9 @@ the command's power and IR checks on the configuration of that time.
 
 | command | what it does |
 |---|---|
-| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the flow at full size through detailed routing, ECO and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the IR ECO with its checks and views, and the 1.2 GHz grade's flow through detailed routing beside the 1.067 GHz flow, with its route, floorplan, layout and timing checks, early sign-off and equivalence, and the status-and-clear ECO of each grade with its route, layout and timing checks, equivalence with the patched copy and its bad case, the copy's function groups, the configuration and case checks and the module bench; in lanes that run side by side (`scripts/ci_checks.py`; 33.1 minutes in ci-02, `runs/ci-01-lanes.rst`). CI leaves out the ECOs' IR checks, views, netlist runs, released cases on the ECO netlists and the sign-off command, which `make signoff-clear` and `make signoff-1200-clear` run |
-| `make bench` / `make bench-verilator` | the thirteen bench runs in the simulator or in Verilator |
+| `make test` | the checks CI runs (`.ci/run` calls it): sign-off's lock, design, bench, coverage and mutant checks, the failing cases of the project's own checks, the reopen bench and its bad case, the 1.067 GHz flow at full size through detailed routing, ECO, supply metal and extraction with its report checks, the floorplan, layout and stack checks, early sign-off, equivalence, the two netlist simulations, the depth runs, the views and their checks, the IR check, the 1.2 GHz grade's flow beside it with its route, floorplan, layout and timing checks, early sign-off and equivalence, and the status-and-clear copy's function groups, case checks and module bench; in lanes that run side by side (`scripts/ci_checks.py`). CI leaves out the grade's IR check, views and netlist runs and the sign-off command, which `make signoff` and `make signoff-1200` run |
+| `make bench` / `make bench-verilator` | the sixteen bench runs in the simulator or in Verilator |
+| `make reopen-bench`, `make reopen-bench-released` | the bench of the uncore link's reopen with a late hint write pointer, on the RTL and on the released RTL, which must send stale words |
 | `make bench-depth` | the directed cases at LQ_DEPTH 32, 76 and 96 |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (needs Debian's `rumur`; not in CI) |
@@ -381,19 +513,12 @@ the command's power and IR checks on the configuration of that time.
 | `make views`, `make check-views` | the hand-off views in `build/views/`, and their checks; `make views-copy` refreshes `views/` |
 | `make integration-figures` | every figure of the integration notes, from the build |
 | `make signoff` | rebuilds to GDS, runs the project's layout, flow, IR and view checks, then the sign-off command |
-| `make eco-ir` | the IR ECO of release 1.2 on release 1.1's final layout, in `build/eco`: supply metal, the blocked wires routed again, extraction and GDS |
-| `make eco-check-route`, `eco-check-layout`, `eco-check-timing`, `eco-check-ir`, `eco-views`, `eco-check-views` | the project's checks on the ECO layout; `eco-check-timing` and `eco-check-ir` hold it to the ECO's goals |
-| `make eco-views-copy`, `make eco-integration-figures` | the ECO layout's views into `views/eco/`, and its figures for the integration notes |
-| `make signoff-eco` | rebuilds the ECO layout, runs its own checks, then the sign-off command on `signoff/mdp_eco.toml` |
 | `make grade-place`, `make grade-final` | the 1.2 GHz grade's flow to placement and to its final netlist, DEF and GDS, in `build/g1200` |
 | `make grade-check-route`, `grade-check-floorplan`, `grade-check-layout`, `grade-flow-timing`, `grade-check-ir`, `grade-views`, `grade-check-views`, `grade-signoff-early` | the project's checks on the grade's layout, its views and its early sign-off; `make grade-views-copy` refreshes `views/1200/` |
 | `make path-classes-final`, `make grade-path-classes-placed`, `grade-path-classes-final` | the worst setup path of each class of `clk_core`, by which the grade was budgeted |
 | `make signoff-1200` | rebuilds the grade's layout, runs its own checks, then the sign-off command on `signoff/mdp_1200.toml` |
-| `make clear-copy` | the patched copy of release 1.4 in `build/clear/src`, from the patches listed in `eco/status_clear/series` |
+| `make clear-copy` | the patched status-and-clear copy in `build/clear/src`, from the patches listed in `eco/status_clear/series` |
 | `make clear-bench`, `clear-bench-bad`, `clear-region-bench`, `clear-region-bench-bad`, `clear-cases`, `clear-cases-check` | the copy's bench runs and bad cases, the module bench of `mdp_region` and its bad case, and the copy's cases regenerated and checked |
-| `make clear-eco`, `make clear-1200-eco` | the status-and-clear ECO on release 1.2's layout (`build/clear/flow`) and on release 1.3's (`build/clear/g1200/flow`), each starting from its release's layout, which the target builds |
-| `make clear-check-route`, `clear-check-layout`, `clear-check-timing`, `clear-check-ir`, `clear-views`, `clear-check-views`, `clear-equivalence` (and the same with `clear-1200-`) | the project's checks on the ECO layouts, their views and equivalence with the copy; `make clear-released-cases CLEAR_NETLIST=...` runs the released cases on a netlist |
-| `make signoff-clear`, `make signoff-1200-clear` | rebuild an ECO layout, run its own checks, then the sign-off command on `signoff/mdp_clear.toml` or `signoff/mdp_1200_clear.toml` |
 
 The build needs the installed ASAP7 kit and its flow platform
 (`$FLOW_HOME`), OpenROAD, KLayout, Verilator and Python 3, and the tools that
