@@ -94,3 +94,24 @@ targets that CI runs on it passed on the build of those commits (``make
 clear-1200-eco``, ``clear-1200-check-route``, ``clear-1200-check-timing``,
 ``clear-1200-equivalence`` and the same at 1.067 GHz), not in a second dry
 run of ``.ci/run``.
+
+ci-03 and ci-04: release 1.5
+----------------------------
+
+``.ci/run`` on a clean clone of ``5162b2c`` with an empty HOME (ci-03): 41
+checks passed and one failed, in 66.1 min. The failure was the IR check's
+bad case: with release 1.2's metal in the layout, every second M6 strap
+taken out left the specified load at VDD 2.76%, under 3%. ``a56ac60`` holds
+both loads to the limit, and the bad case then fails on all three stripped
+layouts. The 1.067 GHz flow now takes about 47 minutes of the run, most of
+it in the first ECO pass's router calls.
+
+On a clean clone of ``495d062`` (ci-04), every check that needs no 1.067 GHz
+layout passed; the 1.067 GHz flow was stopped in its supply metal stage by
+a process kill meant for a development run. The flow was resumed by hand in
+the same clone, and the final DEF came out byte-equal to the development
+build's (``4d0959b1...``); then the lane checks were run one by one there:
+floorplan, frozen-outline bad case, layout, picture bad case, flow timing,
+IR and its bad case, equivalence, four-state and scan runs, views, their
+checks and bad case, and early sign-off, all passed. No uninterrupted run of
+``.ci/run`` at the last commit was made.
