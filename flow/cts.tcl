@@ -35,8 +35,13 @@ foreach inst [$block getInsts] {
 puts "macro clock pins off the tree: [llength $macro_clocks]"
 
 # Trees of LVT buffers, skew in ps
+# A grade may bound the span of each leaf cluster (cluster_max_diameter, um).
+set tree_options {}
+if {[info exists cluster_max_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $cluster_max_diameter
+}
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -sink_clustering_size 24
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 25 -sink_clustering_size 24 {*}$tree_options
 
 # Macro clock pins onto the register tree
 # Each pin takes the leaf net, of the branch that it left, whose driver is

@@ -35,6 +35,12 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M5
 set max_clock_layer M6
+# Span of a leaf cluster of the clock tree, in um. Unbounded, the tree of
+# release 1.5 joined two registers of one load-queue entry 78 um apart under
+# one leaf buffer; the router took each arm up and down M5 and M6 some twenty
+# times, and the far register's clock slew read 68 ps at the typical corner,
+# over sign-off's 60 ps. Its other leaf nets of over 40 um read at most 43 ps.
+set cluster_max_diameter 40
 # Share of each layer's tracks that global routing leaves to detailed routing
 set route_layer_adjustment 0.25
 

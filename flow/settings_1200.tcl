@@ -8,6 +8,11 @@
 set useful_skew_registers {u_lq.removed_q* u_lq.lq_match_q*}
 set useful_skew_buffer BUFx4_ASAP7_75t_L
 
+# Clock tree
+# The grade's leaf clusters stay unbounded: its layout of release 1.5 meets
+# the clock slew limit with them, and a bound would build another tree.
+unset -nocomplain cluster_max_diameter
+
 # Power grid
 # Release 1.2's supply metal, drawn by the grid script, with the grade's own
 # straps where its drop at 1.2 GHz built up (flow/pdn.tcl), and none after
