@@ -61,48 +61,48 @@ set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_core_n rst_uncore_
 set_false_path -hold -from [get_ports {rst_core_n rst_uncore_n}]
 
 # Issue port
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {iss_ready iss_ld_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ready iss_ld_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {iss_ready iss_ld_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ready iss_ld_ready}]
 
 # Predictions
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid*}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid*}]
 
 # Load addresses
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {lda_valid* lda_seq* lda_addr* lda_mask*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {lda_valid* lda_seq* lda_addr* lda_mask*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {lda_valid* lda_seq* lda_addr* lda_mask*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {lda_valid* lda_seq* lda_addr* lda_mask*}]
 
 # Store addresses, from the far side of the notch
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 470 [get_ports {sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 470 [get_ports {sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid*}]
 
 # Rollback
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 515 [get_ports {rbk_valid rbk_load_seq* rbk_store_seq*}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {rbk_valid rbk_load_seq* rbk_store_seq*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 515 [get_ports {rbk_valid rbk_load_seq* rbk_store_seq*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {rbk_valid rbk_load_seq* rbk_store_seq*}]
 
 # Commit and flush
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
 
 # Uncore link
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 845 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 845 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 845 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 845 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
 
 # Scan chains
 # With scan_en low the chains carry nothing, and their ports keep the budget of
 # the other core pins on the clock of their own chain.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 375 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 375 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 375 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[16]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 375 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 375 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 375 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[16]}]
 
 # Clocks of the built tree
 set_propagated_clock [get_clocks {clk_core clk_uncore}]

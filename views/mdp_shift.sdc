@@ -58,32 +58,32 @@ set_false_path -hold -from [get_cells u_uncore.u_cfg_fifo.entry*.word_q*] -to [g
 # With test_mode high the reset synchronizers pass the pins through, so each
 # reset drives the synchronous resets of its domain's flops and the tester
 # sets it between captures like any other input, on its own domain's clock.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 3000 [get_ports rst_core_n]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_core_n]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 3000 [get_ports rst_uncore_n]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports rst_uncore_n]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 3000 [get_ports rst_core_n]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 3000 [get_ports rst_uncore_n]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports rst_uncore_n]
 
 # Core side
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 3000 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region* lda_valid* lda_seq* lda_addr* lda_mask* sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid* cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region* lda_valid* lda_seq* lda_addr* lda_mask* sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid* cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 3000 [get_ports {iss_ready iss_ld_ready prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid* rbk_valid rbk_load_seq* rbk_store_seq*}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ready iss_ld_ready prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid* rbk_valid rbk_load_seq* rbk_store_seq*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 3000 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region* lda_valid* lda_seq* lda_addr* lda_mask* sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid* cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ld_valid* iss_ld_pc* iss_ld_seq* iss_st_valid* iss_st_pc* iss_st_seq* iss_region* lda_valid* lda_seq* lda_addr* lda_mask* sta_valid* sta_seq* sta_addr* sta_mask* sta_pc* sta_ssid* cmt_commit_valid cmt_commit_seq* cmt_flush_valid cmt_flush_seq*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 3000 [get_ports {iss_ready iss_ld_ready prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid* rbk_valid rbk_load_seq* rbk_store_seq*}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {iss_ready iss_ld_ready prd_ld_valid* prd_ld_wait* prd_ld_store_seq* prd_st_valid* prd_st_ssid* rbk_valid rbk_load_seq* rbk_store_seq*}]
 
 # Uncore link
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 3000 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 3000 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 3000 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_ready unc_cfg_valid unc_cfg_data*}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 3000 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {unc_hint_valid unc_hint_data* unc_cfg_ready}]
 
 # Scan chains
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 3000 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -max 3000 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[14].u_entry.mask_q[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[16]}]
-set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[16]}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[16]}]
-set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_cfg_fifo.entry[3].word_q[8]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[16]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 3000 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]} {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} {scan_in[8]} {scan_in[9]} {scan_in[10]} {scan_in[11]} {scan_in[12]} {scan_in[13]} {scan_in[14]} {scan_in[15]}}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -max 3000 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_lq.entry[38].u_entry.word_q[25]$_DFFE_PP_/CLK}] -min 0 [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]} {scan_out[7]} {scan_out[8]} {scan_out[9]} {scan_out[10]} {scan_out[11]} {scan_out[12]} {scan_out[13]} {scan_out[14]} {scan_out[15]}}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[16]}]
+set_input_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[16]}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[16]}]
+set_output_delay -clock clk_uncore -reference_pin [get_pins {u_uncore.u_hint_fifo.rd_data[39]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[16]}]
 
 # Clocks of the built tree
 set_propagated_clock [get_clocks {clk_core clk_uncore}]
