@@ -52,3 +52,12 @@ check-floorplan-routed-bad-case: $(PLATFORM_STAMP) | $(FLOW_DIR)
 	@echo "check_floorplan failed the wire on M8, as it must"
 
 .PHONY: check-stack check-stack-bad-case check-floorplan-chains-bad-case check-floorplan-routed-bad-case
+
+# Worst clock slews at the typical corner on the flow's extraction, a report
+# without a limit
+clock-slew: $(FLOW_DIR)/9_final.stamp $(FLOW_DIR)/final.spef.stamp flow/clock_slew.tcl
+	CLOCK_SLEW_LIBS="$(TYPICAL_LIBS)" CLOCK_SLEW_OUT=$(FLOW_DIR)/clock_slew.rpt \
+	  $(PNR) flow/clock_slew.tcl > $(FLOW_DIR)/clock_slew.log 2>&1 || (tail -20 $(FLOW_DIR)/clock_slew.log; false)
+	@cat $(FLOW_DIR)/clock_slew.rpt
+
+.PHONY: clock-slew
