@@ -2,19 +2,19 @@ name,figure,value
 mdp,bench_bundles_per_cycle,1
 mdp,bench_predict_latency_cycles,5
 mdp,bench_rollback_latency_cycles,5
-mdp,cell_area_um2,9779.49
+mdp,cell_area_um2,9805.66
 mdp,core_area_um2,31390.2
 mdp,die_area_um2,32206.6
 mdp,excepted_endpoints,552
 mdp,exceptions,16
-mdp,hold_slack_ns,0.007515
+mdp,hold_slack_ns,0.008848
 mdp,max_delays_ns,0.937
 mdp,period_ns,0.9372
-mdp,power_mw,95.527
-mdp,setup_slack_ns,0.056176
+mdp,power_mw,95.1992
+mdp,setup_slack_ns,0.046057
 mdp,synth_cells,66457
 mdp,timed_endpoints,62216
-mdp,wire_length_um,773931
+mdp,wire_length_um,773126
 mdp_1200,bench_bundles_per_cycle,1
 mdp_1200,bench_predict_latency_cycles,5
 mdp_1200,bench_rollback_latency_cycles,5
