@@ -20,24 +20,24 @@ logic between two units therefore shows in the colour of the unit it feeds.
 =========================  ============  =======  ======  ========================================================================================
 colour                     RGB             cells    area  shows
 =========================  ============  =======  ======  ========================================================================================
-``u_issue``                230,159,0         960    1.5%   issue port flops and load-queue occupancy
-``u_predict``              86,180,233      4,531    4.8%   prediction pipeline from P0 to P4
-``u_ssit``                 153,153,51        792    0.8%   store-set table logic around its eight regfiles
-``u_lfst``                 0,158,115      18,137   19.8%   last-store table in flops
-``u_lq``                   213,94,0       47,915   58.5%   load queue and its address compare
-``u_lq_ram``               136,34,85         621    0.5%   logic around the two load-queue regfiles
-``u_violation``            204,121,167     5,709    6.7%   violation select from V0 to V4
-``u_train``                240,228,66        928    1.0%   store-set training and violation count
-``u_region``               0,114,178         968    1.0%   region table, hints and configuration registers
-``u_uncore``               120,60,160      1,603    3.4%   uncore link and its two asynchronous FIFOs
-``u_core_reset_sync``      68,170,153         15    0.0%   reset synchronizer of ``clk_core``
+``u_issue``                230,159,0       1,022    1.5%   issue port flops and load-queue occupancy
+``u_predict``              86,180,233      4,382    4.7%   prediction pipeline from P0 to P4
+``u_ssit``                 153,153,51        694    0.7%   store-set table logic around its eight regfiles
+``u_lfst``                 0,158,115      18,166   19.8%   last-store table in flops
+``u_lq``                   213,94,0       48,049   58.5%   load queue and its address compare
+``u_lq_ram``               136,34,85         907    0.7%   logic around the two load-queue regfiles
+``u_violation``            204,121,167     6,071    6.8%   violation select from V0 to V4
+``u_train``                240,228,66        921    1.0%   store-set training and violation count
+``u_region``               0,114,178       1,052    1.1%   region table, hints and configuration registers
+``u_uncore``               120,60,160      1,640    3.4%   uncore link and its two asynchronous FIFOs
+``u_core_reset_sync``      68,170,153         10    0.0%   reset synchronizer of ``clk_core``
 ``u_uncore_reset_sync``    51,34,136          11    0.0%   reset synchronizer of ``clk_uncore``
-clock tree                 0,0,0           1,285    2.1%   clock buffers, also behind the clock gates and at the SRAMs
+clock tree                 0,0,0           1,179    1.9%   clock buffers, also behind the clock gates and at the SRAMs
 top level                  221,204,119        15    0.0%  tie cell and port buffers of the 14 bits of ``unc_hint_data`` that ``u_uncore`` ties low
 SRAM macros                60,60,60           14          the eight store-set, two load-queue and four region RAMs
 grey                       150,150,150         0    0.0%  cells that no rule places
 =========================  ============  =======  ======  ========================================================================================
 
-The area column is the share of the placed standard-cell area (9,780 um2),
+The area column is the share of the placed standard-cell area (9,806 um2),
 and the SRAMs take a further 5,618 um2. Grey stays at 0.0%, against the
 script's default limit of 5% (``--max-grey``).
