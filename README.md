@@ -24,16 +24,16 @@ drives, and the clock tree is black. No placed cell is left grey
 |---|---|---|
 | vermilion | 213,94,0 | `u_lq`, the load queue (58.5% of the cell area), over the lower leg between the address pins in the south and the rollback pins in the east |
 | bluish green | 0,158,115 | `u_lfst`, the last-store table in flops (19.8%), in the west |
-| reddish purple | 204,121,167 | `u_violation` (6.7%), at the east end of the lower leg |
-| sky blue | 86,180,233 | `u_predict` (4.8%) |
+| reddish purple | 204,121,167 | `u_violation` (6.8%), at the east end of the lower leg |
+| sky blue | 86,180,233 | `u_predict` (4.7%) |
 | purple | 120,60,160 | `u_uncore`, the uncore link and its FIFOs (3.4%), in the west leg |
 | orange | 230,159,0 | `u_issue` (1.5%) |
-| blue | 0,114,178 | `u_region`, the region table (1.0%) |
+| blue | 0,114,178 | `u_region`, the region table (1.1%) |
 | yellow | 240,228,66 | `u_train` (1.0%) |
-| olive | 153,153,51 | `u_ssit`, the logic around the store-set regfiles (0.8%) |
-| wine | 136,34,85 | `u_lq_ram`, the logic around the load-queue regfiles (0.5%) |
+| olive | 153,153,51 | `u_ssit`, the logic around the store-set regfiles (0.7%) |
+| wine | 136,34,85 | `u_lq_ram`, the logic around the load-queue regfiles (0.7%) |
 | teal, indigo | 68,170,153 and 51,34,136 | `u_core_reset_sync`, `u_uncore_reset_sync` |
-| black | 0,0,0 | clock tree (2.1%) |
+| black | 0,0,0 | clock tree (1.9%) |
 | sand | 221,204,119 | top level: 15 port buffers and a tie cell |
 | dark grey | 60,60,60 | the 14 SRAMs: eight store-set and two load-queue regfiles in the south band, four region RAMs in the north |
 | light blue, light red lines | | M6 and M7 supply straps |
@@ -443,8 +443,7 @@ Its views are in `views/eco/`; the abstract is release 1.1's byte for byte.
 | power on the workload (command) | 92.44 mW | 92.47 mW |
 
 The block now leaves the chip 0.72 points (VDD) and 0.76 points (VSS) of
-the 3% at the views' load for its own drop to the feed points; the
-integration notes give the ECO layout's IR table and feed currents.
+the 3% at the views' load for its own drop to the feed points.
 
 Closed for release 1.2: the drop at the views' load at 2.5% or less on
 both rails in the command's check and in the own check (which also holds the
@@ -511,7 +510,8 @@ the command's power and IR checks on the configuration of that time.
 | `make route-report`, `make flow-timing` | the final layout's checks and timing on the flow's own extraction |
 | `make check-ir` | static IR drop at the specified SRAM load, and its figures at the SRAM views' load |
 | `make views`, `make check-views` | the hand-off views in `build/views/`, and their checks; `make views-copy` refreshes `views/` |
-| `make integration-figures` | every figure of the integration notes, from the build |
+| `make integration-figures`, `make grade-integration-figures` | the figures of the integration notes for each grade, from the build |
+| `make clock-slew` | the worst clock slews at the typical corner on the flow's extraction, with each pin's leaf net and its span (a report without a limit) |
 | `make signoff` | rebuilds to GDS, runs the project's layout, flow, IR and view checks, then the sign-off command |
 | `make grade-place`, `make grade-final` | the 1.2 GHz grade's flow to placement and to its final netlist, DEF and GDS, in `build/g1200` |
 | `make grade-check-route`, `grade-check-floorplan`, `grade-check-layout`, `grade-flow-timing`, `grade-check-ir`, `grade-views`, `grade-check-views`, `grade-signoff-early` | the project's checks on the grade's layout, its views and its early sign-off; `make grade-views-copy` refreshes `views/1200/` |
