@@ -396,7 +396,7 @@ Configuration packets carry an opcode in ``[63:56]``:
 Other opcodes, 0x00 and 0x07 among them, are accepted and ignored. Release
 1.4, the ECO layouts ``mdp_clear`` at 1.067 GHz and ``mdp_1200_clear`` at
 1.2 GHz, is the only release that carries out 0x08. Releases 1.1 to 1.3
-accept it and ignore it, so they send no word for it. 0x06 is the same in
+and 1.5 accept it and ignore it, so they send no word for it. 0x06 is the same in
 every release. The specification gives the restart at the packet's edge,
 the rule by which each count reaches exactly one status and clear word, and
 the resets that drop a word with its counts (Buteo-MDP specification,

@@ -363,7 +363,7 @@ counters. A status packet (0x06) reads them and leaves them as they are, in
 every release.
 
 The status and clear packet (0x08) is carried out by release 1.4 only.
-Releases 1.1 to 1.3 accept it and ignore it, as they do every opcode that
+Releases 1.1 to 1.3 and 1.5 accept it and ignore it, as they do every opcode that
 the interface document does not list, so they send no word for it. In
 release 1.4 it behaves as a status packet. It waits at the head of the
 configuration FIFO for room in the hint FIFO and for an edge without a

@@ -43,7 +43,8 @@ grade-route-report grade-check-route grade-flow-timing grade-check-layout grade-
 
 # The grade's sign-off: its flow to GDS, the project's own checks on it, then
 # the sign-off command on signoff/mdp_1200.toml. The configuration's frozen
-# check starts at release 1.1's final DEF, so that layout is built first.
+# check starts at the 1.067 GHz grade's final DEF, whose outline and pins are
+# release 1.1's, so that layout is built first.
 signoff-$(GRADE): $(SYNTH_STAMP) $(FLOW_DIR)/9_final.stamp
 	$(GRADE_SUBMAKE) signoff
 

@@ -78,8 +78,8 @@ grade  select     flow                                        result
 
 The 1.067 GHz attempts with metal before placement failed where the
 1.2 GHz grade's succeeded because the two placements differ: the grade's
-timing-driven placement at 833 ps leaves the column of the load-queue
-regfiles (x = 120 to 130 um) less full, and at 1.067 GHz the added M6
+timing-driven placement at 833 ps leaves the column at x = 120 to 130 um,
+over the store-set regfile ``u_ssit.bank[6]``, less full, and at 1.067 GHz the added M6
 straps in the south band took the tracks that the wires out of that column
 needed. Drawn after routing, as release 1.2 did on release 1.1's layout,
 the same metal costs one router call. The 1.2 GHz grade keeps its metal in
