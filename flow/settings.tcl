@@ -59,8 +59,8 @@ set macro_strap_offset 0.5
 # views' load, drawn on the routed layout (flow/metal.tcl). Without it the
 # layout of the age-group select reads 3.24% and 3.27% there in the own
 # check. Drawn by the grid script before placement, as the 1.2 GHz grade
-# does, it left 600 to 700 router markers in the column of the load-queue
-# regfiles at x = 120 to 130 um.
+# does, it left 600 to 700 router markers in the column over the store-set
+# regfile u_ssit.bank[6], at x = 120 to 130 um.
 set routed_supply_metal 1
 
 # Supply feed lattice of the chip on M7, from the die origin
