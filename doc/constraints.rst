@@ -190,28 +190,28 @@ layout showed closest to their limits:
        ``u_lq.removed_q``, the violation select from ``u_lq.lq_match_q`` to
        ``u_violation.v2_tag_q`` and the CAM compare into ``u_lq.lq_match_q``
      - 658
-     - +27.1 (a store-set read address); select +156.4
+     - +46.2 (a load-queue regfile write data input); select +122.4
      - +43.7 (``u_violation.v3_ssid_q``); select +127.0
    * - into an SRAM input
      - 628
-     - +27.1
+     - +46.2
      - +53.6
    * - after the store-set read, with its bank and byte multiplexers
      - 495 (482 with the measured SRAM clock)
-     - +334.7
+     - +269.9
      - +256.5
    * - inside from ``sta_*``
      - 362
-     - +145.1
+     - +123.2
      - +116.9
    * - inside to ``rbk_*``
      - 270
-     - +146.6
+     - +143.7
      - +108.9
 
 The slacks are the flow's extraction of the final layouts of release 1.5
-(``make path-classes-final`` and ``make grade-path-classes-final``, run
-record select-01). A port class loses less than 103.9 ps between the
+(``make path-classes-final`` and ``make grade-path-classes-final``; run
+records cts-02 for 1.067 GHz and select-01 for 1.2 GHz). A port class loses less than 103.9 ps between the
 grades, because its budget shrinks with the period too: ``sta_*`` 51.9 ps
 and ``rbk_*`` 46.9 ps. The grade closes the register classes with synthesis
 at its own period, useful skew on the flops of ``u_lq.removed_q`` and
