@@ -2,31 +2,56 @@ Integration notes
 =================
 
 ``mdp`` goes into the chip as a hard block on the seven-layer stack (M1 to
-M7). This document gives the chip team what it needs to place, feed, clock,
-reset and test the block. The behaviour behind the ports is in the interface
-document (Interface of mdp, "Ports" and "Port timing"), and the budgets and
+M7). It comes in two speed grades of the same RTL: ``mdp`` with
+``clk_core`` at 937.2 ps (1.067 GHz) and ``mdp_1200`` with ``clk_core`` at
+833.3 ps (1.2 GHz). Both grades have the same outline, pins, abstract, feed
+lattice and M7 straps, so either takes the same place in the chip. This
+document gives the chip team what it needs to place, feed, clock, reset and
+test the block. The behaviour behind the ports is in the interface document
+(Interface of mdp, "Ports" and "Port timing"), and the budgets and
 exceptions are in the timing constraints (Timing constraints of mdp).
 
-Release 1.5 lays out both grades again with the same outline, pins,
-abstract, feed lattice and grid; its timing models and stand-alone
-constraints are in ``views/`` and ``views/1200/``. The clock, supply, IR,
-power and scan figures below are still those of the layouts of releases 1.1
-to 1.3 and have not been taken again from the release 1.5 layouts; the
-README gives that release's IR and timing figures.
+Every figure below comes from the layouts of release 1.5, built at commit
+``c57241c``, and the checks run on them. ``make integration-figures`` prints
+the figures of ``mdp`` and ``make grade-integration-figures`` those of
+``mdp_1200``, each with the file it was read from. A figure here comes from
+the target of its grade unless it names a sign-off run or another target.
+The target runs ``flow/integration_figures.tcl`` once per corner on the
+final database and its extracted parasitics, brings the own IR check up to
+date, and hands the results to ``scripts/integration_figures.py``. On an
+up-to-date build it takes under a minute. A new layout needs a new run, and
+the tables below are then updated from its output.
 
-Every figure up to "Release 1.2" comes from the layout of release 1.1 and
-the checks run on it. Release 1.1 is commit ``c830ed1``, whose layout is
-that of commit ``115bae3`` byte for byte and the same as that of release 1.0
-(``82186a1``); only the feed lattice differs from release 1.0. The section
-"Release 1.2: the IR ECO layout" gives the figures that the ECO changes. ``make
-integration-figures`` prints them all, each with the file it was read from.
-It runs ``flow/integration_figures.tcl`` once per corner on the final
-database and its extracted parasitics, brings the own IR
-check up to date, and hands the results to
-``scripts/integration_figures.py``. A new layout needs a new run, and the
-tables below are then updated from its output. On an up-to-date build the
-target takes about 4 s, and about a minute when the IR check has to be run
-again.
+.. list-table:: The two grades
+   :header-rows: 1
+
+   * - item
+     - ``mdp``
+     - ``mdp_1200``
+   * - ``clk_core`` period
+     - 937.2 ps
+     - 833.3 ps
+   * - layout target and folder
+     - ``make final``, ``build/flow``
+     - ``make grade-final``, ``build/g1200/flow``
+   * - final DEF, SHA-256
+     - ``02bc3cb9...``
+     - ``b154fb2b...``
+   * - views
+     - ``views/``
+     - ``views/1200/``
+   * - sign-off configuration
+     - ``signoff/mdp.toml``
+     - ``signoff/mdp_1200.toml``
+   * - sign-off command
+     - SIGNOFF PASS, plain and ``--release`` (signoff-14)
+     - SIGNOFF PASS, plain and ``--release`` (signoff-14)
+   * - placed cells (synthesized), sign-off command
+     - 84,119 (66,457), signoff-14
+     - 79,241 (64,732), signoff-14
+
+Both grades were signed off from a clean checkout with an empty build
+(signoff-14).
 
 Outline
 -------
@@ -141,77 +166,100 @@ Clocks
 
 ``clk_core`` enters on the south edge at x = 136.72 um and ``clk_uncore`` on
 the north edge at x = 3.08 um. The two clocks are asynchronous, and the
-block's trees are not balanced against each other.
+block's trees are not balanced against each other. The trees of the two
+grades differ. ``mdp`` bounds each leaf cluster of its tree to 40 um
+(``cluster_max_diameter`` in ``flow/settings.tcl``), and ``mdp_1200``
+leaves its clusters unbounded and clocks the registers of ``u_lq.removed_q``
+and ``u_lq.lq_match_q`` one buffer later on purpose (useful skew,
+``flow/settings_1200.tcl``).
 
 The insertion delay below is the latency of the rising edge from the clock
 port to each register clock pin. It is timed on the final layout with its
 extracted parasitics, with propagated clocks and no on-chip variation
 derates, one corner per session. The port is driven by the constraints'
-input driver (``BUFx4_ASAP7_75t_R``), which gives 44.5 ps of slew on
-``clk_core`` and 29.2 ps on ``clk_uncore`` at SS (21.4 ps and 14.4 ps at
-FF). The timer gives each pin an early and a late arrival, and we quote the
-point midway between them. The two differ by at most 16.9 ps at SS and
-8.7 ps at FF.
+input driver (``BUFx4_ASAP7_75t_R``), which gives the slews in the first
+table. The timer gives each pin an early and a late arrival, and we quote
+the point midway between them. The two differ by at most 19.0 ps at SS and
+9.9 ps at FF in ``mdp``, and by at most 23.1 ps and 11.2 ps in
+``mdp_1200``.
 
-.. list-table:: Insertion delay (ps)
+.. list-table:: Slew at the clock ports (ps)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - ``mdp``
+     - ``mdp_1200``
+   * - SS
+     - ``clk_core``
+     - 53.3
+     - 29.0
+   * - SS
+     - ``clk_uncore``
+     - 30.2
+     - 27.8
+   * - FF
+     - ``clk_core``
+     - 24.9
+     - 14.4
+   * - FF
+     - ``clk_uncore``
+     - 14.9
+     - 13.9
+
+.. list-table:: Insertion delay, min / mean / max (ps)
    :header-rows: 1
 
    * - corner
      - clock
      - sinks
      - count
-     - min
-     - mean
-     - max
+     - ``mdp``
+     - ``mdp_1200``
    * - SS
      - ``clk_core``
      - registers
-     - 8,672
-     - 228.3
-     - 241.2
-     - 302.6
+     - 9,345
+     - 256.7 / 273.8 / 320.6
+     - 239.4 / 254.6 / 289.0
    * - SS
      - ``clk_core``
      - SRAM clock pins (estimate)
      - 14
-     - 213.0
-     - 284.8
-     - 319.3
+     - 242.7 / 313.0 / 353.3
+     - 223.0 / 285.5 / 330.5
    * - SS
      - ``clk_uncore``
      - registers
-     - 230
-     - 107.7
-     - 109.0
-     - 111.6
+     - 231
+     - 105.8 / 107.6 / 109.4
+     - 101.8 / 104.3 / 106.4
    * - FF
      - ``clk_core``
      - registers
-     - 8,672
-     - 130.1
-     - 142.2
-     - 189.8
+     - 9,345
+     - 147.7 / 161.3 / 200.0
+     - 144.8 / 154.6 / 181.4
    * - FF
      - ``clk_core``
      - SRAM clock pins (estimate)
      - 14
-     - 123.4
-     - 166.2
-     - 187.9
+     - 141.4 / 183.1 / 204.9
+     - 133.5 / 170.6 / 199.2
    * - FF
      - ``clk_uncore``
      - registers
-     - 230
-     - 62.0
-     - 63.2
-     - 64.5
+     - 231
+     - 61.7 / 63.0 / 64.5
+     - 58.7 / 60.9 / 62.3
 
 The chip's tree should be balanced against the port registers, which are
 the flops that capture the inputs and launch the outputs. They stay on the
 free-running clock, and the port budgets of the constraints count from the
 register nearest their mean (Timing constraints of mdp, "Port budgets").
+The skew is the spread between the earliest and the latest pin of a row.
 
-.. list-table:: Port registers (ps)
+.. list-table:: Port registers, min / mean / max and skew (ps)
    :header-rows: 1
 
    * - corner
@@ -219,75 +267,81 @@ register nearest their mean (Timing constraints of mdp, "Port budgets").
      - registers
      - ports
      - pins
-     - min
-     - mean
-     - max
+     - ``mdp``
+     - skew
+     - ``mdp_1200``
      - skew
    * - SS
      - ``clk_core``
      - inputs and outputs
      - 677
      - 686
-     - 228.3
-     - 238.7
-     - 245.5
-     - 17.3
+     - 259.6 / 268.1 / 294.1
+     - 34.5
+     - 243.3 / 250.4 / 257.0
+     - 13.7
    * - SS
      - ``clk_uncore``
      - inputs and outputs
      - 72
      - 205
-     - 107.7
-     - 108.9
-     - 110.6
-     - 2.9
+     - 105.8 / 107.5 / 109.4
+     - 3.6
+     - 101.8 / 104.3 / 106.4
+     - 4.6
    * - SS
      - ``clk_uncore``
      - clock gates behind inputs
      - 2
      - 9
-     - 61.5
-     - 82.6
-     - 85.7
-     - 24.2
+     - 61.5 / 82.1 / 85.3
+     - 23.8
+     - 57.9 / 78.3 / 81.2
+     - 23.4
    * - FF
      - ``clk_core``
      - inputs and outputs
      - 677
      - 686
-     - 132.5
-     - 141.8
-     - 147.0
-     - 14.5
+     - 151.7 / 158.6 / 170.5
+     - 18.8
+     - 148.6 / 154.1 / 159.2
+     - 10.5
    * - FF
      - ``clk_uncore``
      - inputs and outputs
      - 72
      - 205
-     - 62.0
-     - 63.1
-     - 64.2
-     - 2.2
+     - 61.7 / 63.0 / 64.5
+     - 2.8
+     - 58.7 / 60.9 / 62.3
+     - 3.6
    * - FF
      - ``clk_uncore``
      - clock gates behind inputs
      - 2
      - 9
-     - 36.4
-     - 48.3
-     - 49.9
-     - 13.6
+     - 36.0 / 48.6 / 50.7
+     - 14.7
+     - 33.7 / 46.1 / 48.1
+     - 14.4
 
-On ``clk_core`` the input flops alone span 228.3 to 245.5 ps and the output
-flops 231.6 to 242.2 ps at SS. The uncore inputs go straight into the words
-of the configuration FIFO, so each ``unc_cfg_data`` bit has eight capturing
-flops. ``unc_cfg_valid`` and ``unc_hint_ready`` also reach the enables of
-nine clock gates (one per configuration FIFO word and the hint FIFO's read
-gate). Those gates sit higher in the tree than the flops, so these two
-inputs are checked against an earlier clock and their setup window is the
-tighter one on that side. The SRAM clock pins hang on buffers of their own
-after the tree (Floorplan and clocking, "Clocks"), and their arrivals depend
-on the pin loads of the typical-only SRAM views, so they are estimates.
+A top that balances its tree to the port registers of ``clk_core`` should
+therefore take a mean of about 268 ps (SS) and 159 ps (FF) for ``mdp``, and
+250 ps (SS) and 154 ps (FF) for ``mdp_1200``. At SS the input flops of
+``clk_core`` alone span 260.0 to 294.1 ps and the output flops 259.6 to
+269.3 ps in ``mdp``, against 243.3 to 256.9 ps and 247.7 to 257.0 ps in
+``mdp_1200``.
+
+The uncore inputs go straight into the words of the configuration FIFO, so
+each ``unc_cfg_data`` bit has eight capturing flops. ``unc_cfg_valid`` and
+``unc_hint_ready`` also reach the enables of nine clock gates (one per
+configuration FIFO word and the hint FIFO's read gate). Those gates sit
+higher in the tree than the flops, so these two inputs are checked against
+an earlier clock and their setup window is the tighter one on that side.
+The SRAM clock pins hang on buffers of their own after the tree (Floorplan
+and clocking, "Clocks"), and their arrivals depend on the pin loads of the
+typical-only SRAM views, so they are estimates.
 
 Resets
 ------
@@ -301,13 +355,15 @@ asserted for at least 7.6 ns, and each domain can be reset alone. The
 behaviour of the block during and after each reset is in the interface
 document (Interface of mdp, "Resets").
 
-For the chip's timing, each reset pin has one core period (937 ps) for wire
-and logic inside the block and no removal check at the pin. Note that the
-path from ``rst_uncore_n`` to ``unc_hint_valid`` and ``unc_cfg_ready`` leaves
-only 92 ps inside the block, because those outputs keep their 845 ps budget
-(Timing constraints of mdp, "Exceptions"). With ``test_mode`` high the reset
-synchronizers pass the pins straight through, so the tester controls both
-resets.
+For the chip's timing, each reset pin has one core period (937 ps in
+``mdp``, 833 ps in ``mdp_1200``) for the wire and buffers up to its
+synchronizer, and no removal check at the pin. In mission mode the pin
+reaches only the synchronizer's asynchronous clear. The outputs that the
+synchronized reset forces low (``unc_cfg_ready`` and ``unc_hint_valid`` on
+the uncore side) are timed from the synchronizer on their own clock and
+keep their full port budget (Timing constraints of mdp, "Exceptions").
+With ``test_mode`` high the reset synchronizers pass the pins straight
+through, so the tester controls both resets.
 
 Supply
 ------
@@ -326,7 +382,44 @@ keeps the straps under the feed points as its VDD and VSS pins, and the
 lattice is written into the sign-off configuration from the die width
 (Floorplan and clocking, "Power grid"). The phase of the lattice was chosen
 for the block: a chip whose lattice lands elsewhere moves the block by whole
-lattice pitches, or must repeat the IR check with its own points.
+lattice pitches, or must repeat the IR check with its own points. All of
+this holds for both grades.
+
+Both grades add supply metal to the grid below M7, where the drop at the
+SRAM views' load built up (Floorplan and clocking, "Added supply metal").
+Nothing is added on M7, so the supply pins of the abstract are the same.
+``mdp`` draws its metal on the routed layout, in a stage of its own
+(``8_metal``, ``flow/metal.tcl``), and moves the cells under its via stacks
+aside. ``mdp_1200`` draws it with the grid before placement
+(``flow/pdn.tcl``), together with straps of its own. The table follows the
+metal reports of ``make final`` and ``make grade-final``
+(``build/flow/8_metal/metal.rpt``, ``build/g1200/flow/3_pdn/metal.rpt``).
+
+.. list-table:: Supply metal added to the grid (x and y in um)
+   :header-rows: 1
+
+   * - metal
+     - ``mdp``
+     - ``mdp_1200``
+   * - M5 straps just outside the regfile pin escapes of the south band's
+       channels, VDD at x = 55.608, 63.192, 95.592 and 102.12, VSS at
+       x = 133.32, 141.0, 172.2 and 179.928
+     - all eight
+     - all eight
+   * - VDD M6 strap at y = 2.085 under the bottom rows of the load-queue
+       channel
+     - x = 167.2 to 184.9
+     - x = 167.2 to 210.0
+   * - second VDD M6 strap beside the VDD feed row, y = 10.201
+     - x = 62.0 to 133.0
+     - x = 2.0 to 163.0
+   * - VSS M6 strap beside the VSS feed row, y = 6.451
+     - none
+     - x = 62.0 to 145.9 and 154.8 to 163.0
+   * - core M5 straps carried down over the first row above the south
+       band's halo
+     - none
+     - 23 VDD, 24 VSS
 
 The current through the feed points was taken from the own IR check on the
 workload at the typical corner (0.7 V). The solver reports the current in
@@ -334,160 +427,229 @@ every resistor of each rail. A feed point is tied to its source over a square
 as wide as the strap, so the current that it delivers is the sum of the
 currents in the resistors that leave its square. The script checks that all
 squares of a rail together carry the rail's power divided by the supply
-to within 1%, and they agree to 0.1 mA. Both rails carry the same total.
+to within 1%, and the table gives their sum. Both rails carry the same
+total. The specified SRAM load of ``mdp_1200`` is the specification's scaled
+with frequency (see "IR budget").
 
-.. list-table:: Current at the feed points on the workload, per rail
+.. list-table:: Current at the feed points on the workload, per rail (own check)
    :header-rows: 1
 
-   * - SRAM load
+   * - grade
+     - SRAM load
      - power (mW)
      - per rail (mA)
      - mean per point (mA)
      - largest VDD point (mA)
      - largest VSS point (mA)
-   * - specified, 1.8 and 2.2 mW per SRAM
-     - 48.6
-     - 69.4
-     - 2.67 (VDD), 2.90 (VSS)
-     - 3.88 at (67.5, 99.585)
-     - 4.01 at (160.5, 35.835)
-   * - the SRAM views' own (estimate)
-     - 92.6
-     - 132.3
-     - 5.09 (VDD), 5.51 (VSS)
-     - 9.73 at (127.5, 9.585)
-     - 8.34 at (160.5, 35.835)
+   * - ``mdp``
+     - specified
+     - 51.58
+     - 73.7
+     - 2.83 (VDD), 3.07 (VSS)
+     - 4.13 at (127.5, 9.585)
+     - 4.40 at (160.5, 35.835)
+   * - ``mdp_1200``
+     - specified, scaled
+     - 56.45
+     - 80.6
+     - 3.10 (VDD), 3.36 (VSS)
+     - 4.77 at (157.5, 9.585)
+     - 4.66 at (160.5, 35.835)
+   * - ``mdp``
+     - the SRAM views' own (estimate)
+     - 95.51
+     - 136.4
+     - 5.25 (VDD), 5.68 (VSS)
+     - 10.47 at (127.5, 9.585)
+     - 8.69 at (160.5, 35.835)
+   * - ``mdp_1200``
+     - the SRAM views' own (estimate)
+     - 105.69
+     - 151.0
+     - 5.81 (VDD), 6.29 (VSS)
+     - 11.76 at (157.5, 9.585)
+     - 9.63 at (70.5, 5.835)
 
-At the views' load the largest points stand on the rows over the south band
-of regfiles. The smallest carry 1.13 mA (VDD) and 1.92 mA (VSS) at the
-specified load.
+The largest points stand over or beside the south band of regfiles.
+At the specified load the smallest points carry 1.41 mA (VDD) and 2.08 mA
+(VSS) in ``mdp``, and 1.47 and 2.24 mA in ``mdp_1200``.
 
 IR budget
 ---------
 
 The specification gives the block 3% of the supply per rail (21 mV of
-0.7 V). In a hierarchy the drops of the levels add, so the chip's own drop
-from its bumps to the feed points comes on top of the block's. The block's
-figures assume an ideal voltage source at every lattice point on M7, each a
-square as wide as the strap it lands on (0.544 um), and no bump size or
-package. The chip must therefore hold its own drop to the feed points
-within its own budget, at the currents given above.
+0.7 V). ``mdp_1200`` is held to a goal of 2.5% (17.5 mV) in its own check
+and in its sign-off configuration. In a hierarchy the drops of the levels
+add, so the chip's own drop from its bumps to the feed points comes on top
+of the block's. The block's figures assume an ideal voltage source at every
+lattice point on M7, each a square as wide as the strap it lands on
+(0.544 um), and no bump size or package. The chip must therefore hold its
+own drop to the feed points within its own budget, at the currents given
+above.
 
 Two checks solve both rails of the final layout on the workload's activity
-at the typical corner. The sign-off command's ir check loads each SRAM with
-its view's own power, 5.87 mW for each regfile and 3.00 mW for each RAM,
-which is about three times the specification's estimate for a regfile. It
-can only add to a view's power, so it cannot run at the specified load. The
-own check (``make check-ir``) runs at both loads, and at the views' load it
-reads up to 0.3 points above the command (runs/grid-02-feed-lattice.rst).
+at the typical corner. The own check (``make check-ir`` and ``make
+grade-check-ir``, brought up to date by the figure targets) runs at two
+SRAM loads. The specified load is 1.8 mW for each regfile and 2.2 mW for
+each RAM (26.8 mW for the 14 SRAMs) in ``mdp``, and the same scaled with
+frequency in ``mdp_1200``, 2.02 and 2.47 mW (30.1 mW). The other is the
+SRAM views' own power on the workload: 5.87 mW for each regfile and
+3.00 mW for each RAM in ``mdp`` (70.7 mW), 6.59 and 3.36 mW in ``mdp_1200``
+(79.3 mW). The sign-off command's ir check loads each SRAM with its view's
+own power. It can only add to a view's power, so it cannot run at the
+specified load. Every figure at the views' load rests on the typical-only
+SRAM views and is an estimate.
 
-.. list-table:: Static IR drop of the block (release 1.1 layout)
+.. list-table:: Static IR drop of the block
    :header-rows: 1
 
    * - SRAM load and check
-     - VDD
-     - VSS
-     - against 3%
-   * - specified (26.8 mW for 14 SRAMs, total 48.6 mW), own check
-     - 14.7 mV, 2.10%
-     - 15.9 mV, 2.27%
-     - both rails within the limit
-   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate), own check
-     - 20.4 mV, 2.92%
-     - 20.2 mV, 2.88%
-     - both rails within the limit
-   * - the SRAM views' own (70.66 mW, total 92.44 mW, estimate), sign-off
-       command
-     - 19.6 mV, 2.798%
-     - 18.1 mV, 2.592%
-     - both rails within the limit
+     - ``mdp`` VDD
+     - ``mdp`` VSS
+     - ``mdp_1200`` VDD
+     - ``mdp_1200`` VSS
+   * - specified, own check
+     - 12.43 mV, 1.78%
+     - 12.55 mV, 1.79%
+     - 12.19 mV, 1.74%
+     - 15.02 mV, 2.15%
+   * - the SRAM views' own (estimate), own check
+     - 17.37 mV, 2.48%
+     - 16.66 mV, 2.38%
+     - 17.00 mV, 2.43%
+     - 17.27 mV, 2.47%
+   * - the SRAM views' own (estimate), sign-off command
+     - 16.8 mV, 2.401% (signoff-14)
+     - 15.7 mV, 2.249% (signoff-14)
+     - 16.3 mV, 2.327% (signoff-14)
+     - 14.8 mV, 2.121% (signoff-14)
 
-Every worst point lies in the bottom rows of the channel between the two
-load-queue regfiles, near (183, 1.4) um for VDD and (183, 3.2) um for VSS,
-where the rows in front of the regfile pins have no M5 strap of their own.
-The command names the cells with power nearest those points (``input13027``
-for VDD and ``clkbuf_leaf_144_clk_core`` for VSS). The chip's own drop to
-the feed points comes on top of these figures, and at the views' load the
-release 1.1 layout leaves it only 0.2 points of the 3%. Release 1.2 leaves
-it more than half a point (below).
+Every figure is within the 3% limit, and those of ``mdp_1200`` within its
+2.5% goal. The worst points of the own check at the views' load are the
+clock buffer ``clkbuf_7_1__f_clk_core`` at (170.0, 11.6) um (VDD) and the
+centre of ``u_ssit.bank[5]`` at (111.5, 18.7) um (VSS) in ``mdp``, and
+``clkbuf_5_12_0_clk_core`` at (182.4, 19.2) um (VDD) and
+``clkbuf_leaf_67_clk_core`` at (94.0, 109.1) um (VSS) in ``mdp_1200``.
+The command finds the same two points in ``mdp``, and in ``mdp_1200`` the
+centre of ``u_ssit.bank[4]`` at (85.1, 19.1) um for VDD and the same
+``clkbuf_leaf_67_clk_core`` for VSS (signoff-14). At the
+specified load the worst points lie in the west leg, at
+``clkbuf_6_6__f_clk_core`` (104.8, 105.0) um on both rails in ``mdp``, and
+at a flop of ``u_lq.age_group[2]`` (104.1, 119.1) um (VDD) and
+``clkbuf_leaf_67_clk_core`` (VSS) in ``mdp_1200``.
+
+At the views' load the own check reads 0.08 to 0.35 points above the
+command. On the command's figures ``mdp`` leaves the chip 0.60 points (VDD)
+and 0.75 points (VSS) of the 3%, about 4.2 and 5.3 mV, for its own drop to
+the feed points, and ``mdp_1200`` leaves 0.67 and 0.88 points, about 4.7 and
+6.2 mV, at the currents given under "Supply".
 
 Power on the workload
 ---------------------
 
 The power below comes from the same IR check run: the workload on the final
-netlist at 1.067 GHz, the typical corner and 0.7 V. Logic activity comes
-from the simulation dump, and the SRAM figures come from their typical-only
-views, so they are estimates. The specification's estimate of 1.8 mW per
-regfile and 2.2 mW per RAM (26.8 mW for the 14 SRAMs) is far lower than the
-views' 70.7 mW.
+netlist at each grade's ``clk_core`` period, the typical corner and 0.7 V.
+Logic activity comes from the simulation dump over the measured window
+(291.7 to 2,655.5 ns at 1.067 GHz, 259.4 to 2,361.1 ns at 1.2 GHz), and
+the SRAM figures come from their typical-only views, so they are
+estimates. The specification's SRAM load, 26.8 mW at 1.067 GHz and
+30.1 mW scaled to 1.2 GHz, is far lower than the views' and gives totals of
+51.58 mW (``mdp``) and 56.45 mW (``mdp_1200``).
 
-.. list-table:: Power on the workload at TT (mW)
+.. list-table:: Power on the workload at TT, own check (mW)
    :header-rows: 1
 
    * - group
-     - internal
+     - ``mdp`` internal
+     - switching
+     - leakage
+     - total
+     - ``mdp_1200`` internal
      - switching
      - leakage
      - total
    * - sequential
-     - 3.37
-     - 0.54
+     - 4.28
+     - 0.57
      - 0.03
-     - 3.94
+     - 4.88
+     - 4.80
+     - 0.64
+     - 0.03
+     - 5.47
    * - combinational
-     - 3.61
-     - 10.71
-     - 0.12
-     - 14.43
+     - 3.87
+     - 11.99
+     - 0.13
+     - 15.99
+     - 4.11
+     - 12.23
+     - 0.13
+     - 16.47
    * - clock
-     - 1.42
-     - 2.04
+     - 1.52
+     - 2.39
+     - 0.01
+     - 3.91
+     - 1.81
+     - 2.61
      - 0.00
-     - 3.47
+     - 4.43
    * - logic
-     - 8.40
-     - 13.28
-     - 0.15
-     - 21.84
+     - 9.66
+     - 14.95
+     - 0.17
+     - 24.78
+     - 10.72
+     - 15.48
+     - 0.16
+     - 26.36
    * - SRAMs (estimate)
      - 68.92
      - 0.00
      - 1.80
      - 70.73
+     - 77.52
+     - 0.00
+     - 1.80
+     - 79.32
    * - total
-     - 77.33
-     - 13.28
-     - 1.95
-     - 92.57
+     - 78.59
+     - 14.95
+     - 1.97
+     - 95.51
+     - 88.24
+     - 15.49
+     - 1.96
+     - 105.69
 
-The sign-off command's power check runs the same workload and reads 92.44 mW
-in all: 70.66 mW in the SRAMs (estimate), 3.73 mW sequential, 14.71 mW
-combinational and 3.34 mW in the clock tree, 21.78 mW of logic. It takes
-its activity from its own simulation of the whole workload (2,986 ns)
-without cell delays, while the own check reads the dump of the netlist run
-over the measured window (292 to 2,655 ns). The logic totals differ by
-0.3%, and the groups by up to 6% (sequential 3.73 against 3.94 mW). We did
-not trace the group differences further.
+The sign-off command's power check runs the same workload and reads
+95.20 mW for ``mdp`` (signoff-14), 70.66 mW of it in the SRAMs (estimate)
+and 24.54 mW of logic, and 105.40 mW for ``mdp_1200`` (signoff-14), 79.25 mW
+of it in the SRAMs (estimate) and 26.15 mW of logic. The
+command takes its activity from its own simulation of the whole workload
+without cell delays, and its totals are about 0.3% below the own check's.
 
 Scan
 ----
 
-The block has 17 scan chains with 8,876 scan flops. Chains 0 to 15 shift on
-``clk_core`` and chain 16 on ``clk_uncore``. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` and ``test_mode`` are held
-high during shift. The scan ports are on the west edge. Shift runs at
-100 MHz, with both clocks at 10 ns and 3 ns of the period for the logic
+The block has 17 scan chains with 9,550 scan flops in both grades. Chains 0
+to 15 shift on ``clk_core`` and chain 16 on ``clk_uncore``. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_en`` and ``test_mode``
+are held high during shift. The scan ports are on the west edge. Shift runs
+at 100 MHz, with both clocks at 10 ns and 3 ns of the period for the logic
 outside the block on each scan port (Timing constraints of mdp). The tester
 drives both clocks from one 100 MHz source, but the two trees are not
 balanced against each other, so capture must pulse one domain at a time.
 
 The kit's scan flops have only a QN output, and the chain files state that
-every flop passes its SI inverted to QN. We checked this in the final
-netlist by walking each chain from its ``scan_in`` through every flop to its
-``scan_out``. Every flop is a QN-only cell, and the buffers between the flops
-hold an even number of inverters on every chain. A chain with an odd number
-of flops therefore delivers its data inverted at ``scan_out``, and the
-pattern generator must take that into account.
+every flop passes its SI inverted to QN. The figure targets walk each chain
+in the final netlist from its ``scan_in`` through every flop to its
+``scan_out``. In both grades every flop is a QN-only cell, and the buffers
+between the flops hold an even number of inverters on every chain. A chain
+with an odd number of flops therefore delivers its data inverted at
+``scan_out``, and the pattern generator must take that into account. The
+chain lengths and polarities are the same in both grades.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -496,42 +658,61 @@ pattern generator must take that into account.
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 4, 8
+   * - 0, 4, 8, 12
      - ``clk_core``
-     - 542
+     - 584
      - true
-   * - 1 to 3, 5 to 7, 9 to 15
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk_core``
-     - 541
+     - 583
      - inverted
    * - 16
      - ``clk_uncore``
-     - 217
-     - inverted
+     - 218
+     - true
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final layout, and the
-small text views are kept in ``views/``:
+``make views`` writes the hand-off views of ``mdp`` from its final layout,
+and ``make grade-views`` those of ``mdp_1200``. The small text views are
+kept in ``views/`` and ``views/1200/``:
 
 * The abstract (``mdp.lef``) has the die's bounding box as its size and the
   L as its outline. Signal pins are the layout's own, and VDD and VSS are the
-  M7 straps under the feed points.
+  M7 straps under the feed points. ``views/1200/mdp.lef`` is
+  ``views/mdp.lef`` byte for byte.
 * Timing models at SS, FF and TT (``mdp_ss.lib``, ``mdp_ff.lib``,
   ``mdp_tt.lib``) are each written in mission mode in a session of their own.
 * Stand-alone constraints are given for the three modes (``mdp_func.sdc``,
   ``mdp_shift.sdc``, ``mdp_capture.sdc``).
 * The merged GDS that sign-off judged, the logic and physical netlists and
-  one copy of the parasitics per corner stay in ``build/views/``.
+  one copy of the parasitics per corner stay in ``build/views/`` and
+  ``build/g1200/views/``.
+
+Both grades name the LEF macro, the Liberty cell and the module ``mdp``, so
+a chip takes one grade and reads that grade's folder, for example in
+OpenROAD::
+
+    read_lef $tech_lef
+    read_lef views/1200/mdp.lef
+    read_liberty views/1200/mdp_ss.lib
+
+where ``$tech_lef`` is the chip's technology LEF with the ``OVERLAP``
+layer (see "Abstract" below). The timing models and stand-alone constraints
+of one grade must not be mixed with the other's. The stand-alone
+constraints time the block alone, with its own netlist and parasitics from
+``build/views/`` or ``build/g1200/views/``, and their port budgets count
+from a register clock pin of that layout.
 
 The SRAM views exist at the typical corner only and serve every corner. Every
 arc through an SRAM in the timing models, the SRAMs' share of the leakage,
 the SRAM power, the IR drop and feed currents at the views' own load, and
 the SRAM clock-pin arrivals above are therefore estimates. The SRAMs are
 empty cells in the GDS, so the chip must merge the real macro layouts before
-its own DRC and LVS. The committed views are those of the layout of commit
-``115bae3``, and no figure here is read from them.
+its own DRC and LVS. The committed views are byte for byte those that
+``make views`` and ``make grade-views`` write from the layouts above, and
+sign-off's ``rebuilt`` check compares them with a fresh build.
 
 Abstract
 ~~~~~~~~
@@ -574,250 +755,67 @@ the row beside the lower leg (0.27 um) free.
 them in the inner corner against both legs, routes two nets across it and
 checks the result (Hand-off views, "Test").
 
-Release 1.2: the IR ECO layout
-------------------------------
 
-Release 1.2 (commit ``ebfe985``, ``runs/signoff-08-whole.rst``) is
-release 1.1's layout with supply metal added below M7 and
-some signal wires routed again around it (``make eco-ir``, build folder
-``build/eco``, ``runs/eco-ir-01-metal.rst``). The cells, fill, netlist,
-pins, outline, M7 straps and feed lattice are those of release 1.1, and the
-sign-off command's frozen check holds the ECO to that. For the chip:
+The 1.2 GHz grade
+-----------------
 
-* The abstract ``views/eco/mdp.lef`` is release 1.1's ``views/mdp.lef``
-  byte for byte: the same size, L outline, pins, supply pins and
-  obstructions. The feed lattice and its phase are unchanged.
-* The timing models and stand-alone constraints in ``views/eco/`` are
-  written from the ECO layout's own parasitics. Setup slack at SS is
-  within 1 ps of release 1.1's and hold slack at FF is the same (flow's
-  extraction: +65.4 and +10.2 ps). The clock figures of "Clocks" move by at
-  most 0.9 ps (``make eco-integration-figures``): the latest SRAM clock pin
-  at SS arrives at 320.2 ps against 319.3 ps, and the port registers at SS
-  span 228.5 to 245.8 ps against 228.3 to 245.5 ps.
-* Power on the workload is 92.59 mW in the own check (92.57 mW for release
-  1.1); the tables above stand.
+``mdp_1200`` takes the same place in the chip as ``mdp``: the same outline,
+L and notch, pins in the same places and on the same layers, the same feed
+lattice and M7 straps, and the same abstract. Its layout is built in
+``build/g1200`` by ``make grade-final``, with the shared constraints at
+``MDP_GRADE=1200`` and the grade's own layout settings
+(``flow/settings_1200.tcl``), and ``signoff/mdp_1200.toml`` is its sign-off
+configuration. A chip that takes this grade uses ``views/1200/``:
 
-The IR drop of the ECO layout, from ``make eco-check-ir`` (own check) and
-the sign-off command's ir check on the same layout:
-
-.. list-table:: Static IR drop of the block (release 1.2 layout)
-   :header-rows: 1
-
-   * - SRAM load and check
-     - VDD
-     - VSS
-     - against the ECO's goal of 2.5%
-   * - specified (26.8 mW for 14 SRAMs, total 48.7 mW), own check
-     - 12.7 mV, 1.81%
-     - 10.6 mV, 1.52%
-     - both rails within the goal
-   * - the SRAM views' own (70.7 mW, total 92.6 mW, estimate), own check
-     - 17.0 mV, 2.42%
-     - 16.6 mV, 2.37%
-     - both rails within the goal
-   * - the SRAM views' own (estimate), sign-off command
-     - 15.9 mV, 2.278%
-     - 15.6 mV, 2.236%
-     - both rails within the goal
-
-At the views' load the worst VDD point is now ``clkbuf_leaf_144_clk_core``
-at (182.6, 3.5) um in the bottom rows of the load-queue channel, and the
-worst VSS point is the centre of ``u_ssit.bank[5]`` (111.5, 18.7) um. The
-block thus leaves the chip 0.7 points (VDD) and 0.76 points (VSS) of the
-3% at the views' load, about 5 mV per rail, for its own drop to the feed
-points at the currents below.
-
-.. list-table:: Current at the feed points on the workload, per rail (release 1.2 layout, own check)
-   :header-rows: 1
-
-   * - SRAM load
-     - power (mW)
-     - per rail (mA)
-     - mean per point (mA)
-     - largest VDD point (mA)
-     - largest VSS point (mA)
-   * - specified, 1.8 and 2.2 mW per SRAM
-     - 48.7
-     - 69.6
-     - 2.67 (VDD), 2.90 (VSS)
-     - 4.13 at (127.5, 9.585)
-     - 3.98 at (70.5, 95.835)
-   * - the SRAM views' own (estimate)
-     - 92.6
-     - 132.3
-     - 5.09 (VDD), 5.51 (VSS)
-     - 10.46 at (127.5, 9.585)
-     - 8.26 at (160.5, 35.835)
-
-The smallest points carry 1.13 mA (VDD) and 1.92 mA (VSS) at the specified
-load, and 1.29 and 2.74 mA at the views' load. The second VDD strap of the
-feed row takes part of the south band's current to the points at
-x = 67.5 to 127.5 um, so the largest VDD point carries 0.73 mA more than on
-release 1.1's layout.
-
-Release 1.3: the 1.2 GHz grade
-------------------------------
-
-The 1.2 GHz grade, ``mdp_1200``, takes the same place in the chip as the
-1.067 GHz grade: the same outline, L and notch, pins in the same places and
-on the same layers, the same feed lattice and M7 straps, and the same
-abstract. Its own layout has ``clk_core`` at 833.3 ps (``make grade-final``,
-build folder ``build/g1200``, run records grade-01 to grade-05). Its views
-are in ``views/1200/``:
-
-* ``views/1200/mdp.lef`` is ``views/mdp.lef`` byte for byte: size, L
-  outline, signal pins, supply pins and obstructions.
+* ``mdp.lef`` is ``views/mdp.lef`` byte for byte: size, L outline, signal
+  pins, supply pins and obstructions.
 * ``mdp_ss.lib``, ``mdp_ff.lib`` and ``mdp_tt.lib`` are the grade's timing
   models, and ``mdp_func.sdc``, ``mdp_shift.sdc`` and ``mdp_capture.sdc``
-  its stand-alone constraints: ``clk_core`` at 833.3 ps, core port budgets
-  of 333 ps (issue, load address, commit, predictions), 418 ps (``sta_``)
-  and 458 ps (``rbk_``), the uncore link's 845 ps, and a bound of 833 ps on
-  the crossings and resets.
+  its stand-alone constraints.
 
-Clocks of the grade's layout (``make grade-integration-figures``, timed as
-under "Clocks"):
+The constraints (``constraints/mdp_grade.sdc``) differ from those of
+``mdp`` in the core period, the core port budgets and the bound on crossings
+and resets. The uncore link and the test modes keep theirs.
 
-.. list-table:: Insertion delay of the 1.2 GHz grade (ps)
+.. list-table:: Constraints of the two grades (ps)
    :header-rows: 1
 
-   * - corner
-     - clock
-     - sinks
-     - count
-     - min
-     - mean
-     - max
-   * - SS
-     - ``clk_core``
-     - registers
-     - 8,672
-     - 253.4
-     - 268.7
-     - 314.4
-   * - SS
-     - ``clk_core``
-     - SRAM clock pins (estimate)
-     - 14
-     - 228.9
-     - 298.6
-     - 340.0
-   * - SS
-     - ``clk_uncore``
-     - registers
-     - 230
-     - 103.0
-     - 105.1
-     - 106.6
-   * - FF
-     - ``clk_core``
-     - registers
-     - 8,672
-     - 148.6
-     - 158.1
-     - 196.9
-   * - FF
-     - ``clk_core``
-     - SRAM clock pins (estimate)
-     - 14
-     - 130.0
-     - 175.3
-     - 201.9
-   * - FF
-     - ``clk_uncore``
-     - registers
-     - 230
-     - 59.9
-     - 61.6
-     - 62.8
+   * - item
+     - ``mdp``
+     - ``mdp_1200``
+   * - ``clk_core`` period
+     - 937.2
+     - 833.3
+   * - ``iss_`` inputs, ``lda_``, ``cmt_``, ``iss_ready``,
+       ``iss_ld_ready``, ``prd_``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 375
+     - 333
+   * - ``sta_``
+     - 470
+     - 418
+   * - ``rbk_``
+     - 515
+     - 458
+   * - ``unc_`` inputs and outputs on ``clk_uncore`` (1876 ps)
+     - 845
+     - 845
+   * - bound on crossings and resets
+     - 937
+     - 833
 
-The registers of ``u_lq.removed_q``, ``u_lq.lq_match_q`` and
-``u_violation.v2_tag_q`` are clocked one buffer later on purpose (useful
-skew), which widens the spread of ``clk_core`` at the registers. The port
-registers of ``clk_core`` span 255.0 to 271.9 ps at SS and 149.2 to
-163.2 ps at FF, so a top that balances its tree to the grade's ports should
-take a mean of about 262 ps (SS) and 155 ps (FF) at the port registers, against 239 and 142 ps
-for the 1.067 GHz grade's layout.
+For the chip, the grade differs from ``mdp`` in its clock arrivals, IR
+drop, power and feed currents, which the sections above give side by side.
+The mean arrival at its port registers of ``clk_core`` is 17.7 ps earlier
+at SS and 4.5 ps earlier at FF than in ``mdp``.
 
-Power on the workload at 1.2 GHz is 105.2 mW at the typical corner in the
-own check: 25.9 mW of logic and 79.3 mW in the SRAMs' views (an estimate).
-At the specified SRAM load scaled with frequency (2.02 mW for each 1R1W and
-2.47 mW for each single-port macro, 30.1 mW in all) the total is 56.0 mW.
+Status and clear
+----------------
 
-.. list-table:: Static IR drop of the 1.2 GHz grade
-   :header-rows: 1
-
-   * - SRAM load and check
-     - VDD
-     - VSS
-     - against the grade's goal of 2.5%
-   * - specified, scaled to 1.2 GHz (total 56.0 mW), own check
-     - 10.9 mV, 1.55%
-     - 12.0 mV, 1.72%
-     - both rails within the goal
-   * - the SRAM views' own (79.3 mW, total 105.2 mW, estimate), own check
-     - 16.2 mV, 2.31%
-     - 16.2 mV, 2.31%
-     - both rails within the goal
-   * - the SRAM views' own (estimate), sign-off command
-     - 16.4 mV, 2.35%
-     - 14.7 mV, 2.11%
-     - both rails within the goal
-
-The command's figures are from signoff-09 on the grade's layout, whose
-worst points are the centres of ``u_ssit.bank[4]`` (VDD) and ``bank[5]``
-(VSS). The grade leaves the chip 0.65 points (VDD) and 0.89 points (VSS) of
-the 3% at the views' load for its own drop to the feed points, at the
-currents below.
-
-.. list-table:: Current at the feed points on the workload, per rail (1.2 GHz grade, own check)
-   :header-rows: 1
-
-   * - SRAM load
-     - power (mW)
-     - per rail (mA)
-     - mean per point (mA)
-     - largest VDD point (mA)
-     - largest VSS point (mA)
-   * - specified, scaled to 1.2 GHz
-     - 56.0
-     - 80.0
-     - 3.08 (VDD), 3.33 (VSS)
-     - 4.75 at (157.5, 9.585)
-     - 4.49 at (70.5, 95.835)
-   * - the SRAM views' own (estimate)
-     - 105.0
-     - 150.3
-     - 5.78 (VDD), 6.26 (VSS)
-     - 11.79 at (127.5, 9.585)
-     - 9.63 at (70.5, 5.835)
-
-Release 1.4: status and clear
------------------------------
-
-Release 1.4 adds the status and clear packet (opcode 0x08) to both speed
-grades as a functional ECO on their released layouts: ``mdp_clear`` on
-release 1.2's layout at 1.067 GHz and ``mdp_1200_clear`` on release 1.3's
-layout at 1.2 GHz. The packet sends a status word as 0x06 does and restarts
-the three status counters (Interface of mdp, "Uncore link"). Nothing else
-that a port shows changes. Releases 1.1 to 1.3 accept 0x08 and send nothing
-for it, so software that waits for the word must know which release it
-talks to.
-
-The views of the two ECO layouts are in ``views/clear/`` (``mdp_clear``)
-and ``views/1200_clear/`` (``mdp_1200_clear``):
-
-* ``mdp.lef`` is release 1.1's ``views/mdp.lef`` byte for byte in both, so
-  the block takes the same place in the chip with the same pins, supply
-  pins, obstructions and feed lattice.
-* The timing models (``mdp_ss.lib``, ``mdp_ff.lib``, ``mdp_tt.lib``) and
-  the stand-alone constraints (``mdp_func.sdc``, ``mdp_shift.sdc``,
-  ``mdp_capture.sdc``) are rebuilt from each ECO layout. A chip that takes
-  release 1.4 uses them in place of those in ``views/eco/`` or
-  ``views/1200/``.
-
-The clock, power and IR figures above are those of the released layouts.
-The figures of the two ECO layouts will be given here, each with the run
-that produced it.
+Release 1.5 accepts the status and clear packet of the uncore link (opcode
+0x08) and ignores it, as releases 1.1 to 1.3 do, so it sends no status word
+for it (Interface of mdp, "Uncore link"). The status-and-clear copy of the
+RTL (release 1.4) is not laid out on the release 1.5 layouts. Software that
+waits for the word of 0x08 must therefore know which release it talks to.
 
 Seven-layer stack
 -----------------
