@@ -874,3 +874,11 @@ Not covered
   side's open flag reads 0, and that copy lags the other side's opening by
   up to two edges; a reset inside that lag clears a pointer that the other
   side may still read (design review, A3). No test aims at it.
+* The feed-current table of ``make integration-figures`` takes each rail's
+  power from the IR solver's total, which it prints to three digits, so its
+  1% agreement check against the sum over the feed points also absorbs that
+  rounding (up to 0.5%).
+* The clock slew at the registers is judged only by the sign-off command.
+  ``make clock-slew`` reports the worst pins at the typical corner on the
+  flow's extraction and sets no limit, and the flow's repairs see clock
+  slew only against the Liberty limits at the slow and fast corners.

@@ -57,3 +57,9 @@ select-f,select-01-age-groups,66471,1.067 GHz: metal in the grid with 22% track 
 select-g,select-01-age-groups,66471,1.067 GHz: third ECO pass and release 1.2's metal after routing; final,27.1,0.0,9.9,0,0,13194
 signoff-13a,signoff-13-select,79241,sign-off of mdp_1200 (release 1.5) with --record on the development build: SIGNOFF PASS,44.2,0.0,9.2,not measured,0,9533
 signoff-13b,signoff-13-select,83490,sign-off of mdp (release 1.5) with --record on the development build: SIGNOFF FAIL on one clock slew pin,56.2,0.0,7.5,not measured,0,9779
+cts-04,cts-02-leaf-span,66471,1.067 GHz: leaf clusters of the clock tree bounded to 40 um; final,46.2,0.0,8.9,0,0,13194
+signoff-14a,signoff-14-whole,84119,sign-off of mdp with --record on the development build at c57241c: SIGNOFF FAIL on the stale pending row alone,46.1,0.0,8.8,not measured,0,9806
+signoff-14b,signoff-14-whole,84119,plain make signoff (mdp) on a clean clone built from empty: SIGNOFF PASS,46.1,0.0,8.8,not measured,0,9806
+signoff-14c,signoff-14-whole,84119,signoff run signoff/mdp.toml --release on the same build: SIGNOFF PASS,46.1,0.0,8.8,not measured,0,9806
+signoff-14d,signoff-14-whole,79241,plain make signoff-1200 (mdp_1200) on the same build: SIGNOFF PASS,44.2,0.0,9.2,not measured,0,9533
+signoff-14e,signoff-14-whole,79241,signoff run signoff/mdp_1200.toml --release on the same build: SIGNOFF PASS,44.2,0.0,9.2,not measured,0,9533

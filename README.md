@@ -39,15 +39,19 @@ drives, and the clock tree is black. No placed cell is left grey
 | light blue, light red lines | | M6 and M7 supply straps |
 
 **Status: release 1.5, both grades laid out again with the
-oldest-violator select and the link's reopen order mended. The 1.2 GHz
-grade `mdp_1200` is signed off; the 1.067 GHz grade `mdp` is not.** On the
-development build, `signoff run signoff/mdp_1200.toml --record` at commit
-`bb124da` ended in SIGNOFF PASS (30 checks, the frozen check and all 8 goals
-among them), and `make signoff SIGNOFF_FLAGS=--record` at commit `495d062`
-in SIGNOFF FAIL for `mdp` on one check: one register clock pin at 67.989 ps
-of clock slew at the typical corner against 60 ps; the other 28 checks pass
-(`runs/signoff-13-select.rst`, `signoff/pending`). Neither run started from
-an empty build, and no plain or `--release` run has been made.
+oldest-violator select and the link's reopen order mended, and both signed
+off.** On a clean clone with an empty build (signoff-14), a plain `make
+signoff` ends in SIGNOFF PASS for `mdp` at 1.067 GHz (30 checks, the record among them), and
+`signoff run signoff/mdp.toml --release` in SIGNOFF PASS; a plain `make
+signoff-1200` ends in SIGNOFF PASS for `mdp_1200` at 1.2 GHz (31 checks, the
+frozen check, all 8 goals and the record among them), and `signoff run
+signoff/mdp_1200.toml --release` in SIGNOFF PASS. The clone was made at
+commit `c57241c`, built both layouts from empty, and was brought to
+`8d0563f`, whose later changes are sign-off records and `signoff/pending`
+only (`runs/signoff-14-whole.rst`). Commits after `8d0563f` change
+documents, run records, the layout picture, one comment of
+`flow/settings.tcl` and a report target (`make clock-slew`).
+`signoff/pending` is empty.
 
 ## Release 1.5: oldest-violator select and link reopen order
 
@@ -73,35 +77,37 @@ Ports, pins, outline and abstract are those of release 1.1. The select adds
 62,580 to 66,471 cells; the outline stays the one frozen at RTL freeze, now
 filled to 60% at the start of placement. The 1.067 GHz layout gets release
 1.2's supply metal after routing (`flow/metal.tcl`), the 1.2 GHz layout in
-its grid script as in release 1.3. The attempts that set these flow choices
-are in `runs/select-01-age-groups.rst`.
+its grid script as in release 1.3. The 1.067 GHz clock tree bounds each leaf
+cluster to 40 um: unbounded, one leaf net had stretched 88 um and given a
+register 68 ps of clock slew at the typical corner, over sign-off's 60 ps
+(`runs/cts-02-leaf-span.rst`). The attempts that set the other flow
+choices are in `runs/select-01-age-groups.rst`.
 
 ![1.2 GHz layout of release 1.5](runs/layout-1200.png)
 
 The 1.067 GHz layout is at the top of this page and the 1.2 GHz layout
 above, drawn by `make runs/layout.png` and `make runs/layout-1200.png`.
 
-Figures of release 1.5, from the sign-off runs of signoff-13
-(`runs/signoff-13-select.rst`) and the project's own checks:
+Figures of release 1.5, from the sign-off runs of signoff-14
+(`runs/signoff-14-whole.rst`) and the project's own checks:
 
 | target (specification) | `mdp`, 1.067 GHz | `mdp_1200`, 1.2 GHz | run |
 |---|---|---|---|
-| `clk_core` period at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 937.2 ps, setup +56.18 ps | 833.3 ps, setup +44.18 ps | signoff-13 |
-| hold at FF, 8 ps uncertainty, every mode | +7.52 ps | +9.18 ps | signoff-13 |
-| crossings within one core period; max_delays | crossing check passes | crossing check passes; 0.833 ns | signoff-13 |
+| `clk_core` period at SS, 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty | 937.2 ps, setup +46.06 ps | 833.3 ps, setup +44.18 ps | signoff-14 |
+| hold at FF, 8 ps uncertainty, every mode | +8.85 ps | +9.18 ps | signoff-14 |
+| crossings within one core period; max_delays | crossing check passes; 0.937 ns | crossing check passes; 0.833 ns | signoff-14 |
 | at most 5 cycles from store address to rollback, naming the oldest younger overlapping load | 5 (bench); `case=oldest` passes | the same RTL | bench `case=workload`, `case=oldest` |
-| SLVT at most 28% of cells | 19.0% | 17.5% | `make check-layout`, `make grade-check-layout` |
-| outline, pins and abstract of release 1.1 | the same; `views/mdp.lef` unchanged; frozen pins, pin order and outline pass for the grade | the same | `make check-floorplan`, signoff-13 |
+| clock slew at the registers, at most 60 ps at TT | 34.755 ps | 30.231 ps | signoff-14 |
+| SLVT at most 28% of cells | 18.3% | 17.5% | `make check-layout`, `make grade-check-layout` |
+| outline, pins and abstract of release 1.1 | the same; `views/mdp.lef` unchanged | the same; frozen pins, pin order and outline pass | `make check-floorplan`, signoff-14 |
 | starting utilization (a figure; 58% at RTL freeze) | 60.0% | 59.6% | `make check-floorplan`, `make grade-check-floorplan` |
 | grid at most 25% of M6 and M7 tracks | 18.0%, 23.1% | 18.5%, 23.1% | `make check-layout`, `make grade-check-layout` |
-| static IR drop at the SRAM views' load (estimate; limit 3%, the grade's goal 2.5%) | VDD 2.514%, VSS 2.254% (own check 2.63%, 2.39%) | VDD 2.327%, VSS 2.121% (own check 2.43%, 2.47%) | signoff-13, `make check-ir` |
-| static IR drop at the specified SRAM load (estimate) | 1.82%, 1.86% (own check) | 1.74%, 2.15% (own check) | `make check-ir`, `make grade-check-ir` |
+| static IR drop at the SRAM views' load (estimate; limit 3%, the grade's goal 2.5%) | VDD 2.401%, VSS 2.249% (own check 2.48%, 2.38%) | VDD 2.327%, VSS 2.121% (own check 2.43%, 2.47%) | signoff-14, `make check-ir`, `make grade-check-ir` |
+| static IR drop at the specified SRAM load (estimate) | 1.78%, 1.79% (own check) | 1.74%, 2.15% (own check) | `make check-ir`, `make grade-check-ir` |
 | one bundle per cycle sustained | 1.000 | 1.000 | bench `case=workload` |
-| about 80,000 placed cells | 83,490 (synthesized 66,457) | 79,241 (synthesized 64,732) | signoff-13 |
-| power on the workload (no target; estimate) | 95.5 mW | 105.4 mW | signoff-13 |
-| DRC and LVS | no marker beyond a stock block's; LVS passes | the same | signoff-13 |
-| clock slew at the registers, at most 60 ps at TT | 67.989 ps at one pin, `u_lq.entry[44].u_entry.tag_q[2]` (open) | passes | signoff-13 |
-
+| about 80,000 placed cells | 84,119 (synthesized 66,457) | 79,241 (synthesized 64,732) | signoff-14 |
+| power on the workload (no target; estimate) | 95.2 mW | 105.4 mW | signoff-14 |
+| DRC and LVS | no marker beyond a stock block's; LVS passes | the same | signoff-14 |
 
 New tests: the directed cases `oldest` (the input of fault D1, which the
 released RTL fails), `suppress_oldest` and `age_wrap`, the age-pair sweep at
@@ -116,42 +122,30 @@ stale words in 51 of 1,000 trials on the released RTL.
 Closed: both faults mended in the RTL with their tests, the review of the
 change, the Murphi models, both layouts with no router marker and positive
 setup and hold, the own checks of both (layout, floorplan, timing, IR,
-netlist runs, views, equivalence), and SIGNOFF PASS of `mdp_1200` with
-`--record` (signoff-13). The status-and-clear copy carries both mends and
-passes its function groups.
+netlist runs, views, equivalence), the integration notes and floorplan
+document restated for these layouts, and SIGNOFF PASS of both grades, plain
+and `--release`, from an empty build (signoff-14). The status-and-clear copy
+carries both mends and passes its function groups.
 
 Open:
 
-* `mdp` at 1.067 GHz is not signed off: the clock check finds one register
-  clock pin at 67.989 ps against 60 ps at the typical corner (listed in
-  `signoff/pending`). Its leaf buffer drives two flops 40 um away on either
-  side. A buffer beside such far sinks, drawn after routing, left 9 router
-  markers and was not kept; the fix belongs in the clock tree stage.
-
-* The sign-off runs of signoff-13 ran on the development build at the
-  commits they name, not on a clean checkout with an empty build, and with
-  `--record`, so the record check has not yet compared the new figures on a
-  plain run; the `--release` runs of both configurations have not been run.
-  The figures in this section come from the commits that signoff-13 names;
-  later commits change documents, records and `signoff/pending` only.
-* The 1.067 GHz layout no longer holds release 1.2's 2.5% drop at the SRAM
-  views' load (VDD 2.63% in the own check), though it is within the 3%
-  limit; the 1.2 GHz grade holds its 2.5% goal.
 * A closed side of the link clears its pointers on a synchronized open flag
   that can lag the other side's opening (design review A3); not mended here
   and not tested.
-* The integration notes' clock, supply, IR, power and scan figures are still
-  those of the layouts of releases 1.1 to 1.3.
+* The layout ECO of status and clear (release 1.4) has not been made on the
+  release 1.5 layouts, so `mdp_clear` and `mdp_1200_clear` are not signed
+  off at this commit; their configurations and scripts run at `1c53e09`.
 * The stock DRC markers on the added supply metal were not counted again on
   the new layouts.
-* The layout ECO of status and clear (release 1.4) has not been made on the
-  release 1.5 layouts.
 * The gaps under "Not covered" in `doc/verification.rst`, among them the
-  second rollback of one region that suppression by position allows, and the
+  second rollback of one region that suppression by position allows, the
   limits of the reopen bench (no clock skew or metastability modelled, the
-  1.067 GHz clocks only, the hint FIFO only).
+  1.067 GHz clocks only, the hint FIFO only), and the rounding that the
+  integration figures' feed-current check absorbs.
+* CI takes about an hour (58 minutes at the last stop), most of it in the
+  1.067 GHz flow's ECO router calls; the aim is 30 minutes.
 
-`signoff/pending` lists the clock slew miss of `mdp`.
+`signoff/pending` is empty.
 
 ## Releases 1.1 and 1.2 as released
 
