@@ -115,3 +115,18 @@ floorplan, frozen-outline bad case, layout, picture bad case, flow timing,
 IR and its bad case, equivalence, four-state and scan runs, views, their
 checks and bad case, and early sign-off, all passed. No uninterrupted run of
 ``.ci/run`` at the last commit was made.
+
+ci-05: release 1.5 with bounded clock clusters
+----------------------------------------------
+
+``.ci/run`` on a clean clone of ``11d92cf`` with an empty ``build/`` and an
+empty HOME, timed with ``/usr/bin/time``: 42 checks passed and none failed,
+in 38.5 minutes (peak resident set 3.0 GB). Both final DEFs came out equal
+to those that signoff-14 signed off (``02bc3cb9...`` at 1.067 GHz,
+``b154fb2b...`` at 1.2 GHz), so the comment changed in
+``flow/settings.tcl`` after ``8d0563f`` changed no layout. The 1.067 GHz
+flow took 33.5 minutes of the run (detailed route 3.8, first ECO pass 12.9,
+second and third 2.4 and 2.3, supply metal stage 5.1), and the checks on
+its layout the last 4 minutes; the 1.2 GHz grade's flow took 10.4 minutes
+beside it. Against ci-03's 47 minutes of 1.067 GHz flow, the difference
+was not traced to one stage.

@@ -142,8 +142,9 @@ Open:
   limits of the reopen bench (no clock skew or metastability modelled, the
   1.067 GHz clocks only, the hint FIFO only), and the rounding that the
   integration figures' feed-current check absorbs.
-* CI takes about an hour (58 minutes at the last stop), most of it in the
-  1.067 GHz flow's ECO router calls; the aim is 30 minutes.
+* CI took 38.5 minutes in a dry run at `11d92cf` (ci-05 in
+  `runs/ci-01-lanes.rst`), most of it in the 1.067 GHz flow's router calls;
+  the aim is 30 minutes.
 
 `signoff/pending` is empty.
 
